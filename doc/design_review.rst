@@ -1,0 +1,226 @@
+========================
+Kalisz-MAU design review
+========================
+
+The plan was read against the requirements by reviewers who had no part in writing it. They worked concrete
+cases through it and recomputed its budgets, and each row below is a fault shown by a failing case. Rows R1
+to R13 come from that review. R14 to R19 come from a second reading of the plan, and R20 to R26 from a reading
+of the specification with its RTL interfaces. Every fix named here is already in the specification or the
+interface specification. A cover marked planned does not exist yet, and the testbench runs named here
+are all present in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A stage presents a flow-cache read and the freeze stops its registers at the next edge. The macro still
+       sees clock edges with its enable low, and its model drives the read data to X, which the tag compare
+       captures after the freeze. The action-data, state and replay-queue reads fail the same way.
+     - serious
+     - Every SRAM clock pin takes the freeze-gated clock of its section, so a frozen SRAM sees no edge and its
+       read data holds.
+     - testbench run backpressure
+   * - R2
+     - Stage 3 holds a vector with ``out_valid`` high through a freeze of F cycles. A FIFO that writes on
+       ``out_valid`` writes it F + 1 times, a held read token answers F + 1 times, and a held release in an
+       unfrozen transport clears the slot one position too old.
+     - serious
+     - Everything in the core freezes except the FIFO's read side, the freeze generator and the crossing
+       capture. The FIFO write and the completion capture take freeze delayed to match stage 3, and the
+       release transport freezes with the line.
+     - * testbench run backpressure
+       * Murphi issue model
+   * - R3
+     - The ring has no ready. A frame that waits for a token slot can wait without bound during a long freeze
+       or a core reset, while frames of 3 to 10 words keep arriving every 15 to 50 ns against a handshake of
+       25 to 35 ns, so later frames are lost or merged.
+     - serious
+     - A frame FIFO of 4 entries. Every frame for the node gets a response, REFUSED when the FIFO is full or
+       the core is in reset, and the host retries a refused frame.
+     - testbench run ring_frames
+   * - R4
+     - The node leaves a ring reset while the second word of a passing frame is on ``ring_in`` and takes it
+       for a header, so it executes or forwards a frame nobody sent. Forcing ``ring_out_valid`` low in reset
+       cuts a forwarded frame.
+     - serious
+     - Frames are separated by an idle cycle and their length follows from the command. After a reset the node
+       discards words until it sees an idle cycle, and every node drops a frame that ends short.
+     - * testbench run ring_reset
+       * planned: Murphi message model
+   * - R5
+     - The core raises a completion, then a core reset clears the request and its data before the ring samples
+       them, and the node returns zero or mixed data as a read's answer. A ring reset during an open command
+       turns it into a write of reset values.
+     - serious
+     - The receiver copies the data in the first cycle it sees the request, and the sender holds request and
+       data through its own reset until the acknowledge returns. The specification gives the outcome of every
+       open transfer under each reset.
+     - testbench runs core_reset and ring_reset
+   * - R6
+     - A issues, B of the same flow is diverted, and E of that flow pairs with an unrelated G. E waits on B's
+       ghost for about 37 cycles and G with it, so G leaves after 79 cycles. Every cycle with a replay due also
+       stopped both lanes.
+     - serious
+     - A due replay blocks only its own lane. The wait on a ghost stays, because it keeps one diverted vector
+       per flow and needs no age in the line. The latency limit is stated for vectors that meet no replay,
+       wait, token or freeze, and the hot-flow behaviour is stated.
+     - * Murphi issue model
+       * testbench runs conflicts and workload
+   * - R7
+     - A reset synchronizer that clears asynchronously and drives ``ing_ready`` and ``egr_valid`` makes
+       ``core_rst_n`` to an output a timed path of 943 - 380 - 425 - 28 = 110 ps across the die, and
+       ``ring_rst_n`` to ``ring_out_valid`` starts 28 ps short.
+     - serious
+     - Each reset port feeds a two-flop synchronizer, and the registered domain reset gates the domain's ready
+       and valid outputs. The reset ports get a written ``set_max_delay`` and ``set_false_path -hold``.
+     - * testbench runs core_reset and ring_reset
+       * planned: sign-off timing of mau_top
+   * - R8
+     - At 56% a stage of 16,600 um2 leaves 4,521 um2 beside 4,775 um2 of macros, while 5,300 scan flops
+       (1,932 um2), the crossbars, hashes, taps and hold buffers already take about 3,000 um2 before the action
+       units, and routing adds 8 to 24%.
+     - serious
+     - The first cut is a stage of 108 x 168 um and an outline of 620 x 205 um, derived in the specification.
+       Trial synthesis sets the final stage size at 56%, and the outline follows.
+     - * planned: trial synthesis cell count
+       * placed utilization script
+   * - R9
+     - The stage's own IR run feeds its whole M6 straps, while in the top it draws current only where M9
+       crosses them, so about 0.7% of strap drop between via stacks falls in neither run.
+     - serious
+     - The top's M8 straps lie over the stage's M6 power pins at the same pitch with via stacks along the
+       overlap, and the stage's own run takes its sources at those stack points.
+     - * planned: sign-off IR drop at both levels
+       * planned: IR sum script
+   * - R10
+     - Five vectors of one flow on each lane count 5 in each lane's bank, so a read returns 5 instead of 10,
+       and a meter refills at its rate in each lane.
+     - serious
+     - A counter is defined as the sum of its two lane entries and a meter's rate as applying per lane. A state
+       read returns both entries.
+     - testbench run tables
+   * - R11
+     - No way has a valid bit and no table is cleared, so the first lookup after reset hits on X, which
+       reaches ``release_out``, the line and ``ing_ready``.
+     - minor
+     - Each way's pointer has a valid bit, and after a core reset each stage clears its tables in a sweep
+       while ``ing_ready`` stays low.
+     - * testbench run core_reset
+       * planned: four-state reset simulation
+   * - R12
+     - The flow-cache macro has no write mask, so writing way 1 of a bucket zeroes way 0.
+     - minor
+     - The flow cache is written a whole bucket at a time, both ways supplied by the host.
+     - testbench run tables
+   * - R13
+     - The line with its compares and the issue registers need at least 4,450 cells, the egress FIFOs 2,570
+       or more and the replay SRAMs' hold buffers 2,100 or more, so the top comes to 16,000 to 20,000 cells
+       against 14,000.
+     - minor
+     - The size table is itemized, and trial synthesis reports each level against the requirements' figure.
+     - planned: trial synthesis cell count
+   * - R14
+     - Each egress lane had its own FIFO. With ``egr_ready[1]`` low, a flow's vector on lane 0 leaves before an
+       older vector of the same flow waiting on lane 1.
+     - serious
+     - One row FIFO. A row leaves only when every valid member has transferred.
+     - testbench run backpressure
+   * - R15
+     - A response frame is sent while a passing frame arrives. Passing words cannot be stalled, so one of the
+       two is cut.
+     - serious
+     - Passing frames go through a bypass FIFO of 16 words. A response starts only with the bypass FIFO empty
+       and the input idle, and a refusal takes the refused frame's own place in the stream.
+     - testbench run ring_frames
+   * - R16
+     - A token and a returning replay claim the same issue slot, and neither can wait, because the replay's
+       queue read is already under way.
+     - serious
+     - A token goes only when no replay is due on either lane. A token that has waited ``D`` cycles makes
+       conflicts wait instead of being diverted, so the replays run out and the token goes.
+     - * Murphi issue model
+       * testbench run token_replay
+   * - R17
+     - A reset of one domain during a command loses its response, or a late completion is taken as the answer
+       to the next request.
+     - serious
+     - An outstanding flag in the node and an accepted flag in the core survive a reset of their own domain. A
+       command dropped by a core reset completes as DROPPED and is answered REFUSED. A completion arriving after
+       a ring reset is discarded, and no new command crosses until it has.
+     - * testbench runs core_reset and ring_reset
+       * planned: Murphi message model
+   * - R18
+     - A table write accepted just after a core reset is executed and answered DONE, then erased by the sweep.
+     - serious
+     - Tokens are held until the sweep ends.
+     - testbench run core_reset
+   * - R19
+     - ``FLOW_KEY_MASK`` changes while a diverted vector is pending. A newer vector of its flow hashes to a new
+       index, misses the ghost and overtakes it.
+     - serious
+     - A mask write first drains the front end, the line with its ghosts and the replay queues, then changes
+       the mask.
+     - * Murphi issue model
+       * testbench run mask_change
+   * - R20
+     - A mask write arrives with a pair in the hash stages. Read as holding the waiting pair, the drain keeps
+       the front end from emptying, so it never ends and ``ing_ready`` stays low for good.
+     - serious
+     - The drain acts on ``ing_ready`` only. Vectors already taken issue by the normal rules.
+     - * Murphi issue model
+       * testbench run mask_change
+   * - R21
+     - Freeze reaches the issue section in cycle n while ``ing_ready``, held by the same freeze, still shows 1.
+       The parser transfers a pair in cycle n, and the skid register, not clocked at the end of n, never takes
+       it.
+     - serious
+     - ``ing_ready`` is gated by the issue section's freeze right before the port, so no transfer lands in a
+       frozen cycle.
+     - testbench run backpressure
+   * - R22
+     - A read of ``ID`` completes in a few core cycles, before the node has seen the command acknowledge. A core
+       reset then clears an ordinary acknowledge while the node still holds its request. After the reset the
+       core copies the command again and sends a second completion, which the node takes for its next command.
+     - serious
+     - The receiver's acknowledge on both crossings, like the sender's request, is cleared only when both
+       domains are in reset, so each handshake completes exactly once.
+     - * testbench runs core_reset and ring_reset
+       * planned: Murphi message model
+   * - R23
+     - A and B of one flow arrive as a pair, A issues without a release and B is diverted. In B's decision
+       cycle A's entry still stands at position ``D - 1`` beside B's ghost, so a check of the replay against
+       every position fails on a legal case.
+     - minor
+     - The check covers positions 0 to ``D - 2``, where any entry of the flow would be a real fault.
+     - * Murphi issue model
+       * testbench run conflicts
+   * - R24
+     - Distinct flows with random keys share an index with one of the 78 live entries about 1.9% of the time.
+       A cycle model of the rules then gives 1.91 vectors a cycle against the goal of 2.0.
+     - minor
+     - The throughput goal holds while no replay is pending, so the sustained workload uses flows whose indices
+       differ from those issued in the last ``D`` cycles. The conflicts run measures the shared-index case.
+     - testbench run workload
+   * - R25
+     - A response leaves about 10 passing words queued. Passing traffic with single idle gaps then enters as
+       fast as it leaves, the bypass FIFO never empties, and the next response waits as long as that traffic
+       lasts while further frames for the node are refused.
+     - minor
+     - None in the block. Nothing is lost and refused frames are retried, and only the host's own traffic
+       keeps the ring that full. The interface specification states the wait.
+     - testbench run ring_frames
+   * - R26
+     - The METER update runs from the state bank's read data (218 ps, typical-only model) through forwarding,
+       shift, subtract, add, compare and the upper-word increment in one step. A first synthesis of the
+       stateful unit reached the write register 67 ps early without wires and missed by 15 ps on its own
+       layout estimate.
+     - serious, estimated
+     - None yet. If the stage's sign-off confirms it, the compare and the increment move into step 9 with
+       forwarding from there, which changes no port, latency or ``D``.
+     - planned: sign-off timing of mau_stage

@@ -1,0 +1,775 @@
+========================
+Kalisz-MAU specification
+========================
+
+Kalisz-MAU is the match-action pipeline of our 800G SmartNIC. The NIC carries two instances, one for receive
+and one for transmit. The parser hands the block up to two 256-bit header vectors a cycle on two lanes. The top
+level hashes each vector's flow key to a 12-bit flow index, holds back a vector whose flow still has an older
+vector in flight, and issues the rest into four identical match-action stages. Each stage looks the vector up
+in its flow cache, runs the selected action on its containers and updates a counter or meter. The fourth stage
+feeds the egress, which hands the vectors to the deparser. A 16-bit register ring on its own clock carries
+configuration and table commands. We build the block in ASAP7 for 1.06 GHz (943 ps) at SS, 0.63 V, 100 C.
+
+The stage is hardened once as a partition and placed four times in a row from west to east. Everything else
+belongs to the top. The ports, registers and formats are given in the interface specification, and this
+document refers to its sections by title.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Name
+   * - Top level and its module
+     - ``mau_top``
+   * - Partition and its module
+     - ``mau_stage``, instances ``u_stage0`` to ``u_stage3`` from west to east
+   * - Clocks
+     - ``core_clk`` (943 ps) and ``ring_clk`` (5 ns), unrelated
+   * - Modes
+     - ``func``, and ``shift`` with both clocks at 10 ns
+   * - Resets
+     - ``core_rst_n`` and ``ring_rst_n``, active low, one per clock domain
+   * - Sizing parameter
+     - ``ACTION_UNITS``, action units per lane, 8 planned, 6 to 12 allowed
+   * - Sign-off configurations
+     - ``mau_top`` (variants ``base`` and ``strip``) and ``mau_stage``
+
+Data flow
+=========
+
+A vector takes this path through the core domain:
+
+* The ingress takes a pair of vectors (one per lane) into its ingress register.
+* Two hash stages mask the flow key and compute the CRC-12 flow index.
+* The issue decision compares both indices with every flow still in flight and with each other. A member
+  issues into the issue registers, waits, or is diverted into its lane's replay queue, from which it returns
+  exactly ``D`` cycles later.
+* The four stages each take nine cycles. A stage whose action ends a flow's state updates pulses
+  ``release_out``, which frees the flow's entry in the scoreboard early.
+* The egress writes each output row of the fourth stage into a row FIFO and shows the head row on the egress
+  lanes. When the FIFO fills, it freezes the rest of the core domain.
+
+A command takes this path:
+
+* The ring node in the ``ring_clk`` domain recognizes a frame addressed to it, queues it in a frame FIFO and
+  hands it to the core over a request and acknowledge crossing.
+* The command unit in the core executes a top register access at once. A command for a stage becomes a
+  token, which takes one issue slot on both lanes and executes in its target stage.
+* The token's completion is taken at the egress, crosses back, and the node sends a response frame.
+
+Units
+=====
+
+Ingress and flow hash
+---------------------
+
+Both lanes share one ready, so a pair always enters whole, with lane 0 older than lane 1. The ingress
+register takes a pair straight from the ports. A skid register beside it catches a pair that arrives in a
+cycle where the ingress register cannot move, which lets ``ing_ready`` come from registers through a few
+gates only. ``ing_ready`` is forced low in every cycle in which the core is in reset, the sweep
+or a mask-write drain runs, or the issue section is frozen. The last of these matters because the ingress
+and skid registers belong to a frozen section and are not clocked then.
+
+The first hash stage applies ``FLOW_KEY_MASK`` to the 224 field bits and reduces the key to four partial
+CRC sums. The second folds them into the flow index. The vector data travels beside its index through both
+stages. The index and the mask are defined in the interface specification, section Flow index.
+
+Issue scoreboard
+----------------
+
+The scoreboard is a delay line. Position ``p`` holds, per lane, the entry of the slot issued ``p`` cycles
+earlier, and position 0 is the issue register itself. An entry is empty, real (a vector was issued) or a
+ghost (a vector was diverted), with its 12-bit flow index. The line shifts in every cycle that the issue
+section is not frozen.
+
+A vector that is issued in cycle 0 sits in stage ``s``'s input register in cycle ``1 + 9s`` and in its output
+register in cycle ``9 + 9s``. The ``release_out`` pulse of that cycle passes two transport registers, which
+freeze with the line, and clears the real entry at position ``9(s + 1) + 2``. The decision in that cycle
+already ignores the cleared entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Output register cycle
+     - Release clears position
+   * - 0
+     - 9
+     - 11
+   * - 1
+     - 18
+     - 20
+   * - 2
+     - 27
+     - 29
+   * - 3
+     - 36
+     - 38
+
+The line must still hold an entry at the last release position, so it has ``D = 38 + 1 = 39`` positions
+(0 to 38) per lane, 78 entries in all. Every new member is compared with all 78 entries and with its partner.
+An entry that no release clears leaves after position 38, two cycles after its vector's last state write.
+If the stage pipeline or the transport changes, ``D`` follows as the last release position plus one
+(``LINE_DEPTH`` in the RTL).
+
+Issue rules
+-----------
+
+The decision is made in one cycle from the registered flow indices of the waiting pair and the registered
+line. The rules are applied in this order:
+
+#. A lane whose ghost stands at position ``D - 1`` has a replay due. The replay takes that lane's issue slot
+   unconditionally, and the new member of the lane waits.
+#. The whole pair waits while a token goes, the issue section is frozen or the sweep runs.
+#. A new member whose index matches a ghost, at any position and in either lane, waits, and its partner
+   waits with it.
+#. Lane 1 waits if its index equals lane 0's and lane 0 waits or is diverted.
+#. A new member whose index matches a real entry, or equals lane 0's while lane 0 issues, is diverted. While
+   a token is starving, such a member waits instead.
+#. Any other member issues.
+
+A member that has issued or been diverted is marked done while its partner waits, and the pair is consumed
+once both are done. A lane without a valid vector counts as done.
+
+These rules keep at most one diverted vector per flow index in flight. A returning replay therefore never
+meets a real entry or another ghost of its own flow at positions 0 to ``D - 2``, and each flow issues in
+arrival order without an age field in the line. An RTL assertion checks exactly that scope. The older
+vector of the same pair is the one case that stands beside the ghost at position ``D - 1``, two cycles past
+its last write, so that position is left out of the check.
+
+The price is paid by hot flows. A flow's third vector within ``D`` cycles matches the second one's ghost and
+holds the whole front end until the ghost returns. Vectors of different flows may leave in any order. Two
+distinct flows with the same index are one flow to the scoreboard.
+
+Replay queues
+-------------
+
+Each lane has a replay queue of two single-port ``fakeram7_64x256`` banks, entry ``n`` in bank ``n mod 2``.
+A diverted vector is written when its ghost enters the line. Its read is presented while the ghost stands at
+position ``D - 2``, so the data is ready in the decision cycle and the replay stands in the issue register
+exactly ``D`` cycles after the cycle in which it would have issued. Reads come in diversion order and so
+alternate banks. A write that meets a read in its bank waits one cycle in a one-entry buffer, and the next
+write goes to the other bank, so the buffer never holds two.
+
+A lane can divert at most one vector per cycle and each stays ``D`` cycles, so at most 39 entries of the 128
+are used. The queue never fills. ``DIVERT_COUNT`` counts the diverted vectors.
+
+Tokens
+------
+
+A stage command waits in the command unit as a token request. The token goes in a cycle in which no replay is
+due on either lane, the issue section is not frozen and the sweep is over. It then fills both lanes' issue
+slots and leaves no line entry. A token that has waited ``D`` cycles is starving. From then on a conflicting
+vector waits instead of being diverted, so no new ghost appears, every ghost returns within ``D`` cycles, and
+the token goes at most ``2D`` unfrozen cycles after its request.
+
+The token carries its target stage as a hop count. Each stage decrements a nonzero hop at its input register
+and executes a token that arrives with hop 0 and its done bit clear, setting done. A write token writes both
+lanes' copies of a table in its own slot. A read token carries its result to the egress, where its row goes to
+the completion path instead of the row FIFO. Payload and results are given in the interface specification,
+section Token slots.
+
+Stage, step by step
+-------------------
+
+Each lane of a stage has its own key crossbar, key hash, flow-cache copy (one ``fakeram_256x128``),
+action-data copy (one ``fakeram_256x64``), ``ACTION_UNITS`` action units and stateful unit with one two-port
+``fakeregfile_128x64``. Both copies of a table always hold the same contents. The state banks are per lane
+and hold different values. Step ``k`` is the cycle in which a slot sits in the lane's ``k``-th register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 52 42
+
+   * - Step
+     - Vector
+     - Token of this stage
+   * - 1
+     - Input register
+     - Hop check. Configuration write or read.
+   * - 2
+     - Key register, filled by the key crossbar
+     -
+   * - 3
+     - Hash register (bucket and tag). Flow-cache read at the bucket.
+     - Flow-cache write or read at its index
+   * - 4
+     - Tag compare on the bucket read, miss pointer on a miss
+     - Flow-cache read data taken
+   * - 5
+     - Pointer register. Action-data read at the pointer's index.
+     - Action-data write or read at its index
+   * - 6
+     - Action units on the action data. The release bit is taken.
+     - Action-data read data taken
+   * - 7
+     - Action result register. State bank read at the state index.
+     - State bank read at its index
+   * - 8
+     - State modify, with forwarding from the two writes in flight
+     - State write entry taken, or state read result placed in both lanes
+   * - 9
+     - Output register, state write, ``release_out``
+     -
+
+The register file returns the old word for a read at the edge that writes it, so the stateful unit forwards
+from the write now being made and from the one before. Back-to-back updates of one index in one lane are
+therefore exact, from any flows. A slot whose pointer has its valid bit clear makes no action, no state
+update and no release.
+
+After a core reset each stage writes zero into all 256 entries of both tables and all 128 state entries of
+both lanes, in 256 cycles. No lookup meets an unwritten entry, because the top holds ``ing_ready`` low and
+holds tokens for ``SWEEP_CYCLES = 264`` cycles after its own reset ends. The stages leave reset one cycle
+after the top, so the first slot reaches a stage at least six cycles after its sweep has finished.
+
+Egress
+------
+
+A row is both lanes of one output cycle of stage 3. Rows holding a vector are written into the row FIFO, and
+token rows go to the completion path. The head row sits in an output register. ``egr_valid[l]`` shows its lane
+``l`` until that member has transferred, and the row leaves when every valid member has transferred. A low
+``egr_ready`` on one lane therefore stops both lanes after the current row, and one flow's vectors can never
+leave out of order across the lanes.
+
+The FIFO threshold and depth follow from the freeze latency. With both ``egr_ready`` high the FIFO holds one
+row in steady state, so the threshold must be 2 rows. Once the occupancy reaches the threshold, the freeze
+request register, the distribution register and the row already in stage 3's output register let three more
+rows in. The depth is therefore 2 + 3 = 5 rows of 512 bits, besides the output register. An assertion checks
+that no write meets a full FIFO.
+
+Freeze
+------
+
+The freeze generator in the egress raises a registered request when the row FIFO holds 2 rows or more. One
+distribution register per section passes it on, so the issue section, the line, the replay queues, the release
+transport and all four stages see ``freeze`` in the same cycle. A section whose freeze is high in a cycle is
+not clocked at the end of it. Its clock gates close, its registers hold, and its SRAM clock pins, which take
+the same gated clock, see no edge, so SRAM read data holds too.
+
+Three parts are never frozen: the FIFO's read side, the freeze generator and the crossing capture with the
+command unit behind it. The FIFO
+write and the completion capture take a copy of freeze delayed by one cycle, because stage 3 shows a held row
+again in the cycle after it was frozen. ``ing_ready`` is low while the issue section is frozen, as given under
+Ingress and flow hash.
+
+Ring node
+---------
+
+The node in the ring domain registers ``ring_in`` and frames the words. A frame's length follows from its
+command, and frames are separated by at least one idle cycle. Frames with a hop of 1 to 15 pass through a bypass
+FIFO of 16 words, with their hop decremented unless it is 15. The output puts one idle cycle after each frame,
+and no more while words are queued. A frame with hop 0 and a known request is taken into a frame FIFO of 4
+entries. It is refused when no entry was free at its header or when the node sees the core in reset as the frame
+ends. A refusal is a one-word REFUSED frame written into the bypass FIFO in the refused frame's place. Frames
+that end short, run long or carry an unknown command are dropped without a response.
+
+The node sends one command at a time into the core and waits for its completion. It sends the response frame
+(DONE, a DATA frame or REFUSED for a dropped command) when the bypass FIFO is empty and ``ring_in_valid`` is
+low, so the response never cuts a passing frame. Passing words queue behind it. Frame formats are given in the
+interface specification, section Ring frames.
+
+Crossings
+---------
+
+Only these signals cross between the domains, each through a ``mau_synchronizer`` or held stable while a
+synchronized request qualifies it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Signal
+     - Direction
+     - Treatment
+   * - Command request
+     - ring to core
+     - Two-flop synchronizer
+   * - Command (op, address word, 128 data bits)
+     - ring to core
+     - Held with the request, copied by the core in the first cycle it sees the request
+   * - Command acknowledge
+     - core to ring
+     - Two-flop synchronizer
+   * - Completion request
+     - core to ring
+     - Two-flop synchronizer
+   * - Completion status (DONE or DROPPED) and 128 data bits
+     - core to ring
+     - Held with the request, copied by the node in the first cycle it sees the request
+   * - Completion acknowledge
+     - ring to core
+     - Two-flop synchronizer
+   * - Core domain reset
+     - core to ring
+     - Two-flop synchronizer
+   * - Ring domain reset
+     - ring to core
+     - Two-flop synchronizer
+
+Both crossings are four-phase handshakes. The sender raises its request with the data and holds both until it
+sees the acknowledge, then drops the request. The receiver copies the data in the first cycle that it sees the
+request, raises the acknowledge and drops it when the request has fallen. The request and the acknowledge on
+either side are cleared only when both domains are in reset at once, and the held data has no reset, so a
+handshake that has begun always completes exactly once, whichever side resets. The flags that track a command,
+which obey the same rule, are described under Resets.
+
+Command unit
+------------
+
+The command unit in the core copies a command from the crossing and decodes its target. A configuration
+access to the top (target 0xF) completes at once. A command for targets 4 to 14, and a table command for
+target 0xF, completes at once with DONE or zero data. A command for stages 0 to 3 becomes a token with its hop
+set to the target, and completes when its row leaves stage 3. A write of ``FLOW_KEY_MASK`` first drains the
+block. It holds ``ing_ready`` low, lets the vectors already taken issue by the normal rules, waits until the
+front end, the line (ghosts too) and both replay queues are empty, changes the mask and only then completes.
+The drain acts on the ingress only, so the waiting pair is never held by it.
+
+Pipeline and latency
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Section
+     - Cycles
+   * - Ingress register, with its skid register
+     - 1
+   * - Flow key mask and CRC-12 hash, two stages
+     - 2
+   * - Issue decision into the issue registers
+     - 1
+   * - Four stages of nine cycles
+     - 36
+   * - Row FIFO and output register
+     - 2
+   * - Total, against the limit of 48
+     - 42
+
+A vector that transfers at the ingress in cycle ``T`` and meets no replay, wait, token or freeze is shown on its
+egress lane in cycle ``T + 42``. The 6 cycles of margin allow one more register in each stage (4 cycles) and one
+more in the front end or the egress, with ``D`` following the stages. A diverted vector takes ``42 + D = 81``
+cycles.
+
+The block takes two vectors a cycle while no replay is pending. Distinct flows can still share an index, and a
+new vector matches one of the 78 live entries with a chance of about 78 in 4096. In a cycle model of the
+rules with uniform random indices this cost 1.8% of vectors to a diversion and gave 1.91 vectors a cycle. The
+sustained workload that measures throughput therefore uses flows whose indices differ from those of every
+vector issued in the ``D`` cycles before.
+
+Sizes and margins
+=================
+
+Cell estimates
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Part
+     - Estimated cells
+   * - One stage: pipeline registers 5,300, key crossbars 4,800, hashes 2,000, action units and profiles 8,500
+       at 8 units, stateful units 1,600, compare, tokens, sweep, clock gates and SRAM hold buffers 1,800
+     - 24,000
+   * - Top: front end and hashes 3,800, line, compares and issue registers 4,500, replay buffers and SRAM
+       hold buffers 2,500, egress FIFO 2,600, ring node and crossings 1,200, freeze, release and clock gates 500
+     - 15,100
+   * - Placed in all
+     - about 111,000
+
+Every figure in this section rests on these estimates and on typical-only SRAM models, and trial synthesis
+replaces them. It counts each level by unit and sets ``ACTION_UNITS`` within 6 to 12 to bring a stage nearest
+24,000 cells. Any remaining difference from the requirements' 24,000 per stage and 14,000 for the top is
+reported, not padded or cut.
+
+A first synthesis of the RTL as it stood while this specification was written counted 39,568 cells (6,198
+registers, 4,445 um2 of standard cells) for a stage at 8 units, and 14,941 cells for the issue section alone.
+The stage count is far above the estimate while its area is close to it, because the average cell is small.
+The stage's bucket hash missed the clock by 325 ps in that run, so the netlist is not yet representative.
+
+Stage
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macro, per lane
+     - LEF size (um)
+     - Area (um2)
+   * - ``fakeram_256x128``, flow cache
+     - 16.72 x 84.0
+     - 1,404.5
+   * - ``fakeram_256x64``, action data
+     - 16.72 x 42.0
+     - 702.2
+   * - ``fakeregfile_128x64``, state bank
+     - 8.36 x 33.6
+     - 280.9
+   * - Two lanes
+     -
+     - 4,775.2
+
+A lane's three macros stand in one column, 84.0 + 42.0 + 33.6 = 159.6 um tall. With 2 um between them and a
+2 um halo at each end the column needs 167.6 um, which sets the stage height to 168 um.
+
+The cell area uses 0.3645 um2 per scan flop (``SDFHx1``) and about 0.12 um2 per other cell. For 5,300 flops
+and 18,700 other cells that gives 1,932 + 2,244 = 4,176 um2, and taps at a 25 um pitch add about 90 um2.
+Placement buffers, repair, hold fixing and the clock tree add up to 24%, so we allow 5,300 um2. At 56%
+utilization the core must hold (4,775 + 5,300) / 0.56 = 18,000 um2, which at 168 um height is 107 um. We take
+108 x 168 um (18,144 um2), which leaves 5,385 um2 for cells and taps.
+
+Outline
+-------
+
+From west to east, the row holds the top's west region (135 um), four stages at a pitch of 116 um (108 um
+stage and 8 um channel, three channels in all) and the top's east region (25 um). With 2 um of core margin on
+each side this gives 135 + 4 x 108 + 3 x 8 + 25 + 4 = 620 um. The height is 168 um of stage, a 35 um north
+band and 2 um of margin, 205 um, so the outline is 620 x 205 um (3.0 to 1).
+
+* The west region holds the ingress, hashes, line, issue logic and command unit, and the four
+  ``fakeram7_64x256`` (33.25 x 46.8 um, 6,224 um2 in all). The two banks of a lane are stacked into a column
+  93.6 um tall, and the issue logic sits between the two columns, which leaves about 60 um of width for it.
+* The east region holds the row FIFO and the output registers, about 3,100 flops and 1,400 um2 in the
+  4,600 um2 that remain to it after the strip.
+* The north band carries the ring node at its west end, the release transport, the freeze distribution
+  registers and the scan wires.
+
+A channel carries the lane wires straight across, because a stage's ``out_*`` pins face the next stage's
+``in_*`` pins at the same heights. Its 8 um hold two 2 um macro halos and 4 um of rows for hold and repair
+buffers on those wires, and leave 2 um against the 10 um limit for the grid snapping of the stage origins.
+
+Strip revision
+--------------
+
+The strip is a tenth of the height, 20.5 um, so the second revision's outline is 620 x 184.5 um. The stages
+end 170 um above the south die edge and stay where they are. The north band shrinks to about 14.5 um, which
+still holds the transport and distribution registers, and the top's west region keeps 135 x 184.5 um for
+about 10,000 um2 of macros and cells. The west, east and south pins keep their coordinates, so in both
+revisions every west and east pin lies below 184.5 um less the core margin. The north pins move down with the
+edge in their order. The top keeps its netlist and constraints and is placed again.
+
+Buffers and queues
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Structure
+     - Size
+     - Reason
+   * - Scoreboard line
+     - 39 positions
+     - Last release position plus one
+   * - Replay queue, per lane
+     - 128 entries
+     - Two 64-entry banks, at most 39 in use
+   * - Row FIFO
+     - 5 rows
+     - Threshold 2 plus the three rows that the freeze latency lets in
+   * - Bypass FIFO
+     - 16 words
+     - A DATA128 response and its idle take 10 cycles, in which at most 10 passing words arrive, plus the
+       input and output registers. At most 12 words are ever queued.
+   * - Frame FIFO
+     - 4 frames
+     - A command takes about 100 to 120 ns through both crossings and the pipeline, while a two-word read
+       arrives every 15 ns. Four frames cover a burst, and the rest are refused and retried.
+   * - Sweep hold
+     - 264 cycles
+     - 256 sweep cycles, one cycle of stage reset delay and margin
+
+Floorplan
+=========
+
+The stages lie in data-flow order along the south core edge. Inside a stage, lane 0's three macros stand in a
+column along the west edge and lane 1's along the east edge, pins facing the logic, and the lane buses cross
+over them on M5 and M6. Lane pins sit on the west (``in_*``) and east (``out_*``) edges on M4 and M6. The
+control pins (``core_clk``, ``core_rst_n``, ``freeze``, ``release_out``, ``scan_en``, ``scan_in``,
+``scan_out``) sit on the north edge, where the north band reaches them. The stage has no strap pins, because a
+token finds its stage by its hop count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Edge
+     - Pins
+     - Contents
+   * - West
+     - 516
+     - ``ing_valid``, ``ing_ready``, ``ing_data0``, ``ing_data1``
+   * - East
+     - 516
+     - ``egr_valid``, ``egr_ready``, ``egr_data0``, ``egr_data1``
+   * - North
+     - 74
+     - Ring ports, clocks and resets, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``,
+       ``scan_ring_in``, ``scan_ring_out``
+   * - South
+     - 0
+     - Faces the MAC
+
+516 pins on the 180 um of usable west edge give a pitch of about 0.35 um, which M4 (0.048 um tracks) and M6
+(0.064 um tracks) take easily when alternated. Stages route signals on M1 to M6, the top on M1 to M7, and M8
+and M9 carry power.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 943 ps
+     - Ingress, issue section, stages, egress, command unit
+   * - ``ring_clk``
+     - 5 ns
+     - Ring node, asynchronous to ``core_clk``
+   * - Both, ``shift``
+     - 10 ns
+     - Scan shift, with ``scan_en`` and ``test_mode`` high
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes. Registers that share an enable sit behind
+one ``mau_clock_gate``, whose test enable is ``scan_en``. In the frozen sections every register's clock passes a
+gate whose enable includes ``!freeze``. ``core_clk`` enters on the north edge. The top's tree runs a trunk along
+the north band and feeds the west region, the east region and the four stage clock pins, balanced against each
+stage's own insertion delay so that the registers on both sides of a channel see the same edge. The ring clock
+tree stays in the node at the west end of the north band. No clock is divided.
+
+Every path between the two clocks ends at a synchronizer's first flop or at a register that a synchronized
+request enables. Both kinds get a written ``set_max_delay -datapath_only`` of one ``core_clk`` period. Held
+data then settles before the receiver can act on the request, which it sees at least one receiver cycle after
+first sampling it, and a synchronizer's wire leaves its first flop the whole cycle to settle. The two reset
+ports are asynchronous inputs with a ``set_max_delay`` of one period of their own clock and
+``set_false_path -hold``, because their synchronizer stands next to the port.
+
+Timing budgets
+==============
+
+Ports of the top
+----------------
+
+Budgets in ``func`` count from the mean clock arrival at the port registers, with a ``BUFx4_ASAP7_75t_L``
+driver and a 4 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - External
+     - Left inside, after 28 ps uncertainty
+   * - ``ing_valid``, ``ing_data*``, ``egr_ready``
+     - 380 ps input
+     - 535 ps to the first register
+   * - ``ing_ready``, ``egr_valid``, ``egr_data*``
+     - 425 ps output
+     - 490 ps from the clock
+   * - ``ring_in*``
+     - 2.5 ns input
+     - 2,472 ps
+   * - ``ring_out*``
+     - 2.5 ns output
+     - 2,472 ps
+
+No path runs combinationally from an input port to an output port. ``ing_ready`` and ``egr_valid`` leave
+registers through one AND with the domain reset (and, for ``ing_ready``, with the issue section's freeze
+copy). ``egr_ready`` reaches only a two-level term and the output register's clock gate, which spares it the
+fan-out of 512 data flops.
+
+Ports of the stage
+------------------
+
+The stage's own constraints split each stage-to-stage path so that both halves and the channel fit one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - External
+     - Reason
+   * - ``in_valid``, ``in_token``, ``in_data*``
+     - 500 ps input
+     - 415 ps inside, to the input register
+   * - ``out_*``, ``release_out``
+     - 500 ps output
+     - 415 ps inside, from the output register
+   * - ``freeze``, ``core_rst_n``
+     - 300 ps input
+     - Driven by a top register above the pin, and 615 ps inside for the fan-out to every clock gate and
+       control register
+
+Two inside halves of 415 ps and about 15 ps across the 8 um channel take 845 ps of the 915 ps available. The
+freeze fan-out is tighter than its figure suggests, because a clock gate sees the clock earlier than the
+registers below it. Hold across the channels is checked in flat timing of the top.
+
+Paths inside
+------------
+
+The issue decision runs from the registered indices and line entries through the compares and the pair rules
+to the issue registers, the line head, the done marks and the front end's clock-gate enables. By gate levels
+at about 30 ps each (SS, LVT, fan-out 3 to 4), it needs about 600 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Estimate (ps)
+   * - Register clock to output
+     - 60
+   * - 12-bit equality, 3 levels
+     - 90
+   * - OR over 78 entries, real and ghost apart, 4 levels
+     - 120
+   * - Pair rules and done marks, 4 levels
+     - 120
+   * - Fan-out to about 540 enables and selects, 4 levels
+     - 140
+   * - Wire across the issue logic, about 60 um
+     - 40
+   * - Setup
+     - 25
+   * - Total, against 915
+     - 595
+
+In a first synthesis of the issue section alone (SS, RVT and LVT, no wires) the latest decision path reaches
+the front end's clock-gate latches by borrowing, and the gated-clock check after them passes with 194 ps to
+spare.
+
+A macro's read data arrives 218 ps after the clock in the typical-only model, so a register after a macro
+keeps at most about 450 ps of logic. The tag compare (about 250 ps) and the action units (about 380 ps from
+the immediate) fit. The state modify does not leave much room. The METER update runs from the bank's read data
+through the forwarding mux, a shift, a subtract and an add to the compare and the upper-word increment. In a
+first synthesis of the stateful unit alone this path reached the write register at 818 ps against 885 ps
+without wires, and the synthesis's own layout estimate missed 943 ps by 15 ps on the exceed output. If the
+stage's sign-off confirms the miss, the compare and the upper-word increment move into step 9 and the
+forwarding takes their result from there. Latency, ``D`` and the ports do not change.
+
+The release transport of stage 3 crosses about 470 um to the scoreboard in two hops of about 235 um on M7, and
+the freeze distribution registers stand in the north band above each stage's ``freeze`` pin.
+
+Power
+=====
+
+A stage has M1 and M2 rails, M5 straps (vertical) and M6 straps (horizontal), and its M6 straps are its power
+pins. The top adds M5 and M6 straps over its own regions and an M8 and M9 mesh over the whole die. Its M8
+straps (horizontal) lie over the stages' M6 pins at the same pitch, with via stacks through M7 along the
+overlap.
+
+The static IR limit of 3% per rail is shared as 1% inside a stage and 2% in the top, because the two drops add.
+To make them add at one boundary, a stage's own sign-off takes its power sources at the via stack points, and
+the top's run sees the stage as drawing current at those same points. A project script adds the two figures
+per rail and compares the sum with 3%.
+
+Every SRAM macro counts as 4 mW, 24 mW per stage, 16 mW in the top and 112 mW in all. The logic's share comes
+from the sustained workload's activity once it runs.
+
+Resets
+======
+
+Each reset port feeds a ``mau_reset_sync`` in the top. The domain is in reset from two or three of its clock
+edges after the port falls until two or three edges after it rises, and the registered output resets the
+domain synchronously. The stages take the core reset from one more register, placed near each stage, so all
+four leave reset together one cycle after the top. ``ing_ready``, ``egr_valid`` and ``ring_out_valid`` are
+gated by their domain's reset right before the port, so no port accepts or offers a transfer while the logic
+behind it is in reset. A reset pulse must be longer than one period of its domain's clock, so that the
+synchronizer samples it at least once. In ``test_mode``
+the synchronizers pass the port straight through.
+
+Two flags track the command in flight. The ring node's outstanding flag is set when a command starts to cross
+and cleared when its completion is copied. The core's accepted flag is set when it copies a command and
+cleared when the completion handshake ends. A ring reset while the outstanding flag is set marks the command
+stale. These flags, the stale mark and the handshake registers of both crossings are cleared only when both
+domains are in reset at once. Each side learns of the other's reset through a synchronizer, so a full reset
+must hold both ports low together for at least 30 ns.
+
+Core reset alone
+----------------
+
+The pipeline, line, replay queues, row FIFO and the core registers return to their reset values, the
+``DIVERT_COUNT`` and ``FLOW_KEY_MASK`` included. The crossing's requests, acknowledges and flags keep their
+state. When the reset ends, the stages sweep their tables and
+``ing_ready`` stays low for 264 cycles. Vectors taken before the reset are lost.
+
+Ring reset alone
+----------------
+
+The frame FIFO, the bypass FIFO, the framing state and a response being sent are lost. After the reset the
+node takes a word as a header only if ``ring_in_valid`` was low in the cycle before it, which may be the last
+cycle of the reset. Words of a frame already running when the reset ends are discarded up to its end.
+
+Open transfers
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Transfer
+     - Core reset alone
+     - Ring reset alone
+   * - Ingress lane
+     - ``ing_ready`` low from the first reset cycle. Vectors already taken are lost.
+     - No effect
+   * - Egress lane
+     - ``egr_valid`` low from the first reset cycle. The untransferred members of the head row and all queued
+       rows are lost.
+     - No effect
+   * - Frame arriving for this node
+     - Refused while the node sees the core in reset. A frame that ends within about 4 ring cycles of the
+       core reset's start or end may instead be accepted, and then waits for the sweep to end.
+     - Lost without a response
+   * - Frames in the frame FIFO
+     - Kept, and executed after the sweep
+     - Lost without a response
+   * - Passing frame or response on ``ring_out``
+     - No effect
+     - Cut. The next node sees a short frame and drops it.
+   * - Command crossing, ring to core
+     - The ring holds its request. If the core had not copied the command, it copies it after the reset. If
+       it had, its acknowledge and accepted flag survive and the command is not copied again.
+     - The ring holds its request and data through its reset, and the core copies and executes the command.
+   * - Command in the core (waiting for a token slot, in flight, or a mask drain)
+     - Dropped. The accepted flag survives, so the core completes it with DROPPED and the node answers
+       REFUSED. Writes done before the reset are erased by the sweep.
+     - Executed. Its completion is discarded because the command is stale.
+   * - Completion crossing, core to ring
+     - The core holds request, status and data through its reset, and the node answers normally.
+     - A completion not yet copied is copied after the reset and discarded as stale. One already copied is
+       lost with the node's state. The node's acknowledge survives, so no completion is copied twice.
+   * - Next command
+     - Crosses once the node has seen the dropped completion
+     - Crosses once the stale completion has arrived and been discarded
+
+Test
+====
+
+The flops are ``SDFH`` scan flops. Each stage has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``), which
+the RTL ties off and the layout stitches. The top has sixteen core chains, chain ``4s + c`` running through
+top registers and then stage ``s``'s chain ``c``, and one ring chain from ``scan_ring_in`` to
+``scan_ring_out``. No chain crosses between the domains. A core chain holds about 1,700 flops (1,325 of a
+stage and about 380 of the top), the ring chain about 1,400, so one load takes about 17 us at 100 MHz. In
+``shift`` every clock gate opens through ``scan_en`` and the reset synchronizers pass their ports.
+
+Model checking
+==============
+
+The issue rules, replays, tokens, freeze and the mask-write drain are a protocol of their own, so they are
+model-checked in Murphi before their RTL, at the smallest size at which requests collide. The issue model
+follows the scoreboard line, the replay queues, the pair rules, a token and a mask write cycle by cycle, with
+two stages, two flow indices and five vectors, and keeps the relation ``D`` = last release position + 1.
+A message model of frames through the node, the frame FIFO and both crossings with their flags, with a reset
+of either domain at any point, is planned. The models check order, data and deadlock.
+
+The findings of ``make model``, the decisions the models forced and what each model leaves out are recorded in
+this section once they have run.
