@@ -1,0 +1,50 @@
+# CLOCK
+# The mode files set the period. Read alone, this file is the layout's, at the functional period with scan_en free
+# so that repair also sees the shift paths.
+if {![info exists core_period]} {
+  set core_period 943
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The table SRAMs and the state register files have typical views only, so they take twice the derate.
+set table_macros [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $table_macros
+set_timing_derate -late 1.10 -cell_delay $table_macros
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# LANE PORTS
+# A stage's output registers drive its east pins across the 8 um channel straight into the next stage's input
+# registers. Of the 915 ps left after setup uncertainty each stage keeps 450 ps and the channel wire 15 ps, so 465 ps
+# lie outside every lane port, and outside release_out and scan_in, which also run register to register.
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set lane_inputs [get_ports {in_valid* in_token* in_data0* in_data1* scan_in*}]
+set lane_outputs [get_ports {out_valid* out_token* out_data0* out_data1* release_out*}]
+set_input_delay {*}$core_edge -max 465 $lane_inputs
+set_input_delay {*}$core_edge -min 0 $lane_inputs
+set_output_delay {*}$core_edge -max 465 $lane_outputs
+set_output_delay {*}$core_edge -min 0 $lane_outputs
+
+# CONTROL AND SCAN PORTS
+# freeze and core_rst_n leave registers in the top's north band and run along it to all four stages. The top keeps
+# 350 ps for clock-to-output and that wire, and the stage spreads them to its clock gates and control registers in
+# the other 565 ps. scan_en and scan_out pass through the top between its ports (380 ps in, 425 ps out) and the
+# stage's north pins, with 170 ps more for the top's wires.
+set control_inputs [get_ports {freeze core_rst_n}]
+set_input_delay {*}$core_edge -max 350 $control_inputs
+set_input_delay {*}$core_edge -min 0 $control_inputs
+set_input_delay {*}$core_edge -max 550 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+set_output_delay {*}$core_edge -max 595 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]

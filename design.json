@@ -1,0 +1,101 @@
+{
+  "top": "mau_top",
+  "files": [
+    "rtl/mau_clock_gate.sv",
+    "rtl/mau_sram_256x128.sv",
+    "rtl/mau_sram_256x64.sv",
+    "rtl/mau_regfile_128x64.sv",
+    "rtl/mau_synchronizer.sv",
+    "rtl/mau_reset_sync.sv",
+    "rtl/mau_sram_64x256.sv",
+    "rtl/mau_key_crossbar.sv",
+    "rtl/mau_key_hash.sv",
+    "rtl/mau_tag_compare.sv",
+    "rtl/mau_action_unit.sv",
+    "rtl/mau_action_step.sv",
+    "rtl/mau_state_unit.sv",
+    "rtl/mau_lane.sv",
+    "rtl/mau_stage_config.sv",
+    "rtl/mau_table_sweep.sv",
+    "rtl/mau_stage.sv",
+    "rtl/mau_flow_hash.sv",
+    "rtl/mau_front_end.sv",
+    "rtl/mau_scoreboard.sv",
+    "rtl/mau_issue_rules.sv",
+    "rtl/mau_replay_queue.sv",
+    "rtl/mau_issue.sv",
+    "rtl/mau_egress.sv",
+    "rtl/mau_command_unit.sv",
+    "rtl/mau_ring_node.sv",
+    "rtl/mau_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mau_top_tb",
+    "files": [
+      "model/mau_ref_pkg.sv",
+      "tb/mau_tb_pkg.sv",
+      "tb/mau_top_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=conflicts",
+      "+test=tables",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring_frames",
+      "+test=token_replay",
+      "+test=mask_change"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/mau_ref_pkg.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "mau_stage"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mau_top/config.mk",
+    "sdc": [
+      "constraints/mau_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

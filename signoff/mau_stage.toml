@@ -1,0 +1,65 @@
+include = "signoff/mau_stage.limits.toml"
+design = "designs/mau_stage.json"
+
+[vars]
+layout = "build/mau_stage/layout/results/asap7/mau_stage/base"
+
+[files]
+synth = "build/mau_stage/synth/mau_stage.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mau_stage.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mau_stage.shift.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's budgets and floorplan in the constraints, in every mode.
+[[timing.port]]
+name = ["freeze", "core_rst_n"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.595]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.465]
+output_ns = [0.0, 0.465]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/macros/fakeregfile_128x64.v"]
+
+# The replay-queue SRAM of the top, which the bench simulates around the stage.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/macros/fakeram7_64x256.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the four chains, which the RTL leaves as tied-off ports"
