@@ -1,0 +1,44 @@
+# SIMULATION
+# The top-level testbench in Verilator (the sign-off bench's simulator) and in Poppy (four-state).
+# sim runs every entry of the bench's plusargs in design.json; sim-one and sim-poppy run TEST with SEED.
+
+VERILATOR ?= verilator
+POPPY ?= poppy
+SIM_THREADS ?= 4
+TEST ?= workload
+SEED ?= 1
+CORE_PERIOD_NS ?= 0.943
+
+SIM_BUILD := build/sim
+SIM_FILES := $(shell cat tb/files.f)
+SIM_BINARY := $(SIM_BUILD)/verilator/mau_top_tb
+BENCH_PLUSARGS := $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+$(SIM_BINARY): tb/files.f $(SIM_FILES)
+	mkdir -p $(SIM_BUILD)
+	$(VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module mau_top_tb -j $(SIM_THREADS) \
+	  -f tb/files.f --Mdir $(@D) -o $(@F) > $(SIM_BUILD)/verilator.log 2>&1 \
+	  || { tail -30 $(SIM_BUILD)/verilator.log; exit 1; }
+
+sim: $(SIM_BINARY)
+	@failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); \
+	  $(SIM_BINARY) $$plusargs +period_ns=$(CORE_PERIOD_NS) > $(SIM_BUILD)/$$name.log 2>&1; \
+	  verdict=$$(tail -n 1 $(SIM_BUILD)/$$name.log); \
+	  echo "$$plusargs: $$verdict"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done < <($(BENCH_PLUSARGS)); \
+	exit $$failed
+
+sim-one: $(SIM_BINARY)
+	set -o pipefail; $(SIM_BINARY) +test=$(TEST) +seed=$(SEED) +period_ns=$(CORE_PERIOD_NS) | tee $(SIM_BUILD)/$(TEST).log
+	@[ "$$(tail -n 1 $(SIM_BUILD)/$(TEST).log)" = "BENCH PASS" ]
+
+sim-poppy: tb/files.f $(SIM_FILES)
+	mkdir -p $(SIM_BUILD)/poppy
+	set -o pipefail; $(POPPY) sim -f tb/files.f --top mau_top_tb --seed $(SEED) --timescale 1ns/1ps --cache $(SIM_BUILD)/poppy \
+	  --threads $(SIM_THREADS) +test=$(TEST) +period_ns=$(CORE_PERIOD_NS) | tee $(SIM_BUILD)/poppy/$(TEST).log
+	@[ "$$(tail -n 1 $(SIM_BUILD)/poppy/$(TEST).log)" = "BENCH PASS" ]
+
+.PHONY: sim sim-one sim-poppy
