@@ -13,12 +13,10 @@ module mau_issue (
   input  logic [27:0]  flow_key_mask,
   input  logic         hold_ingress,
   output logic         drained,
-  output logic         sweep_active,
 
   input  logic         token_request,
   input  logic [255:0] token_data,
   output logic         token_accept,
-  output logic         token_starving,
 
   input  logic [7:0]   stage_release,
 
@@ -36,7 +34,8 @@ module mau_issue (
   localparam int SWEEP_CYCLES = 264;
 
   logic [8:0] sweep_count;
-  logic       sweep_running;                 // sweep_active without the reset term
+  logic       sweep_running;
+  logic       token_starving;                // a token has waited a whole line
 
   // SECTION CLOCK
   // Reset opens the gate as well, so a reset applies even in a cycle where freeze is still high.
@@ -254,7 +253,6 @@ module mau_issue (
     end
   end
 
-  assign sweep_active = sweep_running || reset;
 
   // DIVERT COUNT
   // Counted from the ghosts at the issue slot, one cycle after the decision. The upper part is clocked

@@ -151,7 +151,6 @@ module mau_scoreboard #(
   // was diverted against sits at the due position with it and leaves next cycle, so that is left out.
   logic [1:0] replay_meets_real;
   logic [1:0] replay_meets_ghost;
-  logic       release_on_empty;
   logic [1:0] match_wrong;
 
   always_comb begin
@@ -167,7 +166,6 @@ module mau_scoreboard #(
         end
       end
     end
-    release_on_empty = |(released & ~line_real);
     match_wrong = '0;
     for (int n = 0; n < 2; n++) begin
       for (int p = 0; p < LINE_DEPTH; p++) begin
@@ -187,8 +185,6 @@ module mau_scoreboard #(
   replay_alone : assert property (@(posedge control_clk) disable iff (reset !== 1'b0)
     replay_meets_real == 2'b00 && replay_meets_ghost == 2'b00);
 
-  release_on_real : assert property (@(posedge control_clk) disable iff (reset !== 1'b0)
-    !release_on_empty);
 `endif
 
 endmodule

@@ -20,7 +20,9 @@ module mau_top (
   output logic         ring_out_valid,
   input  logic [15:0]  scan_in,
   output logic [15:0]  scan_out,
-  input  logic         scan_ring_in,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic         scan_ring_in,   // read by the ring-domain chain, stitched in layout
+  // verilator lint_on UNUSEDSIGNAL
   output logic         scan_ring_out
 );
 
@@ -98,11 +100,9 @@ module mau_top (
   // ISSUE
   logic         hold_ingress;
   logic         drained;
-  logic         sweep_active;
   logic         token_request;
   logic [255:0] token_data;
   logic         token_accept;
-  logic         token_starving;
   logic [27:0]  flow_key_mask;
   logic [31:0]  divert_count;
   logic [7:0]   stage_release;
@@ -124,11 +124,9 @@ module mau_top (
     .flow_key_mask  (flow_key_mask),
     .hold_ingress   (hold_ingress),
     .drained        (drained),
-    .sweep_active   (sweep_active),
     .token_request  (token_request),
     .token_data     (token_data),
     .token_accept   (token_accept),
-    .token_starving (token_starving),
     .stage_release  (stage_release),
     .issue_valid    (lane_valid[0]),
     .issue_token    (lane_token[0]),
