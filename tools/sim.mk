@@ -1,6 +1,7 @@
 # SIMULATION
-# The top-level testbench in Verilator (the sign-off bench's simulator) and in Poppy (four-state).
-# sim runs every entry of the bench's plusargs in design.json; sim-one and sim-poppy run TEST with SEED.
+# The top-level testbench in Verilator (the sign-off bench's simulator) and in Poppy (four-state). sim runs
+# every entry of the bench's plusargs in design.json, and sim-one and sim-poppy run TEST with SEED. A run
+# passes when its last line, apart from the simulator's own report lines starting with '- ', is BENCH PASS.
 
 VERILATOR ?= verilator
 POPPY ?= poppy
@@ -13,6 +14,7 @@ SIM_BUILD := build/sim
 SIM_FILES := $(shell cat tb/files.f)
 SIM_BINARY := $(SIM_BUILD)/verilator/mau_top_tb
 BENCH_PLUSARGS := $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+bench_verdict = grep -v '^- ' $(1) | tail -n 1
 
 $(SIM_BINARY): tb/files.f $(SIM_FILES)
 	mkdir -p $(SIM_BUILD)
@@ -25,7 +27,7 @@ sim: $(SIM_BINARY)
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); \
 	  $(SIM_BINARY) $$plusargs +period_ns=$(CORE_PERIOD_NS) > $(SIM_BUILD)/$$name.log 2>&1; \
-	  verdict=$$(tail -n 1 $(SIM_BUILD)/$$name.log); \
+	  verdict=$$($(call bench_verdict,$(SIM_BUILD)/$$name.log)); \
 	  echo "$$plusargs: $$verdict"; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done < <($(BENCH_PLUSARGS)); \
@@ -33,12 +35,13 @@ sim: $(SIM_BINARY)
 
 sim-one: $(SIM_BINARY)
 	set -o pipefail; $(SIM_BINARY) +test=$(TEST) +seed=$(SEED) +period_ns=$(CORE_PERIOD_NS) | tee $(SIM_BUILD)/$(TEST).log
-	@[ "$$(tail -n 1 $(SIM_BUILD)/$(TEST).log)" = "BENCH PASS" ]
+	@[ "$$($(call bench_verdict,$(SIM_BUILD)/$(TEST).log))" = "BENCH PASS" ]
 
 sim-poppy: tb/files.f $(SIM_FILES)
 	mkdir -p $(SIM_BUILD)/poppy
-	set -o pipefail; $(POPPY) sim -f tb/files.f --top mau_top_tb --seed $(SEED) --timescale 1ns/1ps --cache $(SIM_BUILD)/poppy \
-	  --threads $(SIM_THREADS) +test=$(TEST) +period_ns=$(CORE_PERIOD_NS) | tee $(SIM_BUILD)/poppy/$(TEST).log
-	@[ "$$(tail -n 1 $(SIM_BUILD)/poppy/$(TEST).log)" = "BENCH PASS" ]
+	set -o pipefail; $(POPPY) sim -f tb/files.f --top mau_top_tb --seed $(SEED) --timescale 1ns/1ps \
+	  --cache $(SIM_BUILD)/poppy --threads $(SIM_THREADS) +test=$(TEST) +seed=$(SEED) +period_ns=$(CORE_PERIOD_NS) \
+	  | tee $(SIM_BUILD)/poppy/$(TEST).log
+	@[ "$$($(call bench_verdict,$(SIM_BUILD)/poppy/$(TEST).log))" = "BENCH PASS" ]
 
 .PHONY: sim sim-one sim-poppy
