@@ -51,6 +51,9 @@ if { ![file readable $config] } {
 # The flow's own reading of the level's settings.
 set names { TECH_LEF SC_LEF ADDITIONAL_LEFS MAX_ROUTING_LAYER CORE_UTILIZATION CORE_MARGIN
   MACRO_PLACE_HALO }
+if { $level == "mau_stage" } {
+  lappend names STAGE_CELL_GROWTH
+}
 if { [catch {
   exec make --no-print-directory -f $flow_home/Makefile DESIGN_CONFIG=$config \
     {*}[lmap name $names { string cat print- $name }] 2> /dev/null
@@ -89,10 +92,15 @@ if { $block == "NULL" || [$block getName] != $level } {
 }
 set die [$block getDieArea]
 
-# A DEF has no core box, so the core is the die less the flow's margin.
+# The floorplan's core is the die less the flow's margin. Sign-off takes the core as the box
+# that bounds the rows, so utilization is counted over that box.
 set margin [expr { round([dict get $settings CORE_MARGIN] * [$block getDefUnits]) }]
 set core [odb::Rect x [expr { [$die xMin] + $margin }] [expr { [$die yMin] + $margin }] \
   [expr { [$die xMax] - $margin }] [expr { [$die yMax] - $margin }]]
+if { [llength [$block getRows]] == 0 } {
+  abort "$::env(CHECK_DEF) has no rows"
+}
+set row_core [$block getCoreArea]
 
 set macros {}
 set blocks {}
@@ -117,27 +125,180 @@ foreach inst [concat $macros $blocks $cells] {
 }
 
 # UTILIZATION
-# Cells, taps and macros over the core, as the specification counts it. The floorplan is sized
-# for the target on the synthesized netlist, so a placed stage passes from half a point under
-# the target, where its die would be too large, to four points over it, which placement repair
-# may add.
+# Cells, taps and macros over the box of the rows, as the specification and sign-off count it:
+# cells are the instances in rows with signal pins, so fill and decap cells stay out. A stage's
+# rows span its whole core, and its routed layout must lie within a point of the target. A
+# stage that is not yet routed may lie further under it by the cell growth that the floorplan
+# allows for the tree, hold buffers and repair.
 set used 0.0
+set cell_area 0.0
+set taps {}
 foreach inst [concat $macros $blocks $cells] {
+  set master [$inst getMaster]
+  if { [$master getType] == "CORE_WELLTAP" } {
+    lappend taps $inst
+  } elseif { ![$master isBlock] } {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if { [$mterm getSigType] ni { POWER GROUND } } {
+        incr signals
+      }
+    }
+    if { $signals == 0 } {
+      continue
+    }
+  }
   set box [$inst getBBox]
-  set used [expr { $used + [microns [$box getDX]] * [microns [$box getDY]] }]
+  set area [expr { [microns [$box getDX]] * [microns [$box getDY]] }]
+  set used [expr { $used + $area }]
+  if { ![$master isBlock] && [$master getType] != "CORE_WELLTAP" } {
+    set cell_area [expr { $cell_area + $area }]
+  }
 }
-set core_area [expr { [microns [$core dx]] * [microns [$core dy]] }]
+set routed 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    set routed 1
+    break
+  }
+}
+set core_area [expr { [microns [$row_core dx]] * [microns [$row_core dy]] }]
 set utilization [expr { 100.0 * $used / $core_area }]
 set target [dict get $settings CORE_UTILIZATION]
 if { $level == "mau_stage" } {
-  if { $utilization < $target - 0.5 || $utilization > $target + 4.0 } {
-    fail [format "utilization %.1f%%, target %s%% (placed: %s-0.5 to %s+4)" \
-      $utilization $target $target $target]
+  if { [$row_core xMin] != [$core xMin] || [$row_core xMax] != [$core xMax] ||
+       [$row_core yMin] != [$core yMin] || [$row_core yMax] != [$core yMax] } {
+    fail [format "rows span %.3f x %.3f um, the core %.3f x %.3f um" [microns [$row_core dx]] \
+      [microns [$row_core dy]] [microns [$core dx]] [microns [$core dy]]]
   } else {
-    pass [format "utilization %.1f%% against %s%%" $utilization $target]
+    pass "rows span the whole core"
+  }
+  set below 1.0
+  set state routed
+  if { !$routed } {
+    set growth [expr { [dict get $settings STAGE_CELL_GROWTH] - 1.0 }]
+    set below [expr { 1.0 + 100.0 * $growth * $cell_area / $core_area }]
+    set state "not routed"
+  }
+  if { $utilization < $target - $below || $utilization > $target + 1.0 } {
+    fail [format "utilization %.2f%%, target %s%% (%s: from %.1f under to 1 over)" \
+      $utilization $target $state $below]
+  } else {
+    pass [format "utilization %.2f%% against %s%% (%s: from %.1f under to 1 over)" \
+      $utilization $target $state $below]
   }
 } else {
-  pass [format "utilization %.1f%% (no target at the top)" $utilization]
+  pass [format "utilization %.2f%% (no target at the top)" $utilization]
+}
+
+# TAPS
+# Every cell in a row lies within 30 um of a tap along the wells under its lower and upper
+# edges. Rows that meet at an edge share the well there, as far as both reach.
+proc well_key { y span } {
+  return "$y,$span"
+}
+set spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach y [list [$box yMin] [$box yMax]] {
+    dict lappend spans $y [list [$box xMin] [$box xMax]]
+  }
+}
+set wells [dict create]
+dict for { y list } $spans {
+  set merged {}
+  foreach span [lsort -integer -index 0 $list] {
+    lassign $span left right
+    if { [llength $merged] > 0 && $left <= [lindex $merged end 1] } {
+      lset merged end 1 [expr { max([lindex $merged end 1], $right) }]
+    } else {
+      lappend merged [list $left $right]
+    }
+  }
+  dict set wells $y $merged
+}
+proc well_of { wells y x } {
+  if { ![dict exists $wells $y] } {
+    return ""
+  }
+  set index 0
+  foreach span [dict get $wells $y] {
+    if { $x >= [lindex $span 0] && $x <= [lindex $span 1] } {
+      return [well_key $y $index]
+    }
+    incr index
+  }
+  return ""
+}
+set ties [dict create]
+foreach tap $taps {
+  set box [$tap getBBox]
+  foreach y [list [$box yMin] [$box yMax]] {
+    set key [well_of $wells $y [$box xMin]]
+    if { $key != "" } {
+      dict lappend ties $key [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+dict for { key list } $ties {
+  dict set ties $key [lsort -integer -index 0 $list]
+}
+proc tap_gap { ties key left right } {
+  if { $key == "" || ![dict exists $ties $key] } {
+    return Inf
+  }
+  set row [dict get $ties $key]
+  set points [list $left $right]
+  foreach a [lrange $row 0 end-1] b [lrange $row 1 end] {
+    set middle [expr { ([lindex $a 1] + [lindex $b 0]) / 2.0 }]
+    if { $middle > $left && $middle < $right } {
+      lappend points $middle
+    }
+  }
+  set worst 0.0
+  foreach x $points {
+    set nearest Inf
+    foreach tie $row {
+      set gap [expr { max([lindex $tie 0] - $x, $x - [lindex $tie 1], 0) }]
+      if { $gap < $nearest } {
+        set nearest $gap
+      }
+      if { [lindex $tie 0] > $x } {
+        break
+      }
+    }
+    set worst [expr { max($worst, $nearest) }]
+  }
+  return $worst
+}
+if { [llength $taps] == 0 } {
+  fail "no tap cells"
+} else {
+  set tap_limit [expr { 30.0 * [$block getDefUnits] }]
+  set far {}
+  set farthest 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    if { [$master getType] == "CORE_WELLTAP" } {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach y [list [$box yMin] [$box yMax]] {
+      set gap [tap_gap $ties [well_of $wells $y [$box xMin]] [$box xMin] [$box xMax]]
+      if { $gap > $farthest } {
+        set farthest $gap
+      }
+      if { $gap > $tap_limit } {
+        lappend far [$inst getName]
+        break
+      }
+    }
+  }
+  if { [llength $far] > 0 } {
+    fail "[llength $far] cells over 30 um from a tap along a well: [lrange $far 0 9]"
+  } else {
+    pass [format "every cell within %.1f um of a tap (limit 30)" [microns $farthest]]
+  }
 }
 
 # MACROS: HALOS AND ORIENTATION
@@ -314,13 +475,17 @@ if { $top_layer != $level_layer } {
   pass "signals route up to $top_layer"
 }
 set over {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if { [$net isSpecial] || $wire == "NULL" } {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_routing } {
+  $decoder begin $wire
+  while { [set step [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+    if { $step in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                     $::odb::dbWireDecoder_TECH_VIA $::odb::dbWireDecoder_VIA] &&
+         [[$decoder getLayer] getRoutingLevel] > $top_routing } {
       lappend over [$net getName]
       break
     }
@@ -351,16 +516,16 @@ if { $level == "mau_stage" } {
 }
 
 # SCAN
-# Every flop is a scan flop with its enable connected. The chains are stitched later.
+# Every flop is a scan flop with its enable connected.
 set plain {}
-set scan 0
+set scan_flops {}
 set open_enable {}
 foreach inst $cells {
   set master_name [[$inst getMaster] getName]
   if { [string match DFF* $master_name] } {
     lappend plain [$inst getName]
   } elseif { [string match SDFH* $master_name] } {
-    incr scan
+    lappend scan_flops $inst
     foreach pin { SE SI } {
       if { [[$inst findITerm $pin] getNet] == "NULL" } {
         lappend open_enable "[$inst getName]/$pin"
@@ -370,13 +535,163 @@ foreach inst $cells {
 }
 if { [llength $plain] > 0 } {
   fail "[llength $plain] flops without scan: [lrange $plain 0 9]"
-} elseif { $scan == 0 } {
+} elseif { [llength $scan_flops] == 0 } {
   fail "no scan flops"
 } else {
-  pass "all $scan flops are scan flops"
+  pass "all [llength $scan_flops] flops are scan flops"
 }
 if { [llength $open_enable] > 0 } {
   fail "[llength $open_enable] scan pins unconnected: [lrange $open_enable 0 9]"
+}
+
+# SCAN CHAINS
+# Each chain is traced from its scan input port through buffers and inverters to the SI of its
+# next flop, then on from that flop's QN, to a scan output port. A lockup latch passes D to Q, and a
+# hardened block passes its scan_in[c] to its scan_out[c]. Exactly one way must go on from every
+# link, and every scan flop must lie on one chain.
+proc next_links { block net } {
+  set found {}
+  set nets [list [list $net 0]]
+  set seen [dict create]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets entry]
+    lassign $entry current inverted
+    if { [dict exists $seen [$current getId]] } {
+      continue
+    }
+    dict set seen [$current getId] 1
+    foreach bterm [$current getBTerms] {
+      if { [$bterm getIoType] == "OUTPUT" && [string match scan*out* [$bterm getName]] } {
+        lappend found [list port [$bterm getName] $inverted]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set master_name [$master getName]
+      set pin [[$iterm getMTerm] getName]
+      if { [string match SDFH* $master_name] && $pin == "SI" } {
+        lappend found [list flop $inst $inverted]
+      } elseif { [string match DLL* $master_name] && $pin == "D" } {
+        lappend nets [list [[$inst findITerm Q] getNet] $inverted]
+      } elseif { [$master isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> bit] } {
+        lappend found [list block $inst $inverted $bit]
+      } elseif { [regexp {^(BUF|HB|INV|CKINV)} $master_name -> kind] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend nets [list [$output getNet] [expr { $inverted ^ ($kind in { INV CKINV }) }]]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set chains [dict create]
+set chain_of [dict create]
+set broken {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] != "INPUT" || ![string match scan*in* [$bterm getName]] ||
+       [$bterm getNet] == "NULL" } {
+    continue
+  }
+  set name [$bterm getName]
+  set order {}
+  set net [$bterm getNet]
+  set inverted 0
+  set ended ""
+  while { $ended == "" } {
+    set links [next_links $block $net]
+    if { [llength $links] != 1 } {
+      lappend broken "$name after [llength $order] flops: [llength $links] ways on"
+      break
+    }
+    lassign [lindex $links 0] kind object step bit
+    set inverted [expr { $inverted ^ $step }]
+    if { $kind == "port" } {
+      set ended $object
+    } elseif { $kind == "block" } {
+      lappend order "[$object getName]/scan_in\[$bit\]"
+      set net [[$object findITerm "scan_out\[$bit\]"] getNet]
+      if { $net == "NULL" } {
+        lappend broken "$name: [$object getName]/scan_out\[$bit\] is open"
+        break
+      }
+    } else {
+      if { [dict exists $chain_of [$object getName]] } {
+        lappend broken "$name: [$object getName] is already on [dict get $chain_of [$object getName]]"
+        break
+      }
+      dict set chain_of [$object getName] $name
+      lappend order [list [$object getName] $inverted]
+      set inverted [expr { !$inverted }]
+      set net [[$object findITerm QN] getNet]
+      if { $net == "NULL" } {
+        lappend broken "$name: [$object getName]/QN is open"
+        break
+      }
+    }
+  }
+  if { $ended != "" } {
+    dict set chains $name [list $ended $inverted $order]
+  }
+}
+set off_chain [expr { [llength $scan_flops] - [dict size $chain_of] }]
+if { [llength $broken] > 0 } {
+  fail "[llength $broken] scan chains broken: [lrange $broken 0 3]"
+} elseif { [dict size $chains] == 0 } {
+  fail "no scan chain from a scan_in port to a scan_out port"
+} elseif { $off_chain > 0 } {
+  fail "$off_chain scan flops on no chain"
+} else {
+  set lengths [lmap { name chain } $chains { llength [lindex $chain 2] }]
+  pass "[dict size $chains] scan chains hold all [llength $scan_flops] scan flops, lengths $lengths"
+  if { $level == "mau_stage" } {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    if { [dict size $chains] != 4 || $longest - $shortest > 1 } {
+      fail "stage scan chains unbalanced or not four: lengths $lengths"
+    } else {
+      pass "four balanced stage chains"
+    }
+  }
+}
+
+# The order file that the shift simulation reads must match the layout, polarities included.
+if { [info exists ::env(CHECK_CHAINS)] && [dict size $chains] > 0 } {
+  if { ![file readable $::env(CHECK_CHAINS)] } {
+    fail "cannot read the chain file $::env(CHECK_CHAINS)"
+  } else {
+    set table [open $::env(CHECK_CHAINS)]
+    set listed [dict create]
+    foreach line [lrange [split [string trim [read $table]] "\n"] 1 end] {
+      lassign [split $line "\t"] chain position pin inverted
+      dict lappend listed $chain [list $pin $inverted]
+    }
+    close $table
+    set mismatched {}
+    dict for { name chain } $chains {
+      regexp {\[([0-9]+)\]} $name -> chain_index
+      lassign $chain ended inverted order
+      set expected [list [list $name 0]]
+      foreach entry $order {
+        lappend expected [list "[string map { "\\" "" } [lindex $entry 0]]/SI" [lindex $entry 1]]
+      }
+      lappend expected [list $ended $inverted]
+      if { ![dict exists $listed $chain_index] || [dict get $listed $chain_index] != $expected } {
+        lappend mismatched $name
+      }
+    }
+    if { [llength $mismatched] > 0 || [dict size $listed] != [dict size $chains] } {
+      fail "the chain file disagrees with the layout on [llength $mismatched] chains: $mismatched"
+    } else {
+      pass "the chain file matches the layout, order and polarity"
+    }
+  }
 }
 
 # TOP: STAGES AND THE NORTH STRIP

@@ -23,11 +23,16 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY  = fake.*
 
 # FLOORPLAN
-# The core is as tall as one lane's macro column and as wide as the area needs at the target
-# utilization, counted over cells (each plain flop as its scan twin), taps and macros.
+# The core is one lane's macro column plus a north band of full-width rows tall, and as wide
+# as the routed stage needs at the target utilization: see the floorplan hook. Rows stop a
+# site short of every macro. The macros' widths are no whole number of sites, so a row that
+# starts at the next site would leave its rails 0.01 um from the macros' M1 and M2 obstruction,
+# under the spacing rule.
 export CORE_UTILIZATION  = 56
+export STAGE_CELL_GROWTH = 1.13
+export STAGE_NORTH_BAND  = 6.0
 export CORE_MARGIN       = 1.08
-export MACRO_ROWS_HALO_X = 0
+export MACRO_ROWS_HALO_X = 0.054
 export MACRO_ROWS_HALO_Y = 0.54
 export MACRO_PLACE_HALO  = 4.32 0
 export PRE_FLOORPLAN_TCL  = $(LEVEL_DIR)/floorplan.tcl
@@ -47,4 +52,24 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.62
 export SKIP_REPORT_METRICS    = 1
+export POST_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/report_placed.tcl
+
+# CLOCK TREE
+# A tree of BUFx12f with its skew bounded, so the builder does not trade skew for slack.
+# Timing is repaired behind it once the constraints are read again: see the hooks. Hold keeps
+# 10 ps in hand, since flat timing of the chip reads hold inside a block 4 to 6 ps worse and
+# sign-off reads it about 1 ps under the flow.
+export PRE_CTS_TCL            = $(LEVEL_DIR)/clock_tree.tcl
+export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/repair_after_tree.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/report_final.tcl

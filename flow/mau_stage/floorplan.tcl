@@ -1,15 +1,8 @@
 # STAGE OUTLINE
-# Height: one lane's macro column, stacked with gaps of two row halos so that no row is left
-# between two macros, rounded up to whole rows.
-# Width: (cell area + tap area + macro area) / (utilization x height), rounded up to whole sites.
-# Every plain flop counts at the area of the scan flop that replaces it after the floorplan.
-#
-# With the first full netlist (36,948 cells, 6,122 flops):
-#   height  84.0 + 42.0 + 33.6 + 2 x 1.08 = 161.76 um, so 600 rows of 0.27 um = 162.0 um
-#   macros  2 x (16.72 x 84.0 + 16.72 x 42.0 + 8.36 x 33.6) = 4,775 um2
-#   width   (5,487 cells + 75 taps + 4,775 macros) / (0.56 x 162.0 um) = 113.94 um, so 2,111
-#           sites of 0.054 um = 113.994 um
-#   die     core plus a 1.08 um margin on each side: 116.154 x 164.16 um
+# The core is one lane's macro column tall plus a north band of full-width rows, so the box
+# of the rows is the whole core. It is as wide as the cells, taps and macros need at the
+# target utilization once the cells have grown by STAGE_CELL_GROWTH, the growth from this
+# netlist to the routed stage. Each plain flop counts as the scan flop that replaces it.
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -26,14 +19,17 @@ proc master_area { master dbu } {
   return [expr { [$master getWidth] * [$master getHeight] / double($dbu) / $dbu }]
 }
 
+# CELL AND MACRO AREAS
 set cell_area 0.0
 set macro_area 0.0
 set macro_heights [dict create]
+set macro_widths [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] } {
     set macro_area [expr { $macro_area + [master_area $master $dbu] }]
     dict set macro_heights [$master getName] [expr { [$master getHeight] / double($dbu) }]
+    dict set macro_widths [$master getName] [expr { [$master getWidth] / double($dbu) }]
     continue
   }
   set scan_master "NULL"
@@ -46,34 +42,63 @@ foreach inst [$block getInsts] {
   set cell_area [expr { $cell_area + [master_area $master $dbu] }]
 }
 
+# HEIGHT
+# Macros stacked with two row halos between them, then the band, in whole rows.
 set macro_gap [expr { 2 * $::env(MACRO_ROWS_HALO_Y) }]
 set column_height [expr { $macro_gap * ([dict size $macro_heights] - 1) }]
 foreach height [dict values $macro_heights] {
   set column_height [expr { $column_height + $height }]
 }
-set rows [expr { int(ceil($column_height / $row_height - 1e-6)) }]
+set rows [expr { int(ceil(($column_height + $::env(STAGE_NORTH_BAND)) / $row_height - 1e-6)) }]
 set core_height [expr { $rows * $row_height }]
+set column_rows [expr { int(ceil(($column_height + $::env(MACRO_ROWS_HALO_Y)) / $row_height)) }]
 
-# Taps: an end cap at each end of the row stretch between the macro columns and one tap every
-# 25 um in every other row, as the platform's tap script places them.
+# WIDTH
+# Taps: an end cap at each end of every row and one tap every 25 um in every other row, as the
+# platform's tap script places them. Rows beside the columns lose the width of the widest macro
+# on each side.
+set column_width [tcl::mathfunc::max {*}[dict values $macro_widths]]
 set tap_area [master_area [[ord::get_db] findMaster $::env(TAP_CELL_NAME)] $dbu]
 set utilization [expr { $::env(CORE_UTILIZATION) / 100.0 }]
+set grown_area [expr { $cell_area * $::env(STAGE_CELL_GROWTH) }]
 set core_width 100.0
 for { set pass 0 } { $pass < 4 } { incr pass } {
-  set taps [expr { $rows * (2 + $core_width / 50.0) }]
-  set used_area [expr { $cell_area + $macro_area + $taps * $tap_area }]
+  set inner_width [expr { $core_width - 2 * $column_width }]
+  set taps [expr { $column_rows * (2 + $inner_width / 50.0) +
+    ($rows - $column_rows) * (2 + $core_width / 50.0) }]
+  set used_area [expr { $grown_area + $macro_area + $taps * $tap_area }]
   set sites [expr { int(ceil($used_area / ($utilization * $core_height) / $site_width)) }]
   set core_width [expr { $sites * $site_width }]
 }
 
+# The east column mirrors the west one on the M5 tracks that reach the SRAM pins: with the
+# core's left and right edges adding up to twice the track offset, modulo the pitch, every
+# pin of either column lies as far from its nearest track. Where the east pins did not, the
+# router stacked M5 stubs along them and left shorts.
+set tracks [open $::env(MAKE_TRACKS)]
+if { ![regexp {make_tracks M5 -x_offset (\S+) -x_pitch (\S+)} [read $tracks] -> track_offset track_pitch] } {
+  error "no M5 tracks in $::env(MAKE_TRACKS)"
+}
+close $tracks
 set margin $::env(CORE_MARGIN)
+proc nm { value } {
+  return [expr { round($value * 1000) }]
+}
+set widest $sites
+while { ([nm $margin] * 2 + [nm $core_width] - 2 * [nm $track_offset]) % [nm $track_pitch] != 0 } {
+  if { [incr sites] > $widest + [nm $track_pitch] } {
+    error "no core width mirrors the macro columns on the M5 tracks"
+  }
+  set core_width [expr { $sites * $site_width }]
+}
+
 set ::env(CORE_AREA) [list $margin $margin \
   [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
 set ::env(DIE_AREA) [list 0 0 \
   [expr { 2 * $margin + $core_width }] [expr { 2 * $margin + $core_height }]]
 unset ::env(CORE_UTILIZATION)
 
-puts [format "Stage outline: cells %.1f um2, macros %.1f um2, taps %.1f um2" \
-  $cell_area $macro_area [expr { $taps * $tap_area }]]
-puts [format "Stage outline: core %.3f x %.3f um (%d rows), die %s" \
-  $core_width $core_height $rows $::env(DIE_AREA)]
+puts [format "Stage outline: cells %.1f um2 (%.1f um2 grown), macros %.1f um2, taps %.1f um2" \
+  $cell_area $grown_area $macro_area [expr { $taps * $tap_area }]]
+puts [format "Stage outline: column %.2f um, core %.3f x %.3f um (%d rows), die %s" \
+  $column_height $core_width $core_height $rows $::env(DIE_AREA)]

@@ -1,0 +1,152 @@
+proc give_up { words } {
+  puts "CLOCK FAIL $words"
+  exit 2
+}
+
+# SETTINGS
+# CLOCK_DEF, CLOCK_SDC and CLOCK_CORNER (slow, fast or typical) are required. CLOCK_SPEF, EXTRA_LEFS,
+# EXTRA_LIBS, SKEW_LIMIT_PS and MACRO_OFFSET_LIMIT_PS are optional. The script exits 1 when the tree misses a
+# limit and 2 when it can't be measured.
+foreach name { CLOCK_DEF CLOCK_SDC CLOCK_CORNER } {
+  if { ![info exists ::env($name)] } {
+    give_up "$name is not set"
+  }
+}
+foreach name { CLOCK_DEF CLOCK_SDC } {
+  if { ![file readable $::env($name)] } {
+    give_up "cannot read $::env($name) ($name)"
+  }
+}
+set corner $::env(CLOCK_CORNER)
+set corner_tags { slow SS fast FF typical TT }
+if { ![dict exists $corner_tags $corner] } {
+  give_up "unknown corner $corner"
+}
+set skew_limit 45.0
+if { [info exists ::env(SKEW_LIMIT_PS)] } {
+  set skew_limit $::env(SKEW_LIMIT_PS)
+}
+set macro_limit 30.0
+if { [info exists ::env(MACRO_OFFSET_LIMIT_PS)] } {
+  set macro_limit $::env(MACRO_OFFSET_LIMIT_PS)
+}
+
+# VIEWS
+# The kit's cells of all three thresholds at the corner, the SRAM macros, and whatever else the level needs.
+set flow_home [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]
+set platform $flow_home/platforms/asap7
+set tag [dict get $corner_tags $corner]
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+set libs {}
+foreach flavour { R L SL } {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  lappend libs {*}[glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_${flavour}VT_${tag}_nldm_*.lib*]
+}
+foreach macro [glob -nocomplain -tails -directory $platform/lef fakeram*.lef fakeregfile*.lef] {
+  lappend lefs $platform/lef/$macro
+  lappend libs $platform/lib/NLDM/[file rootname $macro].lib
+}
+if { [info exists ::env(EXTRA_LEFS)] } {
+  lappend lefs {*}$::env(EXTRA_LEFS)
+}
+if { [info exists ::env(EXTRA_LIBS)] } {
+  lappend libs {*}$::env(EXTRA_LIBS)
+}
+if { [llength $libs] < 15 } {
+  give_up "found only [llength $libs] Liberty files for $corner under $platform"
+}
+foreach id { 127 128 130 131 132 133 134 227 394 } {
+  suppress_message ODB $id
+}
+suppress_message STA 1212
+if { [catch {
+  foreach lef $lefs {
+    read_lef $lef
+  }
+  foreach lib $libs {
+    read_liberty $lib
+  }
+  read_def $::env(CLOCK_DEF)
+} message] } {
+  give_up "cannot read the layout: $message"
+}
+
+# TIMING
+# The constraints are read as behind a built tree, so the clocks are propagated.
+set ::clock_tree_built 1
+if { [catch { read_sdc $::env(CLOCK_SDC) } message] } {
+  give_up "cannot read $::env(CLOCK_SDC): $message"
+}
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+if { [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) != "" } {
+  if { [catch { read_spef $::env(CLOCK_SPEF) } message] } {
+    give_up "cannot read $::env(CLOCK_SPEF): $message"
+  }
+} else {
+  estimate_parasitics -placement
+}
+
+# LATENCIES
+# Each rising-edge sink's latency is taken midway between its early and late arrival. Flops and clock
+# gates' own inputs aside, the macros' clock pins are sinks of their own, held to the flops' mean.
+set failures 0
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set flops {}
+  set macros {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if { $early == "" || $late == "" || $early == "INF" || $late == "-INF" } {
+      continue
+    }
+    set latency [expr { ($early + $late) / 2.0 }]
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if { $inst != "NULL" && [[$inst getMaster] isBlock] } {
+      lappend macros [list [get_full_name $pin] $latency]
+    } else {
+      lappend flops [list [get_full_name $pin] $latency]
+    }
+  }
+  if { [llength $flops] == 0 } {
+    puts "CLOCK FAIL $name reaches no flop at $corner"
+    incr failures
+    continue
+  }
+  set sorted [lsort -real -index 1 $flops]
+  lassign [lindex $sorted 0] first_pin first
+  lassign [lindex $sorted end] last_pin last
+  set mean [expr { [tcl::mathop::+ {*}[lmap entry $flops { lindex $entry 1 }]] / [llength $flops] }]
+  set skew [expr { $last - $first }]
+  puts [format "%s at %s: %d flops, insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps (limit %g)" \
+    $name $corner [llength $flops] $first $last $mean $skew $skew_limit]
+  puts [format "  earliest %s\n  latest   %s" $first_pin $last_pin]
+  if { [info exists ::env(CLOCK_LATENCIES)] } {
+    set table [open $::env(CLOCK_LATENCIES) w]
+    foreach entry [concat $sorted $macros] {
+      puts $table [format "%s\t%.2f" {*}$entry]
+    }
+    close $table
+  }
+  if { $skew > $skew_limit } {
+    puts [format "CLOCK FAIL %s skew %.1f ps at %s, over %g ps" $name $skew $corner $skew_limit]
+    incr failures
+  }
+  foreach entry [lsort -index 0 $macros] {
+    lassign $entry pin latency
+    set offset [expr { $latency - $mean }]
+    puts [format "  macro %-50s %7.1f ps, %+6.1f ps from the flops' mean" $pin $latency $offset]
+    if { abs($offset) > $macro_limit } {
+      puts [format "CLOCK FAIL %s %+.1f ps from the flops' mean at %s, over %g ps" $pin $offset $corner $macro_limit]
+      incr failures
+    }
+  }
+}
+
+if { $failures > 0 } {
+  puts "CLOCK FAIL $failures limits missed at $corner"
+  exit 1
+}
+puts "CLOCK PASS $corner"
+exit 0
