@@ -31,8 +31,9 @@ endef
 FORCE:
 
 include tools/synth.mk
-include tools/equivalence.mk
+include $(wildcard tools/eqcheck.mk tools/equivalence.mk)
 include tools/layout.mk
+-include tools/layout_top.mk
 -include tools/sim.mk
 -include model/model.mk
 
@@ -84,42 +85,113 @@ early: $(STAGE_PLACED_DEF) $(TOP_SYNTH)/mau_top.v layout-stage-abstract
 	$(SIGNOFF) run signoff/mau_top.toml --early $(TOP_SYNTH)/mau_top.v --out build/signoff/mau_top-base.early
 
 # PROJECT CHECKS
-# Both synthesized netlists and the placed stage proved against the RTL, threshold shares of both levels, and the
-# placed stage held to its utilization and floorplan.
-check: synth equivalence-synth equivalence-placed floorplan-check
-	$(PYTHON) scripts/vt_share.py $(STAGE_PLACED_DEF)
-	$(PYTHON) scripts/vt_share.py $(TOP_SYNTH)/mau_top.v
-	PLACED_DEF=$(STAGE_PLACED_DEF) openroad -exit -no_splash scripts/utilization.tcl
+# The specification's targets that sign-off does not measure, checked on the final layouts of both levels. Each
+# script fails on a miss and on an input it cannot read, and checks runs them all before it fails. The inputs are
+# sign-off's exports and the layout's results, and any of them can be given on the command line.
+CHECKS_BUILD := build/checks
+STAGE_SIGNOFF ?= build/signoff/mau_stage
+TOP_SIGNOFF ?= build/signoff/mau_top-base
+STAGE_FINAL_NETLIST ?= $(STAGE_SIGNOFF)/layout/final.v
+TOP_FINAL_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+STAGE_FINAL_DEF ?= $(STAGE_SIGNOFF)/layout/final.def
+TOP_FINAL_DEF ?= $(TOP_SIGNOFF)/layout/final.def
+STAGE_PARASITICS ?= $(STAGE_SIGNOFF)/parasitics
+TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
+STAGE_CHAIN_TABLE ?= $(call layout_results,stage)/scan_chains.tsv
+TOP_CHAIN_TABLE ?= $(call layout_results,top)/scan_chains.tsv
+CHECK_STAGE_LEF ?= $(STAGE_VIEWS)/mau_stage.lef
+CHECK_STAGE_LIB ?= $(STAGE_VIEWS)/mau_stage_slow.lib
+WORKLOAD_LOG ?= $(TOP_SIGNOFF)/bench/run.test=workload.log
 
+CHECK_CELL_MODELS := $(CHECKS_BUILD)/cells/asap7_cells.v
+CHECK_MACRO_MODELS := $(wildcard model/macros/*.v)
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIBERTY := $(foreach flavour,LVT RVT SLVT,$(addprefix $(KIT_DIR)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(flavour)_SS_nldm_211120.lib.gz INVBUF_$(flavour)_SS_nldm_220122.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz \
+  SEQ_$(flavour)_SS_nldm_220123.lib SIMPLE_$(flavour)_SS_nldm_211120.lib.gz))
+KIT_CELL_LEFS := $(foreach flavour,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+include tools/checks.mk
+
+checks: check-flat-timing check-utilization check-channels check-vt-share check-ir check-issue-timing \
+  check-bench-figures check-scan-stage check-scan-top check-reset-x-rtl check-reset-x-netlist
+
+# Cell models for the netlist simulations, from the kit's Liberty.
+$(CHECK_CELL_MODELS): scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py --output $@ $(addprefix --lef ,$(KIT_CELL_LEFS)) $(KIT_LIBERTY)
+
+check-utilization:
+	PLACED_DEF=$(STAGE_FINAL_DEF) openroad -exit -no_splash scripts/utilization.tcl 2>&1 | grep -E '^(cells|UTILIZATION)'; \
+	  exit $${PIPESTATUS[0]}
+
+check-channels:
+	TOP_DEF=$(TOP_FINAL_DEF) STAGE_LEF=$(CHECK_STAGE_LEF) openroad -exit -no_splash scripts/channels.tcl 2>&1 \
+	  | grep -E '^(channel|CHANNELS)'; exit $${PIPESTATUS[0]}
+
+check-vt-share:
+	status=0; \
+	for netlist in $(STAGE_FINAL_NETLIST) $(TOP_FINAL_NETLIST); do \
+	  echo "$$netlist"; $(PYTHON) scripts/vt_share.py $$netlist || status=1; \
+	done; exit $$status
+
+check-ir:
+	$(PYTHON) scripts/ir_sum.py mau_stage=$(STAGE_SIGNOFF)/report.json mau_top=$(TOP_SIGNOFF)/report.json
+
+check-bench-figures:
+	$(PYTHON) scripts/bench_figures.py --log $(WORKLOAD_LOG) --report $(TOP_SIGNOFF)/report.json
+
+# FLOORPLAN OF THE PLACED STAGE
 floorplan-check: $(STAGE_PLACED_DEF)
 	CHECK_LEVEL=mau_stage CHECK_DEF=$(STAGE_PLACED_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl \
 	  > $(STAGE_PLACED)/check_floorplan.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|ERROR)' $(STAGE_PLACED)/check_floorplan.log; \
 	  exit $$status
 
+# FLOW CHECK AFTER PLACEMENT
+# The placed stage with the layout's own constraints and with the functional mode's, side by side: legal
+# placement and macros, supply pins on the grid, every endpoint constrained and no name that matches nothing.
+FLOW_CHECK_SDC := constraints/mau_stage.sdc constraints/mau_stage.func.sdc
+
+check-flow: $(STAGE_PLACED_DEF)
+	mkdir -p $(CHECKS_BUILD)/flow
+	status=0; pids=; \
+	for sdc in $(FLOW_CHECK_SDC); do \
+	  PLACED_DEF=$(STAGE_PLACED_DEF) SDC_FILE=$$sdc REPORT_DIR=$(CHECKS_BUILD)/flow \
+	    openroad -exit -no_splash -threads 2 scripts/flow_check.tcl \
+	    > $(CHECKS_BUILD)/flow/$$(basename $$sdc .sdc).log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -E '^(MISS|FLOW CHECK)' $(CHECKS_BUILD)/flow/*.log; \
+	exit $$status
+
+.PHONY: checks check-utilization check-channels check-vt-share check-ir check-bench-figures check-flow
+
 # SIGN-OFF
-# Every level from its layout, the stage first since the top takes its views, then the project's own checks.
-# Each runs whatever the others give, and the target fails if any of them does.
-signoff: layout
+# Both levels to GDS, the stage's sign-off first since the top takes its views, then the top's base revision,
+# then the project's own checks. Each step runs whatever the steps before it left, and the target fails if any
+# of them does. The strip revision is not part of this target.
+signoff:
 	status=0; \
-	$(SIGNOFF) run signoff/mau_stage.toml || status=1; \
-	$(SIGNOFF) run signoff/mau_top.toml -D variant=base || status=1; \
-	$(SIGNOFF) run signoff/mau_top.toml -D variant=strip || status=1; \
-	$(MAKE) --no-print-directory check || status=1; \
+	$(MAKE) --no-print-directory layout-stage top-finish top-def-6_final || status=1; \
+	$(SIGNOFF) run signoff/mau_stage.toml --out $(STAGE_SIGNOFF) || status=1; \
+	$(SIGNOFF) run signoff/mau_top.toml -D variant=base --out $(TOP_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The function of both levels, the stage through global placement with its netlist proved against the RTL, the
-# constraints of both levels, and the placed stage held to its floorplan.
-ci: ci-function-stage ci-function-top equivalence-placed ci-early floorplan-check
+# The function of both levels and the top's RTL from unknown registers, the stage through global placement with
+# its flow check and its netlist proved against the RTL, the constraints of both levels, and the placed stage held
+# to its floorplan.
+ci: ci-function-stage ci-function-top check-reset-x-rtl check-flow equivalence-placed ci-early floorplan-check
 
 ci-function-stage:
-	$(SIGNOFF) run signoff/mau_stage.toml --only lock,design,bench,mutants --out build/signoff/ci/mau_stage.function
+	$(SIGNOFF) run signoff/mau_stage.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci/mau_stage.function
 
 ci-function-top:
-	$(SIGNOFF) run signoff/mau_top.toml --only lock,design,bench,mutants --out build/signoff/ci/mau_top.function
+	$(SIGNOFF) run signoff/mau_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci/mau_top.function
 
 ci-early: $(STAGE_PLACED_DEF) $(TOP_SYNTH)/mau_top.v layout-stage-abstract
 	$(SIGNOFF) run signoff/mau_stage.toml --early $(STAGE_PLACED_DEF) --out build/signoff/ci/mau_stage.early
 	$(SIGNOFF) run signoff/mau_top.toml --early $(TOP_SYNTH)/mau_top.v --out build/signoff/ci/mau_top.early
 
-.PHONY: all lint synth sim model early check floorplan-check signoff ci ci-function-stage ci-function-top ci-early FORCE
+.PHONY: all lint synth sim model early floorplan-check signoff ci ci-function-stage ci-function-top ci-early FORCE
