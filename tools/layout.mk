@@ -3,7 +3,7 @@ LAYOUT_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME      ?= /opt/orfs/flow
 LAYPNR         ?= $(shell command -v laypnr)
 OPENROAD       ?= $(shell command -v openroad)
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 LAYOUT_CORNERS ?= slow fast typical
 LAYOUT_BUILD   ?= $(LAYOUT_ROOT)/build
 STAGE_VIEWS     = $(LAYOUT_BUILD)/mau_stage/views
@@ -18,7 +18,7 @@ stage_NETLIST ?= $(LAYOUT_BUILD)/mau_stage/synth/mau_stage.v
 stage_SDC     ?= $(LAYOUT_ROOT)/constraints/mau_stage.sdc
 top_NAME      = mau_top
 top_NETLIST   ?= $(LAYOUT_BUILD)/mau_top/synth/mau_top.v
-top_SDC       ?= $(LAYOUT_ROOT)/constraints/mau_top.sdc
+top_SDC       ?= $(LAYOUT_ROOT)/constraints/mau_top.sdc $(LAYOUT_ROOT)/constraints/mau_top.layout.sdc
 
 layout_work    = $(LAYOUT_BUILD)/$($(1)_NAME)/layout
 layout_results = $(call layout_work,$(1))/results/asap7/$($(1)_NAME)/base
@@ -29,8 +29,8 @@ layout_orfs = mkdir -p $(call layout_work,$(1)) && cd $(call layout_work,$(1)) &
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/$($(1)_NAME)/config.mk \
     WORK_HOME=$(call layout_work,$(1)) FLOW_HOME=$(FLOW_HOME) \
-    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) \
-    SYNTH_NETLIST_FILES=$($(1)_NETLIST) SDC_FILE=$($(1)_SDC) \
+    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) CONSTRAINTS_SDC=$(call layout_results,$(1))/1_2_yosys.sdc \
+    SYNTH_NETLIST_FILES=$($(1)_NETLIST) SDC_FILE=$(call layout_results,$(1))/1_2_yosys.sdc \
     DONT_USE_CELLS='$(LAYOUT_DONT_USE)' STAGE_VIEWS=$(STAGE_VIEWS) $(LAYOUT_ARGS) \
     -o $(call layout_results,$(1))/1_2_yosys.v -o $(call layout_results,$(1))/1_2_yosys.sdc \
     $(2)
@@ -40,37 +40,57 @@ layout_orfs = mkdir -p $(call layout_work,$(1)) && cd $(call layout_work,$(1)) &
 # hardened block at the top, so the parameter override on its instances goes: the netlist reader
 # takes none on a cell.
 define layout_inputs
-$(call layout_results,$(1))/1_2_yosys.v: $($(1)_NETLIST)
+$(call layout_results,$(1))/1_2_yosys.v: $($(1)_NETLIST) $(2)
 	mkdir -p $$(@D)
 	sed -E 's/^( *mau_stage) #\(.*\) /\1 /' $$< > $$@
 	rm -f $$(@D)/1_synth.odb
 
 $(call layout_results,$(1))/1_2_yosys.sdc: $($(1)_SDC)
 	mkdir -p $$(@D)
-	cp $$< $$@
+	cat $$^ > $$@
 	rm -f $$(@D)/1_synth.odb
 
 layout-$(1)-inputs: $(call layout_results,$(1))/1_2_yosys.v $(call layout_results,$(1))/1_2_yosys.sdc
 endef
-$(eval $(call layout_inputs,stage))
+$(eval $(call layout_inputs,stage,$(LAYOUT_BUILD)/mau_stage/layout/flow.sha))
 $(eval $(call layout_inputs,top))
+
+# ORFS follows the files of its steps, not the hooks and settings they read, so a changed
+# script or setting of the stage redoes its layout from the netlist.
+$(LAYOUT_BUILD)/mau_stage/layout/flow.sha: FORCE
+	$(call content_stamp,$(wildcard $(LAYOUT_ROOT)/flow/mau_stage/* $(LAYOUT_ROOT)/flow/*.tcl),$(LAYOUT_DONT_USE))
 
 .PHONY: layout-stage-inputs layout-top-inputs layout-stage-abstract
 
 # STAGE VIEWS FOR THE TOP
-# The placed stage's LEF, and a Liberty view for each corner, each written in a session of its
-# own so that no corner's clock-to-output leaks into another's view. They are written again
-# whenever the placed stage is newer.
+# The LEF, the pin file and a Liberty view for each corner, each view written in a session of
+# its own so that no corner's clock-to-output leaks into another's. layout-stage-abstract
+# writes them from the placed stage, for the early runs of the top, unless views newer than the
+# placed stage exist. layout-stage-views writes them from the routed stage, with the netlist,
+# parasitics, constraints, GDS and scan chains that the top is built and signed off with.
+stage_views = rm -f $(STAGE_VIEWS)/mau_stage.lef; \
+  for corner in $(LAYOUT_CORNERS); do \
+    $(call layout_orfs,stage,run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/abstract.tcl CORNERS=$$corner \
+      RUN_LOG_NAME_STEM=abstract_$$corner VIEWS_DIR=$(STAGE_VIEWS) VIEW_SOURCE=$(1)) > /dev/null || exit 1; \
+  done
+
 layout-stage-abstract: layout-stage-inputs
 	$(call layout_orfs,stage,place)
 	if [ ! -f $(STAGE_VIEWS)/mau_stage.lef ] || \
 	   [ $(call layout_results,stage)/3_place.odb -nt $(STAGE_VIEWS)/mau_stage.lef ]; then \
-	  rm -f $(STAGE_VIEWS)/mau_stage.lef; \
-	  for corner in $(LAYOUT_CORNERS); do \
-	    $(call layout_orfs,stage,run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/abstract.tcl CORNERS=$$corner \
-	      RUN_LOG_NAME_STEM=abstract_$$corner VIEWS_DIR=$(STAGE_VIEWS)) > /dev/null || exit 1; \
-	  done; \
+	  $(call stage_views,3_place); \
 	fi
+
+layout-stage-views: layout-stage-final
+	$(call stage_views,6_final)
+	cd $(call layout_results,stage) && \
+	  cp 6_final.v $(STAGE_VIEWS)/mau_stage.v && \
+	  cp 6_final.spef $(STAGE_VIEWS)/mau_stage.spef && \
+	  cp 6_final.sdc $(STAGE_VIEWS)/mau_stage.sdc && \
+	  cp 6_final.gds $(STAGE_VIEWS)/mau_stage.gds && \
+	  cp scan_chains.tsv $(STAGE_VIEWS)/mau_stage_scan_chains.tsv
+
+.PHONY: layout-stage-abstract layout-stage-views
 
 # PLACED DEF, CHECK AND PICTURE
 # openroad reads no database of laypnr's, so both the floorplan check and the picture take the
@@ -96,9 +116,45 @@ endef
 $(eval $(call layout_views,stage,))
 $(eval $(call layout_views,top,layout-stage-abstract))
 
+# ROUTED STAGE
+# The stage to GDS and its final DEF, its floorplan, scan chains and clock tree checked on the
+# routed layout, its views for the top and a picture.
+STAGE_RESULTS = $(call layout_results,stage)
+
+layout-stage-final: layout-stage-inputs
+	$(call layout_orfs,stage,finish)
+	test -f $(STAGE_RESULTS)/6_final.def
+
+layout-stage-check-final: layout-stage-final
+	CHECK_LEVEL=mau_stage CHECK_DEF=$(STAGE_RESULTS)/6_final.def CHECK_CHAINS=$(STAGE_RESULTS)/scan_chains.tsv \
+	  $(OPENROAD) -exit -no_init $(LAYOUT_ROOT)/scripts/check_floorplan.tcl \
+	  > $(call layout_work,stage)/check_final.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|ERROR)' $(call layout_work,stage)/check_final.log; exit $$status
+
+# Skew and insertion delay at each corner, on the extracted parasitics of the routed stage.
+layout-stage-clock: layout-stage-final
+	status=0; for corner in slow fast typical; do \
+	  CLOCK_DEF=$(STAGE_RESULTS)/6_final.def CLOCK_SPEF=$(STAGE_RESULTS)/6_final.spef \
+	    CLOCK_SDC=constraints/mau_stage.func.sdc CLOCK_CORNER=$$corner \
+	    $(OPENROAD) -exit -no_init $(LAYOUT_ROOT)/scripts/clock_tree.tcl \
+	    > $(call layout_work,stage)/clock_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(CLOCK|core_clk|  macro)' $(call layout_work,stage)/clock_$$corner.log; \
+	done; exit $$status
+
+layout-stage-picture-routed: layout-stage-final
+	$(call layout_orfs,stage,run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_routed \
+	  OPENROAD_EXE=$(OPENROAD) OR_ARGS=-gui QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DEF=$(STAGE_RESULTS)/6_final.def \
+	  PICTURE_PNG=$(call layout_work,stage)/mau_stage_routed.png) > /dev/null
+
+layout-stage: layout-stage-check layout-stage-picture layout-stage-views layout-stage-check-final \
+  layout-stage-clock layout-stage-picture-routed
+
+.PHONY: layout-stage layout-stage-final layout-stage-check-final layout-stage-clock layout-stage-picture-routed
+
 # BOTH LEVELS
-# Both levels through placement, with their floorplan checks and pictures.
-layout: layout-stage-check layout-top-check layout-stage-picture layout-top-picture
+# The stage to its routed views, and the top through placement, with their checks and pictures.
+layout: layout-stage layout-top-check layout-top-picture
 
 .PHONY: layout
 

@@ -1,0 +1,52 @@
+# TOP LAYOUT
+# The top's steps through the same ORFS call as layout.mk, without remaking the stage: the top takes
+# the views that the stage's own run has left, and stops if they are missing.
+TOP_LAYOUT_THREADS ?= 8
+TOP_RESULTS = $(call layout_results,top)
+TOP_WORK = $(call layout_work,top)
+TOP_STAGE_VIEWS := $(STAGE_VIEWS)/mau_stage.lef $(STAGE_VIEWS)/mau_stage.gds \
+  $(foreach corner,slow fast typical,$(STAGE_VIEWS)/mau_stage_$(corner).lib)
+
+top-stage-views:
+	@for view in $(TOP_STAGE_VIEWS); do \
+	  test -f $$view || { echo "missing stage view $$view"; exit 1; }; \
+	done
+
+# DEF AND PICTURE OF A STEP
+# top-def-3_place writes 3_place.def beside 3_place.odb, and top-picture-3_place draws it.
+TOP_PICTURE_STEPS = 3_place 4_cts 5_1_grt 5_route 6_final
+
+define top_step_views
+top-def-$(1): top-stage-views
+	cd $$(TOP_RESULTS) && ODB_FILE=$(1).odb DEF_FILE=$(1).def \
+	  $$(LAYPNR) -exit -no_init $$(FLOW_HOME)/scripts/write_def.tcl > /dev/null
+
+top-picture-$(1): top-def-$(1)
+	$$(call layout_orfs,top,run RUN_SCRIPT=$$(LAYOUT_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_$(1) \
+	  OPENROAD_EXE=$$(OPENROAD) OR_ARGS=-gui QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DEF=$$(TOP_RESULTS)/$(1).def PICTURE_PNG=$$(TOP_WORK)/mau_top_$(1).png) > /dev/null
+
+.PHONY: top-def-$(1) top-picture-$(1)
+endef
+$(foreach step,$(TOP_PICTURE_STEPS),$(eval $(call top_step_views,$(step))))
+
+# SCAN CHAIN FILE
+# The top's chains joined with the stage's, for the flush test.
+top-scan-chains: $(TOP_RESULTS)/scan_chains.tsv $(STAGE_VIEWS)/mau_stage_scan_chains.tsv
+	tclsh $(LAYOUT_ROOT)/flow/mau_top/scan_chain_file.tcl $^ \
+	  $(LAYOUT_BUILD)/mau_top/scan_chains.tsv $(LAYOUT_BUILD)/mau_top/scan_chains.json
+
+# TOP TO GDS
+# The routed top with its final DEF and GDS (the stage's merged), the chain file and both pictures.
+top-layout: top-finish
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(lastword $(MAKEFILE_LIST)) \
+	  top-scan-chains top-picture-3_place top-picture-6_final
+
+# ANY ORFS TARGET
+# For example top-place, or top-do-3_3_place_gp to redo one step from the step before it.
+top-%: layout-top-inputs top-stage-views
+	$(call layout_orfs,top,$*)
+
+top-%: LAYOUT_THREADS = $(TOP_LAYOUT_THREADS)
+
+.PHONY: top-stage-views top-scan-chains top-layout
