@@ -85,8 +85,8 @@ reason = "completion request and its acknowledge, four-phase levels that hold un
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.*", "u_ring_reset_sync.*"]
-reason = "each domain's registered reset, seen by the other to refuse frames and to clear the crossing flags"
+from = ["core_reset_command", "ring_reset"]
+reason = "each domain's registered reset copy, seen by the other to refuse frames and to clear the crossing flags"
 
 # Data held under a request and copied in the first cycle that the synchronized request is seen.
 [[crossing]]
