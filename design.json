@@ -71,7 +71,10 @@
       "+test=ring_reset",
       "+test=ring_frames",
       "+test=token_replay",
-      "+test=mask_change"
+      "+test=mask_change",
+      "+test=conflicts +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=tables +seed=4"
     ]
   },
   "spec": "doc/plan.rst",

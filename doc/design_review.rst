@@ -4,10 +4,10 @@ Kalisz-MAU design review
 
 The plan was read against the requirements by reviewers who had no part in writing it. They worked concrete
 cases through it and recomputed its budgets, and each row below is a fault shown by a failing case. Rows R1
-to R13 come from that review. R14 to R19 come from a second reading of the plan, and R20 to R26 from a reading
-of the specification with its RTL interfaces. Every fix named here is already in the specification or the
-interface specification. A cover marked planned does not exist yet, and the testbench runs named here
-are all present in the testbench.
+to R13 come from that review. R14 to R19 come from a second reading of the plan, R20 to R26 from a reading
+of the specification with its RTL interfaces, and R27 from simulation of the RTL. Every fix named here is
+already in the specification or the interface specification. A cover marked planned does not exist yet, and
+the testbench runs named here are all present in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +224,11 @@ are all present in the testbench.
      - None yet. If the stage's sign-off confirms it, the compare and the increment move into step 9 with
        forwarding from there, which changes no port, latency or ``D``.
      - planned: sign-off timing of mau_stage
+   * - R27
+     - A vector's action has the release bit set in stages 0 and 2. The first release clears its scoreboard
+       entry at position 11, and the second reaches position 29 and finds it clear. An RTL assertion that
+       required a real entry under every release fired on this legal case.
+     - minor
+     - The interface specification states that only the first release on a path frees the entry and later
+       ones have no effect. The RTL behaves so, and the assertion was removed.
+     - testbench run conflicts

@@ -598,6 +598,10 @@ Order and timing at the ports
   cycle T + 42.
 * A vector whose flow has an older vector in flight is diverted and leaves at least 39 cycles later than it
   otherwise would. A third vector of a flow within those 39 cycles holds the ingress until the second returns.
+* An issued vector stops holding back its flow once it has passed the first stage whose action for it has
+  the release bit set. A newer vector of the flow that transfers k cycles after it, with no wait between them,
+  is diverted on its account for k up to 9(s + 1) + 2 when stage s releases, or up to 39 when no stage does,
+  and not for a larger k.
 * With ``egr_ready`` high, the block takes two vectors a cycle as long as no vector's flow index equals that
   of a vector issued in the 39 cycles before.
 * A table command takes one issue cycle of both lanes.
@@ -616,6 +620,9 @@ Where requests meet
        Lane 1 always leaves after lane 0.
    * - A vector whose flow has an issued vector in flight
      - Diverted. It returns to its lane 39 cycles later and leaves after the older vector.
+   * - Release bits in the actions of two or more stages on one vector's path
+     - Only the first release frees the vector's scoreboard entry. The later ones find it freed and have no
+       effect, so newer vectors of the flow are diverted or issued as the first release alone allows.
    * - A vector whose flow has a diverted vector pending
      - Waits with its partner until the diverted vector has returned, then is diverted behind it.
    * - A new vector and a returning replay on one lane

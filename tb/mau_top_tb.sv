@@ -40,6 +40,7 @@ module mau_top_tb;
   // DUT
   logic         core_rst_n = 1'b0;
   logic         ring_rst_n = 1'b0;
+  logic         test_mode = 1'b0;
   logic [1:0]   ing_valid = '0;
   logic [1:0]   ing_ready;
   logic [255:0] ing_data0 = '0;
@@ -61,7 +62,7 @@ module mau_top_tb;
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .ing_valid      (ing_valid),
     .ing_ready      (ing_ready),
     .ing_data0      (ing_data0),
@@ -112,6 +113,10 @@ module mau_top_tb;
   longint core_reset_end_early = 0;   // first edge out of reset under one count
   longint ring_edges = 0;
   bit core_surely_in_reset = 1'b1;
+  bit core_port_seen = 1'b0;          // reset ports at the last edge of their clock
+  bit ring_port_seen = 1'b0;
+
+  longint accept_time [2] = '{0, 0};  // cycle of each lane's last ingress transfer
 
   // egress measurement window
   bit window_open = 1'b0;
@@ -163,7 +168,12 @@ module mau_top_tb;
         report_error($sformatf("cycle %0d: ing_ready high %0d cycles after the core reset, inside the table sweep",
                                now, now - core_reset_end_early));
       end
+      if (test_mode && !core_port_seen && (ing_ready != 2'b00 || egr_valid != 2'b00)) begin
+        report_error($sformatf("cycle %0d: ing_ready %b egr_valid %b with the core reset port low in test mode",
+                               now, ing_ready, egr_valid));
+      end
     end
+    core_port_seen = core_rst_n;
 
     // transfers of this edge, lane 0 first
     for (int lane = 0; lane < 2; lane++) begin
@@ -172,12 +182,15 @@ module mau_top_tb;
           $display("in  %0d lane %0d: %h", now, lane, lane == 0 ? ing_data0 : ing_data1);
         end
         scoreboard.accept(lane, lane == 0 ? ing_data0 : ing_data1, now, ingress_group[lane][0]);
+        accept_time[lane] = now;
         void'(ingress_queue[lane].pop_front());
         void'(ingress_group[lane].pop_front());
       end
     end
+    // A delivery that meets the reset under either count is lost, as are the outputs of a domain whose
+    // registers have not yet taken the reset after power-up.
     for (int lane = 0; lane < 2; lane++) begin
-      if (egr_valid[lane] === 1'b1 && egr_ready[lane]) begin
+      if (!in_reset && egr_valid[lane] === 1'b1 && egr_ready[lane]) begin
         if (verbose) begin
           $display("out %0d lane %0d: %h", now, lane, lane == 0 ? egr_data0 : egr_data1);
         end
@@ -237,7 +250,16 @@ module mau_top_tb;
       if (surely_in_reset && ring_out_valid) begin
         report_error($sformatf("cycle %0d: ring_out_valid high during ring reset", now));
       end
+      if (test_mode && !ring_port_seen && ring_out_valid) begin
+        report_error($sformatf("cycle %0d: ring_out_valid high with the ring reset port low in test mode", now));
+      end
     end
+
+    // In test mode the port resets the node from its next edge on, ahead of the mirror flops.
+    if (test_mode && (!ring_port_seen || !ring_rst_n)) begin
+      in_reset = 1'b1;
+    end
+    ring_port_seen = ring_rst_n;
 
     // receive
     if (verbose && (ring_out_valid !== 1'b0 || ring_in_valid || in_reset)) begin
@@ -429,9 +451,13 @@ module mau_top_tb;
     return vector;
   endfunction
 
-  function automatic void push_vector(int lane, bit [191:0] fields, int group = 0);
-    ingress_queue[lane].push_back(make_vector(fields));
+  function automatic void push_data(int lane, vector_t vector, int group = 0);
+    ingress_queue[lane].push_back(vector);
     ingress_group[lane].push_back(group);
+  endfunction
+
+  function automatic void push_vector(int lane, bit [191:0] fields, int group = 0);
+    push_data(lane, make_vector(fields), group);
   endfunction
 
   function automatic bit [191:0] random_fields();
@@ -515,10 +541,12 @@ module mau_top_tb;
   //   0..7    COUNT on index 0..7, one entry a flow
   //   8..11   METER on index 16..19, one entry a flow
   //   12      ADD on index 20
+  //   13      COUNT on index 21, releasing in stages 0 and 2
   //   200     the miss entry: COUNT on index 100, with profile s in stage s
-  // Entry n releases only in stage n mod 4, so no vector releases its line entry twice. Flows take
-  // profile n mod 4, and stage 2 holds no odd flow, so profile 3 of stage 2 stays free for changes in
-  // mid-traffic.
+  // Entry n below 8 releases only in stage n mod 4. Flows take profile n mod 4, and stage 2 holds no odd
+  // flow but the one of entry 13, so profile 3 of stage 2 stays free for changes in mid-traffic.
+  localparam int DOUBLE_RELEASE_FLOW = 13;
+
   function automatic void write_actions(int stage);
     for (int i = 0; i < 8; i++) begin
       write_action(stage, i, action_entry(32'h0100_0000 * (stage + 1) + 32'(i), i, STATE_COUNT, i % 4 == stage));
@@ -528,15 +556,17 @@ module mau_top_tb;
                                               1'b0));
     end
     write_action(stage, 12, action_entry(32'(17 + stage), 20, STATE_ADD, 1'b0));
+    write_action(stage, DOUBLE_RELEASE_FLOW, action_entry(32'h0D00_0000 + 32'(stage), 21, STATE_COUNT,
+                                                          stage == 0 || stage == 2));
     write_action(stage, 200, action_entry(32'h5A5A_0000 + 32'(stage), 100, STATE_COUNT, 1'b0));
     write_config(stage, ADDR_MISS_POINTER, pointer(stage, 200));
   endfunction
 
   bit [191:0] table_flows[$];
 
-  // Flow n uses action entry n (flow 12 and above entry 12) with profile n mod 4 in every stage, except
-  // that stage 2 holds no flow of an odd number, which takes the miss entry there.
-  task automatic setup_tables(int flow_count = 13);
+  // Flow n uses action entry n, or entry 12 past flow 13, with profile n mod 4 in every stage, except that
+  // stage 2 holds no odd flow but flow 13, so the others take the miss entry there.
+  task automatic setup_tables(int flow_count = 14);
     table_flows.delete();
     find_action_units();
     write_config(15, ADDR_FLOW_KEY_MASK[11:0], 28'h0FF_FFFF);
@@ -550,26 +580,29 @@ module mau_top_tb;
     for (int stage = 0; stage < STAGES; stage++) begin
       for (int f = 0; f < flow_count; f++) begin
         int action_index;
-        if (stage == 2 && f % 2 == 1) begin
+        if (stage == 2 && f % 2 == 1 && f != DOUBLE_RELEASE_FLOW) begin
           continue;
         end
-        action_index = f < 8 ? f : (f < 12 ? f : 12);
+        action_index = f <= DOUBLE_RELEASE_FLOW ? f : 12;
         void'(install_flow(stage, table_flows[f], pointer(f % 4, action_index)));
       end
     end
     wait_ring_idle();
   endtask
 
+  // State indices that the action entries above update.
+  function automatic void counter_indices(ref int indices [$]);
+    indices = '{0, 1, 2, 3, 4, 5, 6, 7, 16, 17, 18, 19, 20, 21, 100};
+  endfunction
+
   // Read every counter that the flows touched, once traffic has left, so the model checks the totals.
   task automatic read_counters();
+    int indices [$];
+    counter_indices(indices);
     for (int stage = 0; stage < STAGES; stage++) begin
-      for (int index = 0; index < 8; index++) begin
-        read_state(stage, index);
+      foreach (indices[i]) begin
+        read_state(stage, indices[i]);
       end
-      for (int index = 16; index < 21; index++) begin
-        read_state(stage, index);
-      end
-      read_state(stage, 100);
     end
     wait_ring_idle();
   endtask
@@ -684,11 +717,13 @@ module mau_top_tb;
 
   // WORKLOAD
   // Distinct flows at two vectors a cycle with egr_ready high. The window starts once the pipeline is
-  // full and ends before the input runs out.
+  // full and ends before the input runs out. Its start and end times bound the activity taken for power.
   task automatic test_workload();
     int window;
     bit [31:0] diverted;
     real rate;
+    realtime window_start;
+    realtime window_end;
     setup_tables();
     window = 1200;
     push_pairs(window + 400, 0, 0, 0, 85);
@@ -697,8 +732,12 @@ module mau_top_tb;
     end
     wait_cycles(100);
     window_open = 1'b1;
+    window_start = $realtime;
     wait_cycles(window);
     window_open = 1'b0;
+    window_end = $realtime;
+    $display("FIGURE steady_start_ns %0d", $rtoi(window_start / 1ns));
+    $display("FIGURE steady_end_ns %0d", $rtoi(window_end / 1ns));
     if (ingress_queue[0].size() == 0 || ingress_queue[1].size() == 0) begin
       report_error("workload input ran out inside the measurement window");
     end
@@ -721,32 +760,47 @@ module mau_top_tb;
   endtask
 
   // RELEASES
-  // A vector sent k cycles after one of its own flow is diverted while the first one's line entry is
-  // still real, that is until the release of its path reaches line position 9(s+1)+2 for stage s, or
-  // until the entry leaves the line at position 39. Each case is checked through DIVERT_COUNT, with k
-  // well away from the boundary.
-  task automatic send_spaced(bit [191:0] fields, int spacing [$]);
+  // A vector that transfers k cycles after an older vector of its flow, with no wait between them, is
+  // decided while the older entry stands at line position k - 1. The entry stays real until the first
+  // release on the older vector's path clears it at position 9(s+1)+2 for stage s, or until it leaves
+  // after position 38. Each case sends its vectors on one lane exactly k cycles apart and counts the
+  // diversions through DIVERT_COUNT.
+  localparam int RELEASE_POSITION [4] = '{11, 20, 29, 38};
+  localparam int LINE_END = 39;
+
+  bit [31:0] divert_seen;
+
+  // A vector pushed at a falling edge transfers at the second rising edge after it, so gaps start at 2.
+  task automatic send_spaced(int lane, bit [191:0] flows [$], int gaps [$]);
     longint count;
-    foreach (spacing[i]) begin
-      count = scoreboard.accepted;
-      push_vector(0, fields, GROUP_HOT);
-      while (scoreboard.accepted == count) begin
-        @(posedge core_clk);
+    longint previous;
+    previous = 0;
+    foreach (flows[i]) begin
+      if (i > 0) begin
+        repeat (gaps[i - 1] - 2) @(negedge core_clk);
       end
-      wait_cycles(spacing[i] - 2);
+      count = scoreboard.accepted;
+      push_vector(lane, flows[i], GROUP_HOT);
+      do begin
+        @(negedge core_clk);
+      end while (scoreboard.accepted == count);
+      if (i > 0 && accept_time[lane] - previous != longint'(gaps[i - 1])) begin
+        report_error($sformatf("cycle %0d: testbench sent vectors %0d cycles apart instead of %0d", now,
+                               accept_time[lane] - previous, gaps[i - 1]));
+      end
+      previous = accept_time[lane];
     end
   endtask
 
-  task automatic check_diversions(string name, bit [191:0] fields, int spacing [$], int expected);
-    bit [31:0] first_count;
-    bit [31:0] last_count;
-    read_divert_count(first_count);
-    send_spaced(fields, spacing);
+  task automatic check_case(string name, int lane, bit [191:0] flows [$], int gaps [$], int expected);
+    bit [31:0] count;
+    send_spaced(lane, flows, gaps);
     wait_drained();
-    read_divert_count(last_count);
-    if (last_count - first_count != expected) begin
-      report_error($sformatf("%s: %0d diversions, expected %0d", name, last_count - first_count, expected));
+    read_divert_count(count);
+    if (count - divert_seen != 32'(expected)) begin
+      report_error($sformatf("%s: %0d diversions, expected %0d", name, count - divert_seen, expected));
     end
+    divert_seen = count;
   endtask
 
   function automatic bit [3:0] release_stages(bit [191:0] fields);
@@ -755,12 +809,33 @@ module mau_top_tb;
     return prediction.releases;
   endfunction
 
+  // Fields with the flow index of fields, whose stage keys miss everywhere.
+  function automatic bit [191:0] missing_twin(bit [191:0] fields);
+    bit [27:0] mask;
+    bit [11:0] target;
+    mask = current_mask();
+    target = flow_index(256'(fields), mask);
+    forever begin
+      bit [191:0] other;
+      other = fields;
+      other[63:0] = {random.next(), random.next()};
+      if (flow_index(256'(other), mask) == target && release_stages(other) == 0) begin
+        return other;
+      end
+    end
+  endfunction
+
   task automatic check_releases();
-    int boundary [5] = '{11, 20, 29, 38, 39};
     bit [191:0] missing;
+    bit [191:0] single [STAGES];
+    bit [191:0] double;
+    bit [191:0] double_twin;
+    bit [11:0] indices [$];
+
     do begin
       missing = random_fields();
     end while (release_stages(missing) != 0);
+    indices.push_back(flow_index(256'(missing), current_mask()));
     for (int stage = 0; stage < STAGES; stage++) begin
       int found;
       found = -1;
@@ -771,30 +846,72 @@ module mau_top_tb;
       end
       if (found < 0) begin
         report_error($sformatf("no flow releases in stage %0d alone", stage));
-        continue;
+        return;
       end
-      check_diversions($sformatf("release in stage %0d, early", stage), table_flows[found],
-                       '{boundary[stage] - 7, 1}, 1);
-      if (stage < 3) begin
-        check_diversions($sformatf("release in stage %0d, late", stage), table_flows[found],
-                         '{boundary[stage] + 8, 1}, 0);
+      single[stage] = table_flows[found];
+      indices.push_back(flow_index(256'(single[stage]), current_mask()));
+    end
+    double = table_flows[DOUBLE_RELEASE_FLOW];
+    if (release_stages(double) != 4'b0101) begin
+      report_error($sformatf("flow %0d releases in stages %b, not in 0 and 2", DOUBLE_RELEASE_FLOW,
+                             release_stages(double)));
+      return;
+    end
+    double_twin = missing_twin(double);
+    indices.push_back(flow_index(256'(double), current_mask()));
+    foreach (indices[i]) begin
+      for (int j = 0; j < i; j++) begin
+        if (indices[i] == indices[j]) begin
+          report_error("flows of the release cases share a flow index");
+          return;
+        end
       end
     end
-    check_diversions("no release, early", missing, '{30, 1}, 1);
-    check_diversions("no release, late", missing, '{52, 1}, 0);
-    check_diversions("no release, third vector behind a ghost", missing, '{5, 5, 1}, 2);
+    read_divert_count(divert_seen);
 
-    // a pointer without its valid bit releases nothing, even where its entry has the release bit
-    write_config(0, ADDR_MISS_POINTER, 32'h0000);
+    // one release, at both sides of each stage's position
+    for (int stage = 0; stage < STAGES; stage++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        check_case($sformatf("release in stage %0d, lane %0d, last diverted", stage, lane), lane,
+                   '{single[stage], single[stage]}, '{RELEASE_POSITION[stage]}, 1);
+        check_case($sformatf("release in stage %0d, lane %0d, first issued", stage, lane), lane,
+                   '{single[stage], single[stage]}, '{RELEASE_POSITION[stage] + 1}, 0);
+      end
+    end
+    check_case("no release, last diverted", 0, '{missing, missing}, '{LINE_END}, 1);
+    check_case("no release, first issued", 1, '{missing, missing}, '{LINE_END + 1}, 0);
+    check_case("no release, third vector behind a ghost", 0, '{missing, missing, missing}, '{5, 5}, 2);
+
+    // Releases in stages 0 and 2 on one path. The first clears the entry, and the second finds it clear
+    // and leaves the entry of a newer vector of the index alone.
+    check_case("two releases, last diverted", 0, '{double, double}, '{RELEASE_POSITION[0]}, 1);
+    check_case("two releases, first issued", 1, '{double, double}, '{RELEASE_POSITION[0] + 1}, 0);
+    check_case("two releases, issued between them", 0, '{double, double}, '{RELEASE_POSITION[1]}, 0);
+    check_case("two releases, issued after both", 1, '{double, double}, '{LINE_END}, 0);
+    check_case("two releases, newer entry kept", 0, '{double, double_twin, double_twin},
+               '{RELEASE_POSITION[0] + 1, RELEASE_POSITION[2] - RELEASE_POSITION[0] + 7}, 1);
+
+    // A miss with an invalid pointer releases nothing, even while the action-data read of the vector
+    // before it, which released, still stands at the SRAM output.
+    for (int stage = 0; stage < STAGES; stage++) begin
+      write_config(stage, ADDR_MISS_POINTER, 32'h0000);
+    end
     wait_ring_idle();
-    check_diversions("invalid miss pointer", missing, '{25, 1}, 1);
-    write_config(0, ADDR_MISS_POINTER, pointer(0, 200));
+    for (int stage = 0; stage < STAGES; stage++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        check_case($sformatf("invalid miss pointer after a release in stage %0d, lane %0d", stage, lane), lane,
+                   '{single[stage], missing, missing}, '{2, RELEASE_POSITION[stage] + 1}, 1);
+      end
+    end
+    for (int stage = 0; stage < STAGES; stage++) begin
+      write_config(stage, ADDR_MISS_POINTER, pointer(stage, 200));
+    end
     wait_ring_idle();
   endtask
 
   // CONFLICTS
-  // Hot flows (the meter owners among them), same-flow pairs and two flows that share one flow index,
-  // among distinct flows whose latency is recorded.
+  // Hot flows (the meter owners and the flow that releases twice among them), same-flow pairs and two
+  // flows that share one flow index, among distinct flows whose latency is recorded.
   task automatic test_conflicts();
     bit [31:0] diverted;
     setup_tables();
@@ -803,6 +920,7 @@ module mau_top_tb;
     hot_flows.push_back(table_flows[8]);
     hot_flows.push_back(table_flows[10]);
     hot_flows.push_back(table_flows[4]);
+    hot_flows.push_back(table_flows[DOUBLE_RELEASE_FLOW]);
     pair_flows.push_back(table_flows[1]);
     pair_flows.push_back(table_flows[11]);
     collide_flows.push_back(table_flows[9]);
@@ -856,6 +974,7 @@ module mau_top_tb;
 
   // TABLES
   task automatic test_tables();
+    int indices [$];
     bit [191:0] shared_first;
     bit [191:0] shared_second;
     bit [191:0] shared_third;
@@ -959,6 +1078,15 @@ module mau_top_tb;
     wait_drained();
     ingress_idle_percent = 0;
 
+    // Counters and meters take random values while no traffic runs, so that their high words and the
+    // carries between the words show in the reads at the end.
+    counter_indices(indices);
+    for (int stage = 0; stage < STAGES; stage++) begin
+      foreach (indices[i]) begin
+        write_state(stage, indices[i], {random.next(), random.next()}, {random.next(), random.next()});
+      end
+    end
+
     // miss pointer and key selection change while no traffic runs, because a configuration write
     // reaches vectors a few cycles ahead of its token
     write_config(3, ADDR_MISS_POINTER, pointer(1, 12));
@@ -974,6 +1102,197 @@ module mau_top_tb;
     read_counters();
     read_state(3, 50);
     read_state(3, 20);
+    wait_ring_idle();
+    check_actions_alone();
+    check_key_crossbar();
+  endtask
+
+  // ACTIONS ALONE
+  // Every miss pointer is cleared and each flow of this part hits in one stage only, so a unit's result
+  // reaches the egress unless a higher unit of its profile writes the same container. In the first three
+  // rounds each unit of a profile writes a container of its own, so that over them every unit of a stage
+  // executes each opcode and writes each container but the sequence number's. In the last two every unit
+  // of a profile writes one container, which only the highest unit may change.
+  localparam int ALONE_ENTRY = 32;
+  localparam int OWN_ROUNDS = 3;
+  localparam int SHARED_ROUNDS = 2;
+  localparam int ALONE_PAIRS = 128;
+
+  bit [191:0] alone_flows[$];
+
+  function automatic void write_alone_profiles(int stage, int round);
+    int containers [7] = '{0, 1, 2, 3, 4, 5, 7};
+    for (int profile = 0; profile < PROFILES; profile++) begin
+      int step;
+      step = profile + 4 * (round % OWN_ROUNDS);
+      for (int unit = 0; unit < model.action_units; unit++) begin
+        bit [3:0] op;
+        int destination;
+        op = 4'(1 + (5 * unit + 7 * stage + 3 * step) % 11);
+        destination = containers[(round < OWN_ROUNDS ? unit + stage + step : stage + step) % 7];
+        write_config(stage, ADDR_PROFILE + 16 * profile + unit,
+                     instruction(op, destination, (3 * unit + step) % 8, (unit + 2 * step + stage + 1) % 8));
+      end
+    end
+  endfunction
+
+  // Vectors of the flows that hit alone, each under a flow index of its own.
+  function automatic void push_alone(int pairs);
+    for (int p = 0; p < pairs; p++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        bit [191:0] fields;
+        fields = distinct_flow(recent_indices, alone_flows[random.below(alone_flows.size())]);
+        recent_indices.push_back(flow_index(256'(fields), current_mask()));
+        if (recent_indices.size() > 100) begin
+          void'(recent_indices.pop_front());
+        end
+        push_vector(lane, fields, GROUP_OTHER);
+      end
+    end
+  endfunction
+
+  // Every configuration register of every stage, and the first profile address past the last unit.
+  task automatic read_configuration();
+    for (int stage = 0; stage < STAGES; stage++) begin
+      for (int i = 0; i < 4; i++) begin
+        void'(command(CMD_CFG_READ, stage, ADDR_KEY_SELECT + 12'(i)));
+      end
+      void'(command(CMD_CFG_READ, stage, ADDR_MISS_POINTER));
+      for (int profile = 0; profile < PROFILES; profile++) begin
+        for (int unit = 0; unit <= model.action_units; unit++) begin
+          void'(command(CMD_CFG_READ, stage, ADDR_PROFILE + 12'(16 * profile + unit)));
+        end
+      end
+      wait_ring_idle();
+    end
+  endtask
+
+  task automatic check_actions_alone();
+    bit [15:0] miss_pointers [2];
+    write_config(3, ADDR_KEY_SELECT, 32'h0302_0100);
+    write_config(3, ADDR_KEY_SELECT + 1, 32'h0706_0504);
+    for (int stage = 0; stage < STAGES; stage++) begin
+      write_config(stage, ADDR_MISS_POINTER, 32'h0000);
+    end
+
+    // two flows for each profile of each stage, with an action-data entry each
+    alone_flows.delete();
+    for (int stage = 0; stage < STAGES; stage++) begin
+      for (int profile = 0; profile < PROFILES; profile++) begin
+        for (int copy = 0; copy < 2; copy++) begin
+          bit [191:0] fields;
+          int entry;
+          entry = ALONE_ENTRY + 8 * stage + 2 * profile + copy;
+          write_action(stage, entry, action_entry(random.next(), 0, STATE_NONE, 1'b0));
+          do begin
+            fields = random_fields();
+          end while (!install_flow(stage, fields, pointer(profile, entry)));
+          alone_flows.push_back(fields);
+        end
+      end
+    end
+    wait_ring_idle();
+
+    for (int round = 0; round < OWN_ROUNDS + SHARED_ROUNDS; round++) begin
+      for (int stage = 0; stage < STAGES; stage++) begin
+        write_alone_profiles(stage, round);
+      end
+      wait_ring_idle();
+      if (round == 0) begin
+        read_configuration();
+      end
+      push_alone(ALONE_PAIRS);
+      wait_drained();
+    end
+
+    // Then one stage at a time misses with a valid pointer, to entry 0x55 in profile 1 and to entry 0xAA
+    // in profile 2, so every stored pointer bit is used at both values. An index bit taken wrong reads
+    // an entry without the immediate and the ADD.
+    miss_pointers = '{pointer(1, 8'h55), pointer(2, 8'hAA)};
+    for (int stage = 0; stage < STAGES; stage++) begin
+      write_action(stage, 8'h55, action_entry(random.next(), 22, STATE_ADD, 1'b0));
+      write_action(stage, 8'hAA, action_entry(random.next(), 23, STATE_ADD, 1'b0));
+    end
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int stage = 0; stage < STAGES; stage++) begin
+        write_config(stage, ADDR_MISS_POINTER, miss_pointers[pattern]);
+        wait_ring_idle();
+        push_pairs(24, 0, 0, 0, 0);
+        wait_drained();
+        write_config(stage, ADDR_MISS_POINTER, 32'h0000);
+      end
+    end
+    for (int stage = 0; stage < STAGES; stage++) begin
+      read_state(stage, 22);
+      read_state(stage, 23);
+    end
+    wait_ring_idle();
+  endtask
+
+  // KEY CROSSBAR
+  // In round r, key byte m of every stage takes vector byte (r + m) mod 28, counting past the sequence
+  // number's bytes 24 to 27, so over 28 rounds each key byte takes each other byte. The vectors of this
+  // part hold 0x55 in every selected byte, or 0xAA, so two flow-cache entries per stage serve every round
+  // and each selected bit is seen at both values. Profile 3 writes nothing, so every stage sees the same
+  // key, and each stage counts its hits of the two keys at state indices 24 and 25.
+  localparam int CROSSBAR_ROUNDS = 28;
+  localparam int CROSSBAR_ENTRY = 64;
+
+  function automatic int crossbar_byte(int round, int key_byte);
+    int slot;
+    slot = (round + key_byte) % CROSSBAR_ROUNDS;
+    return slot < 24 ? slot : slot + 4;
+  endfunction
+
+  task automatic check_key_crossbar();
+    bit [7:0] patterns [2] = '{8'h55, 8'hAA};
+    bit [63:0] ways [2];
+    int buckets [2];
+    for (int stage = 0; stage < STAGES; stage++) begin
+      for (int unit = 0; unit < model.action_units; unit++) begin
+        write_config(stage, ADDR_PROFILE + 48 + unit, 32'h0000);
+      end
+      for (int key = 0; key < 2; key++) begin
+        bit [127:0] pattern_key;
+        pattern_key = {16{patterns[key]}};
+        write_action(stage, CROSSBAR_ENTRY + key, action_entry(random.next(), 24 + key, STATE_ADD, 1'b0));
+        buckets[key] = bucket_hash(pattern_key);
+        ways[key] = flow_way(key_tag(pattern_key), pointer(3, CROSSBAR_ENTRY + key));
+      end
+      if (buckets[0] == buckets[1]) begin
+        write_flow(stage, buckets[0], {ways[1], ways[0]});
+      end else begin
+        write_flow(stage, buckets[0], {64'h0, ways[0]});
+        write_flow(stage, buckets[1], {64'h0, ways[1]});
+      end
+    end
+    for (int round = 0; round < CROSSBAR_ROUNDS; round++) begin
+      for (int stage = 0; stage < STAGES; stage++) begin
+        for (int word = 0; word < 4; word++) begin
+          bit [31:0] value;
+          for (int j = 0; j < 4; j++) begin
+            value[8*j +: 8] = 8'(crossbar_byte(round, 4 * word + j));
+          end
+          write_config(stage, ADDR_KEY_SELECT + 12'(word), value);
+        end
+      end
+      wait_ring_idle();
+      for (int pair = 0; pair < 4; pair++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          vector_t vector;
+          vector = make_vector(random_fields());
+          for (int m = 0; m < 16; m++) begin
+            vector[8 * crossbar_byte(round, m) +: 8] = patterns[(pair + lane) % 2];
+          end
+          push_data(lane, vector, GROUP_OTHER);
+        end
+      end
+      wait_drained();
+    end
+    for (int stage = 0; stage < STAGES; stage++) begin
+      read_state(stage, 24);
+      read_state(stage, 25);
+    end
     wait_ring_idle();
   endtask
 
@@ -1064,6 +1383,18 @@ module mau_top_tb;
     read_state(3, 30);
     wait_ring_idle();
 
+    // entries and counters written before the reset read zero, from the first addresses of the sweep on
+    for (int stage = 0; stage < STAGES; stage++) begin
+      int entries [4] = '{0, 7, DOUBLE_RELEASE_FLOW, 200};
+      foreach (entries[i]) begin
+        void'(command(CMD_AD_READ, stage, entries[i]));
+      end
+      read_state(stage, 0);
+      read_state(stage, 21);
+      read_state(stage, 100);
+    end
+    wait_ring_idle();
+
     // resets at every delay after a read: it is answered from before the reset, from after it, or refused
     refused_reads = 0;
     for (int step = 0; step < 12; step++) begin
@@ -1099,6 +1430,8 @@ module mau_top_tb;
       wait_sweep_over();
     end
 
+    core_reset_in_test_mode();
+
     // tables again, traffic, counters
     setup_tables();
     clear_mix();
@@ -1106,6 +1439,46 @@ module mau_top_tb;
     push_pairs(300, 10, 5, 0);
     wait_drained();
     read_counters();
+  endtask
+
+  // RESETS IN TEST MODE
+  // The reset synchronizers pass their ports straight through, so a domain's outputs drop one edge after its
+  // port falls, and the domain runs as soon as the port rises.
+  task automatic core_reset_in_test_mode();
+    wait_drained();
+    wait_ring_idle();
+    test_mode = 1'b1;
+    push_pairs(60, 10, 0, 0);
+    wait_cycles(40);
+    pulse_core_reset(5);
+    wait_sweep_over();
+    void'(command(CMD_CFG_READ, 15, ADDR_ID[11:0]));
+    push_pairs(40, 10, 0, 0);
+    wait_drained();
+    wait_ring_idle();
+    test_mode = 1'b0;
+  endtask
+
+  task automatic ring_reset_in_test_mode();
+    wait_transmit_idle();
+    wait_ring_idle();
+    test_mode = 1'b1;
+    void'(command(CMD_CFG_READ, 0, ADDR_MISS_POINTER));
+    wait_ring_idle(2000);
+
+    // a reset that cuts a passing frame on ring_out
+    agent.send_passing(4'h4, CMD_FC_WRITE);
+    while (ring_out_valid !== 1'b1) begin
+      @(posedge ring_clk);
+    end
+    repeat (2) @(posedge ring_clk);
+    pulse_ring_reset(2);
+    wait_ring_reset_over();
+    wait_ring_idle(2000);
+
+    first_access_after_ring_reset(1, ADDR_KEY_SELECT);
+    wait_ring_idle(2000);
+    test_mode = 1'b0;
   endtask
 
   // RING RESET
@@ -1220,6 +1593,7 @@ module mau_top_tb;
     agent.send_passing(4'h2, CMD_CFG_WRITE);
     void'(command(CMD_CFG_READ, 3, ADDR_MISS_POINTER));
     wait_ring_idle();
+    ring_reset_in_test_mode();
     wait_drained();
     read_counters();
   endtask
@@ -1355,8 +1729,79 @@ module mau_top_tb;
       report_error($sformatf("a request took %0d cycles under replays", longest));
     end
     wait_drained();
+    check_token_starving();
     print_latencies();
     read_counters();
+  endtask
+
+  // TOKENS UNDER REPLAYS
+  // A stream that diverts one vector in every cycle keeps a replay due in every cycle once it has run D
+  // cycles, so a token can go only after it has starved. For the first D cycles lane 0 takes a fresh flow
+  // and lane 1 the flow issued the cycle before, which it diverts. From then on one vector a cycle, on the
+  // lane that no replay blocks, takes the flow whose replay issued the cycle before and is diverted again.
+  // The schedule holds only while nothing waits. A read sent into the stream must be answered within
+  // STARVING_LIMIT cycles of its frame's start: 2D cycles of waiting, and the ring, the crossings and the
+  // pipeline.
+  localparam int STARVING_LIMIT = 2 * LINE_END + 160;
+  localparam int STREAM_CYCLES = 1000;
+
+  bit stream_running = 1'b0;
+
+  task automatic drive_replay_stream();
+    bit [191:0] fresh [$];
+    bit [191:0] diverted [$];
+    stream_running = 1'b1;
+    for (int i = 0; i <= LINE_END; i++) begin
+      fresh.push_back(other_flow(0));
+    end
+    @(negedge core_clk);
+    push_vector(0, fresh[0], GROUP_HOT);
+    for (int t = 0; t < STREAM_CYCLES; t++) begin
+      @(negedge core_clk);
+      if (t < LINE_END) begin
+        push_vector(0, fresh[t + 1], GROUP_HOT);
+        push_vector(1, fresh[t], GROUP_HOT);
+        diverted.push_back(fresh[t]);
+      end else if (t == LINE_END) begin
+        push_vector(0, fresh[LINE_END], GROUP_HOT);
+        diverted.push_back(fresh[LINE_END]);
+      end else begin
+        push_vector((t / LINE_END) % 2 == 1 ? 0 : 1, diverted[t - LINE_END - 1], GROUP_HOT);
+        diverted.push_back(diverted[t - LINE_END - 1]);
+      end
+    end
+    stream_running = 1'b0;
+  endtask
+
+  task automatic check_token_starving();
+    int window;
+    longint longest;
+    window = agent.window;
+    agent.window = 1;
+    fork
+      drive_replay_stream();
+    join_none
+    wait_cycles(4 * LINE_END);
+    longest = 0;
+    for (int i = 0; i < 3; i++) begin
+      mau_request request;
+      request = command(CMD_AD_READ, i % 4, i);
+      wait_ring_idle();
+      if (request.time_answer - request.time_send > longest) begin
+        longest = request.time_answer - request.time_send;
+      end
+    end
+    $display("longest read under a replay in every cycle: %0d cycles", longest);
+    if (longest > STARVING_LIMIT) begin
+      report_error($sformatf("a read took %0d cycles under a replay in every cycle, more than %0d", longest,
+                             STARVING_LIMIT));
+    end
+    if (!stream_running) begin
+      report_error("the replay stream ended before the reads did");
+    end
+    wait (!stream_running);
+    agent.window = window;
+    wait_drained();
   endtask
 
   // FLOW-KEY MASK
@@ -1390,7 +1835,65 @@ module mau_top_tb;
       report_error("traffic ended before the mask changes did");
     end
     wait_drained();
+    check_drain_edge(wide_mask, narrow_mask);
     read_counters();
+  endtask
+
+  // Fields whose flow index under mask is index.
+  function automatic bit [191:0] fields_with_index(bit [27:0] mask, bit [11:0] index);
+    forever begin
+      bit [191:0] fields;
+      fields = random_fields();
+      if (flow_index(256'(fields), mask) == index) begin
+        return fields;
+      end
+    end
+  endfunction
+
+  // A lone lane 1 vector taken as a mask write starts its drain holds the change back until it has left
+  // the scoreboard. The vector after it has the first one's old flow index under the new mask, so it would
+  // be diverted if the mask changed while the first still stood in the line. The first vector is sent at
+  // every offset from the write's frame, so that one of them reaches the pair register as the drain looks.
+  task automatic check_drain_edge(bit [27:0] first_mask, bit [27:0] second_mask);
+    bit [31:0] first_count;
+    bit [31:0] last_count;
+    read_divert_count(first_count);
+    for (int offset = 0; offset < 40; offset++) begin
+      bit [27:0] old_mask;
+      bit [27:0] new_mask;
+      bit [191:0] first;
+      bit [191:0] second;
+      longint count;
+      mau_request request;
+      old_mask = offset % 2 == 0 ? first_mask : second_mask;
+      new_mask = offset % 2 == 0 ? second_mask : first_mask;
+      do begin
+        first = random_fields();
+      end while (flow_index(256'(first), old_mask) == flow_index(256'(first), new_mask));
+      second = fields_with_index(new_mask, flow_index(256'(first), old_mask));
+      wait_cycles(LINE_END + 6);
+      request = command(CMD_CFG_WRITE, 15, ADDR_FLOW_KEY_MASK[11:0], 128'(new_mask));
+      while (request.time_send == 0) begin
+        @(negedge core_clk);
+      end
+      repeat (offset) @(negedge core_clk);
+      count = scoreboard.accepted;
+      push_vector(1, first, GROUP_OTHER);
+      do begin
+        @(negedge core_clk);
+      end while (scoreboard.accepted == count);
+      while (ing_ready !== 2'b00 && !request.answered) begin
+        @(negedge core_clk);
+      end
+      push_vector(1, second, GROUP_OTHER);
+      wait_ring_idle();
+      wait_drained();
+    end
+    read_divert_count(last_count);
+    if (last_count != first_count) begin
+      report_error($sformatf("%0d vectors diverted across mask changes with no older vector of their index",
+                             last_count - first_count));
+    end
   endtask
 
   // MAIN
