@@ -1,56 +1,72 @@
--- Issue scoreboard, replay queues, tokens and freeze, cycle by cycle.
---
--- Scale and what is left out
--- * Two flow indices, five vectors, one token and one flow-key mask write per run.
--- * Two stages. Stage s writes back and drives its release at line position s + 1,
---   the release transport has its two registers, and the line keeps the relation
---   D = last release position + 1 of the full design, so D = 5 and the replay read
---   starts at position 3. Stage internals are not modeled.
--- * The ingress skid register and the hash pipeline are a delay in front of the pair
---   register and are not modeled, nor is the table sweep after core reset.
+-- SCALE AND WHAT IS LEFT OUT
+-- * Two flow indices and four events per run. An event is an arriving vector, the one
+--   token request or the one flow-key mask write.
+-- * A background vector belongs to a flow outside the two that are checked. It is
+--   always diverted (or issued while a token is starving) and is no longer followed
+--   once it issues. It costs an event and brings the replay banks and the write buffer
+--   into play, which otherwise needs three diverted flows on one lane.
+-- * Two stages, one line position apart. Stage s writes back and drives its release at
+--   position s + 1, the release transport has its two registers, and the line keeps
+--   the relation D = last release position + 1 of the full design, so D = 5 and the
+--   replay read starts at position 3. Stage internals are not modeled. At this spacing
+--   a vector has left the stages before its release clears the line, so two vectors
+--   of one flow are never in the stages together. STAGE_SPACING = 5 covers that case
+--   but takes about four times as long.
+-- * The ingress skid register, the hash pipeline, the table sweep and core reset are
+--   not modeled.
 -- * Token starving may start in any cycle after the token's first, which covers every
 --   threshold of one cycle or more.
--- * Each vector's release stage is chosen when it arrives, independent of its flow,
---   which covers every table content and every table write between two vectors.
--- * A freeze may be requested in any cycle on top of the egress threshold, so every
---   freeze pattern that the egress can cause is covered.
+-- * Each vector is given no release or a release at stage 0 when it arrives,
+--   independent of its flow, which covers every table content and every table write
+--   between two vectors. A release at the last stage is left out. It would only move
+--   the clear of its entry from the tail to the position before it.
+-- * A freeze may be added in any cycle on top of the egress threshold.
+-- * Deadlock is checked as bounded progress: while anything waits, some member is
+--   issued or diverted, a replay or the token issues, or the mask drain ends, within
+--   STALL_LIMIT unfrozen cycles.
 
 const
   FLOW_COUNT: 2;
-  VECTOR_COUNT: 5;
+  EVENT_COUNT: 4;
   TOKEN_COUNT: 1;
   MASK_WRITE_COUNT: 1;
 
   STAGE_COUNT: 2;
-  TRANSPORT: 2;
-  LINE_DEPTH: STAGE_COUNT + TRANSPORT + 1;
-  LAST_STAGE_POSITION: STAGE_COUNT;
+  STAGE_SPACING: 1;                           -- line positions from one stage to the next
+  TRANSPORT: 2;                               -- release transport registers
+  LAST_STAGE_POSITION: 1 + (STAGE_COUNT - 1) * STAGE_SPACING;
+  LINE_DEPTH: LAST_STAGE_POSITION + TRANSPORT + 1;
   READ_POSITION: LINE_DEPTH - 2;
 
   QUEUE_SLOTS: 4;
   FIFO_DEPTH: 4;                              -- freeze latency 2 plus 2 rows
   FREEZE_THRESHOLD: 2;
+  STALL_LIMIT: LINE_DEPTH;
 
 type
   Flow: scalarset(FLOW_COUNT);
-  Sequence: 0..VECTOR_COUNT - 1;
-  Count: 0..VECTOR_COUNT;
+  Sequence: 0..EVENT_COUNT - 1;
+  Count: 0..EVENT_COUNT;
   Lane: 0..1;
   Position: 0..LINE_DEPTH;
   PipePosition: 0..LAST_STAGE_POSITION;
   Stage: 0..STAGE_COUNT - 1;
   ReleaseStage: 0..STAGE_COUNT;               -- 0 none, s + 1 at stage s
+  ReleaseChoice: 0..1;                        -- none or stage 0
   TransportStep: 1..TRANSPORT;
   QueueIndex: 0..QUEUE_SLOTS - 1;
   FifoIndex: 0..FIFO_DEPTH - 1;
   FifoCount: 0..FIFO_DEPTH;
   TokenCount: 0..TOKEN_COUNT;
   MaskCount: 0..MASK_WRITE_COUNT;
+  StallCount: 0..STALL_LIMIT;
+  Arrival: enum { NO_VECTOR, CHECKED_VECTOR, BACKGROUND_VECTOR };
 
   Board: enum { EMPTY, REAL_ENTRY, GHOST_ENTRY };
   Action: enum { NONE, WAIT, ISSUE, DIVERT };
 
   Vector: record
+    background: boolean;
     flow: Flow;
     sequence: Sequence;                       -- arrival order within the flow
     release: ReleaseStage;
@@ -59,6 +75,7 @@ type
   -- one lane of one line position, with the pipeline slot that moves with it
   Entry: record
     board: Board;
+    background: boolean;
     flow: Flow;
     carries: boolean;
     vector: Vector;
@@ -97,6 +114,7 @@ type
   end;
 
   Row: array[Lane] of RowMember;
+  CopyCount: array[Flow] of array[Sequence] of 0..32;
 
 var
   line: array[Position] of array[Lane] of Entry;
@@ -105,9 +123,9 @@ var
   queue: array[Lane] of Queue;
   pair: array[Lane] of Member;
 
-  arrived: array[Flow] of Count;
-  left: array[Flow] of Count;
-  arrived_total: Count;
+  in_flight: array[Flow] of Count;
+  events: Count;
+  stall: StallCount;                          -- undefined while nothing waits
 
   token_requests: TokenCount;
   token_pending: boolean;
@@ -123,11 +141,11 @@ var
   freeze_request: boolean;
   freeze: boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 function stage_position(s: Stage): PipePosition;
 begin
-  return s + 1;
+  return 1 + s * STAGE_SPACING;
 end;
 
 function last_write_back(v: Vector): PipePosition;
@@ -135,7 +153,7 @@ begin
   if v.release = 0 then
     return LAST_STAGE_POSITION;
   end;
-  return v.release;
+  return stage_position(v.release - 1);
 end;
 
 function writes_at(v: Vector; s: Stage): boolean;
@@ -143,15 +161,19 @@ begin
   return v.release = 0 | v.release > s;
 end;
 
-function older(a: Vector; b: Vector): boolean;
+-- a checked vector of the same flow, older than v, that writes back at stage s
+function older_writer(w: Vector; v: Vector; s: Stage): boolean;
 begin
-  return a.flow = b.flow & a.sequence < b.sequence;
+  if w.background then
+    return false;
+  end;
+  return w.flow = v.flow & w.sequence < v.sequence & writes_at(w, s);
 end;
 
 function board_match(f: Flow; kind: Board): boolean;
 begin
   return exists p: Position do exists l: Lane do
-    line[p][l].board = kind & line[p][l].flow = f
+    line[p][l].board = kind & !line[p][l].background & line[p][l].flow = f
   endexists endexists;
 end;
 
@@ -162,7 +184,7 @@ begin
   endexists endexists;
 end;
 
--- an older vector of the flow that still has to write back at stage s
+-- an older vector of v's flow that has not yet passed stage s
 function older_before_stage(v: Vector; s: Stage; limit: Position): boolean;
 var
   found: boolean;
@@ -170,39 +192,42 @@ begin
   found := false;
   for l: Lane do
     if pair[l].valid & !pair[l].done then
-      if older(pair[l].vector, v) & writes_at(pair[l].vector, s) then found := true; end;
+      if older_writer(pair[l].vector, v, s) then found := true; end;
     end;
     for i: QueueIndex do
       if queue[l].bank_word[i].valid then
-        if older(queue[l].bank_word[i].vector, v) & writes_at(queue[l].bank_word[i].vector, s) then found := true; end;
+        if older_writer(queue[l].bank_word[i].vector, v, s) then found := true; end;
       end;
     end;
     if queue[l].write_word.valid then
-      if older(queue[l].write_word.vector, v) & writes_at(queue[l].write_word.vector, s) then found := true; end;
+      if older_writer(queue[l].write_word.vector, v, s) then found := true; end;
     end;
     if queue[l].buffer_word.valid then
-      if older(queue[l].buffer_word.vector, v) & writes_at(queue[l].buffer_word.vector, s) then found := true; end;
+      if older_writer(queue[l].buffer_word.vector, v, s) then found := true; end;
     end;
     if queue[l].read_data.valid then
-      if older(queue[l].read_data.vector, v) & writes_at(queue[l].read_data.vector, s) then found := true; end;
+      if older_writer(queue[l].read_data.vector, v, s) then found := true; end;
     end;
     for p: Position do
       if p < limit & line[p][l].carries then
-        if older(line[p][l].vector, v) & writes_at(line[p][l].vector, s) then found := true; end;
+        if older_writer(line[p][l].vector, v, s) then found := true; end;
       end;
     end;
   end;
   return found;
 end;
 
--- every vector that has arrived and not left is held in exactly one place
-function one_copy_each(): boolean;
-var
-  n: array[Flow] of array[Sequence] of 0..32;
-  procedure count(w: Vector);
-  begin
+procedure count(var n: CopyCount; w: Vector);
+begin
+  if !w.background then
     n[w.flow][w.sequence] := n[w.flow][w.sequence] + 1;
   end;
+end;
+
+-- every checked vector that has arrived and not left is held in exactly one place
+function one_copy_each(): boolean;
+var
+  n: CopyCount;
 begin
   for f: Flow do
     for q: Sequence do
@@ -210,22 +235,22 @@ begin
     end;
   end;
   for l: Lane do
-    if pair[l].valid & !pair[l].done then count(pair[l].vector); end;
+    if pair[l].valid & !pair[l].done then count(n, pair[l].vector); end;
     for i: QueueIndex do
-      if queue[l].bank_word[i].valid then count(queue[l].bank_word[i].vector); end;
+      if queue[l].bank_word[i].valid then count(n, queue[l].bank_word[i].vector); end;
     end;
-    if queue[l].write_word.valid then count(queue[l].write_word.vector); end;
-    if queue[l].buffer_word.valid then count(queue[l].buffer_word.vector); end;
-    if queue[l].read_data.valid then count(queue[l].read_data.vector); end;
+    if queue[l].write_word.valid then count(n, queue[l].write_word.vector); end;
+    if queue[l].buffer_word.valid then count(n, queue[l].buffer_word.vector); end;
+    if queue[l].read_data.valid then count(n, queue[l].read_data.vector); end;
     for p: Position do
-      if line[p][l].carries then count(line[p][l].vector); end;
+      if line[p][l].carries then count(n, line[p][l].vector); end;
     end;
     for i: FifoIndex do
-      if i < fifo_count & fifo[i][l].valid & !fifo[i][l].sent then count(fifo[i][l].vector); end;
+      if i < fifo_count & fifo[i][l].valid & !fifo[i][l].sent then count(n, fifo[i][l].vector); end;
     end;
   end;
   return forall f: Flow do forall q: Sequence do
-    n[f][q] = (left[f] <= q & q < arrived[f] ? 1 : 0)
+    n[f][q] = (q < in_flight[f] ? 1 : 0)
   endforall endforall;
 end;
 
@@ -260,17 +285,16 @@ begin
     & queue_empty(0) & queue_empty(1);
 end;
 
-function everything_done(): boolean;
+function something_waits(): boolean;
 begin
-  return arrived_total = VECTOR_COUNT
-    & forall f: Flow do left[f] = arrived[f] endforall
-    & token_requests = TOKEN_COUNT & !token_pending & tokens_completed = TOKEN_COUNT
-    & mask_writes = MASK_WRITE_COUNT & !hold_ingress;
+  return pair[0].valid | pair[1].valid | token_pending | hold_ingress
+    | !queue_empty(0) | !queue_empty(1);
 end;
 
 procedure clear_entry(var e: Entry);
 begin
   e.board := EMPTY;
+  e.background := false;
   undefine e.flow;
   e.carries := false;
   undefine e.vector;
@@ -297,44 +321,91 @@ begin
   undefine m.vector;
 end;
 
--- INGRESS
-
-procedure arrive(l: Lane; f: Flow; r: ReleaseStage);
+procedure step_down(var w: Vector; f: Flow);
 begin
-  pair[l].valid := true;
-  pair[l].done := false;
-  pair[l].vector.flow := f;
-  pair[l].vector.sequence := arrived[f];
-  pair[l].vector.release := r;
-  arrived[f] := arrived[f] + 1;
-  arrived_total := arrived_total + 1;
-end;
-
-ruleset f0: Flow; r0: ReleaseStage; f1: Flow; r1: ReleaseStage do
-  rule "pair arrives"
-    !pair[0].valid & !pair[1].valid & !hold_ingress & arrived_total + 2 <= VECTOR_COUNT
-  ==>
-  begin
-    arrive(0, f0, r0);
-    arrive(1, f1, r1);
+  if !w.background then
+    if w.flow = f then
+      w.sequence := w.sequence - 1;
+    end;
   end;
 end;
 
-ruleset l: Lane; f: Flow; r: ReleaseStage do
-  rule "one vector arrives"
-    !pair[0].valid & !pair[1].valid & !hold_ingress & arrived_total < VECTOR_COUNT
+-- The oldest vector of flow f has left: number the rest of the flow from 0 again,
+-- so that states that differ only in how many vectors have left are one state.
+procedure renumber(f: Flow);
+begin
+  for l: Lane do
+    if pair[l].valid & !pair[l].done then step_down(pair[l].vector, f); end;
+    for i: QueueIndex do
+      if queue[l].bank_word[i].valid then step_down(queue[l].bank_word[i].vector, f); end;
+    end;
+    if queue[l].write_word.valid then step_down(queue[l].write_word.vector, f); end;
+    if queue[l].buffer_word.valid then step_down(queue[l].buffer_word.vector, f); end;
+    if queue[l].read_data.valid then step_down(queue[l].read_data.vector, f); end;
+    for p: Position do
+      if line[p][l].carries then step_down(line[p][l].vector, f); end;
+    end;
+    for i: FifoIndex do
+      if i < fifo_count & fifo[i][l].valid & !fifo[i][l].sent then step_down(fifo[i][l].vector, f); end;
+    end;
+  end;
+end;
+
+procedure start_wait();
+begin
+  if isundefined(stall) then
+    stall := 0;
+  end;
+end;
+
+-- INGRESS
+
+procedure arrive(l: Lane; kind: Arrival; f: Flow; r: ReleaseStage);
+begin
+  if kind = NO_VECTOR then
+    clear_member(pair[l]);
+    return;
+  end;
+  pair[l].valid := true;
+  pair[l].done := false;
+  if kind = BACKGROUND_VECTOR then
+    pair[l].vector.background := true;
+    undefine pair[l].vector.flow;
+    undefine pair[l].vector.sequence;
+    undefine pair[l].vector.release;
+  else
+    pair[l].vector.background := false;
+    pair[l].vector.flow := f;
+    pair[l].vector.sequence := in_flight[f];
+    pair[l].vector.release := r;
+    in_flight[f] := in_flight[f] + 1;
+  end;
+  events := events + 1;
+  start_wait();
+end;
+
+ruleset kind0: Arrival; f0: Flow; r0: ReleaseChoice; kind1: Arrival; f1: Flow; r1: ReleaseChoice do
+  rule "pair arrives"
+    !pair[0].valid & !pair[1].valid & !hold_ingress
+    & (kind0 != NO_VECTOR | kind1 != NO_VECTOR)
+    & events + (kind0 = NO_VECTOR ? 0 : 1) + (kind1 = NO_VECTOR ? 0 : 1) <= EVENT_COUNT
+    & (kind0 = CHECKED_VECTOR | (f0 = f1 & r0 = 0))
+    & (kind1 = CHECKED_VECTOR | r1 = 0)
   ==>
   begin
-    arrive(l, f, r);
+    arrive(0, kind0, f0, r0);
+    arrive(1, kind1, f1, r1);
   end;
 end;
 
 -- COMMAND UNIT
 
 rule "token request"
-  !token_pending & token_requests < TOKEN_COUNT
+  !token_pending & token_requests < TOKEN_COUNT & events < EVENT_COUNT
 ==>
 begin
+  events := events + 1;
+  start_wait();
   token_pending := true;
   token_waited := false;
   token_requests := token_requests + 1;
@@ -348,26 +419,41 @@ begin
 end;
 
 rule "mask write"
-  !hold_ingress & mask_writes < MASK_WRITE_COUNT
+  !hold_ingress & mask_writes < MASK_WRITE_COUNT & events < EVENT_COUNT
 ==>
 begin
+  events := events + 1;
+  start_wait();
   hold_ingress := true;
   mask_writes := mask_writes + 1;
 end;
 
 -- CLOCK
 
+function head_waits(l: Lane): boolean;
+begin
+  return fifo_count > 0 & fifo[0][l].valid & !fifo[0][l].sent;
+end;
+
+-- A ready without a head member, or an extra freeze while frozen, gives the same
+-- next state as the choice without it, so those choices are skipped.
 ruleset ready0: boolean; ready1: boolean; extra_freeze: boolean do
   rule "clock"
-    true
+    (!ready0 | head_waits(0)) & (!ready1 | head_waits(1)) & (!extra_freeze | !freeze)
   ==>
   var
     ready: array[Lane] of boolean;
+    frozen: boolean;
+    fill: FifoCount;
+    waiting: boolean;
+    progress: boolean;
     next_line: array[Position] of array[Lane] of Entry;
     due: array[Lane] of boolean;
     pending: array[Lane] of boolean;
+    checked: array[Lane] of boolean;
     action: array[Lane] of Action;
     flow: array[Lane] of Flow;
+    same_flow: boolean;
     ghost_hit: boolean;
     pair_holds: boolean;
     token_go: boolean;
@@ -377,22 +463,23 @@ ruleset ready0: boolean; ready1: boolean; extra_freeze: boolean do
     row: Row;
     row_valid: boolean;
     v: Vector;
-    s: Stage;
     clear_position: Position;
   begin
     ready[0] := ready0;
     ready[1] := ready1;
+    frozen := freeze | extra_freeze;
+    fill := fifo_count;
 
     -- EGRESS READ SIDE (never frozen)
     if fifo_count > 0 then
       for l: Lane do
         if ready[l] & fifo[0][l].valid & !fifo[0][l].sent then
           v := fifo[0][l].vector;
-          assert v.sequence >= left[v.flow] "vector leaves twice";
-          assert v.sequence = left[v.flow] "flow order at egress";
-          left[v.flow] := left[v.flow] + 1;
+          assert v.sequence = 0 "flow order at egress";
           fifo[0][l].sent := true;
           undefine fifo[0][l].vector;
+          renumber(v.flow);
+          in_flight[v.flow] := in_flight[v.flow] - 1;
         end;
       end;
       if forall l: Lane do !fifo[0][l].valid | fifo[0][l].sent endforall then
@@ -408,7 +495,9 @@ ruleset ready0: boolean; ready1: boolean; extra_freeze: boolean do
       end;
     end;
 
-    if !freeze then
+    if !frozen then
+      waiting := something_waits();
+      progress := false;
 
       -- EGRESS WRITE AND TOKEN COMPLETION
       row_valid := false;
@@ -449,17 +538,24 @@ ruleset ready0: boolean; ready1: boolean; extra_freeze: boolean do
       for l: Lane do
         due[l] := line[LINE_DEPTH - 1][l].board = GHOST_ENTRY;
         pending[l] := pair[l].valid & !pair[l].done;
+        checked[l] := false;
+        undefine flow[l];
         if pending[l] then
-          flow[l] := pair[l].vector.flow;
-        else
-          undefine flow[l];
+          if !pair[l].vector.background then
+            checked[l] := true;
+            flow[l] := pair[l].vector.flow;
+          end;
         end;
+      end;
+      same_flow := false;
+      if checked[0] & checked[1] then
+        same_flow := flow[0] = flow[1];
       end;
       token_go := token_pending & !due[0] & !due[1];
 
       ghost_hit := false;
       for l: Lane do
-        if pending[l] then
+        if checked[l] then
           if board_match(flow[l], GHOST_ENTRY) then
             ghost_hit := true;
           end;
@@ -471,6 +567,8 @@ ruleset ready0: boolean; ready1: boolean; extra_freeze: boolean do
         action[0] := NONE;
       elsif due[0] | pair_holds then
         action[0] := WAIT;
+      elsif !checked[0] then
+        if token_starving then action[0] := ISSUE; else action[0] := DIVERT; end;
       elsif board_match(flow[0], REAL_ENTRY) then
         if token_starving then action[0] := WAIT; else action[0] := DIVERT; end;
       else
@@ -481,24 +579,23 @@ ruleset ready0: boolean; ready1: boolean; extra_freeze: boolean do
         action[1] := NONE;
       elsif due[1] | pair_holds then
         action[1] := WAIT;
-      elsif pending[0] & flow[1] = flow[0] & (action[0] = WAIT | action[0] = DIVERT) then
+      elsif !checked[1] then
+        if token_starving then action[1] := ISSUE; else action[1] := DIVERT; end;
+      elsif same_flow & (action[0] = WAIT | action[0] = DIVERT) then
         action[1] := WAIT;
-      elsif board_match(flow[1], REAL_ENTRY) | (pending[0] & flow[1] = flow[0] & action[0] = ISSUE) then
+      elsif board_match(flow[1], REAL_ENTRY) | (same_flow & action[0] = ISSUE) then
         if token_starving then action[1] := WAIT; else action[1] := DIVERT; end;
       else
         action[1] := ISSUE;
       end;
 
       -- STATE WRITE-BACK ORDER
-      for p: PipePosition do
-        if p >= 1 then
-          s := p - 1;
-          for l: Lane do
-            if line[p - 1][l].carries then
-              v := line[p - 1][l].vector;
-              if writes_at(v, s) then
-                assert !older_before_stage(v, s, p) "flow order at state write-back";
-              end;
+      for st: Stage do
+        for l: Lane do
+          if line[stage_position(st) - 1][l].carries then
+            v := line[stage_position(st) - 1][l].vector;
+            if writes_at(v, st) then
+              assert !older_before_stage(v, st, stage_position(st)) "flow order at state write-back";
             end;
           end;
         end;
@@ -541,8 +638,11 @@ ruleset ready0: boolean; ready1: boolean; extra_freeze: boolean do
         read_bank[l] := 0;
         if read[l] then
           assert queue[l].bank_word[queue[l].read_pointer].valid "replay read finds its entry";
-          assert queue[l].bank_word[queue[l].read_pointer].vector.flow = line[READ_POSITION][l].flow
-            "replay read finds its entry";
+          v := queue[l].bank_word[queue[l].read_pointer].vector;
+          assert v.background = line[READ_POSITION][l].background "replay read finds its entry";
+          if !v.background then
+            assert v.flow = line[READ_POSITION][l].flow "replay read finds its entry";
+          end;
           read_bank[l] := queue[l].read_pointer % 2;
         end;
         if queue[l].read_data.valid then
@@ -554,22 +654,35 @@ ruleset ready0: boolean; ready1: boolean; extra_freeze: boolean do
       for l: Lane do
         clear_entry(next_line[0][l]);
         if due[l] then
+          progress := true;
           assert queue[l].read_data.valid "replay data ready when due";
-          assert queue[l].read_data.vector.flow = line[LINE_DEPTH - 1][l].flow "replay data ready when due";
-          next_line[0][l].board := REAL_ENTRY;
-          next_line[0][l].flow := queue[l].read_data.vector.flow;
-          next_line[0][l].carries := true;
-          next_line[0][l].vector := queue[l].read_data.vector;
-        elsif action[l] = ISSUE | action[l] = DIVERT then
-          next_line[0][l].flow := flow[l];
-          if action[l] = ISSUE then
+          v := queue[l].read_data.vector;
+          assert v.background = line[LINE_DEPTH - 1][l].background "replay data ready when due";
+          if !v.background then
+            assert v.flow = line[LINE_DEPTH - 1][l].flow "replay data ready when due";
             next_line[0][l].board := REAL_ENTRY;
+            next_line[0][l].flow := v.flow;
+            next_line[0][l].carries := true;
+            next_line[0][l].vector := v;
+          end;
+        elsif action[l] = ISSUE then
+          if checked[l] then
+            next_line[0][l].board := REAL_ENTRY;
+            next_line[0][l].flow := flow[l];
             next_line[0][l].carries := true;
             next_line[0][l].vector := pair[l].vector;
-          else
-            next_line[0][l].board := GHOST_ENTRY;
           end;
+        elsif action[l] = DIVERT then
+          next_line[0][l].board := GHOST_ENTRY;
+          if checked[l] then
+            next_line[0][l].flow := flow[l];
+          else
+            next_line[0][l].background := true;
+          end;
+        end;
+        if action[l] = ISSUE | action[l] = DIVERT then
           pair[l].done := true;
+          progress := true;
         end;
       end;
 
@@ -604,8 +717,8 @@ ruleset ready0: boolean; ready1: boolean; extra_freeze: boolean do
           clear_word(queue[l].bank_word[queue[l].read_pointer]);
           queue[l].read_pointer := (queue[l].read_pointer + 1) % QUEUE_SLOTS;
         end;
-        -- An empty queue restarts at entry 0; the banks are alike, so this only
-        -- renames them and keeps equal states equal.
+        -- An empty queue restarts at entry 0. The banks are alike, so this only
+        -- renames them, and it keeps equal states equal.
         if queue_empty(l) then
           queue[l].write_pointer := 0;
           queue[l].read_pointer := 0;
@@ -620,6 +733,7 @@ ruleset ready0: boolean; ready1: boolean; extra_freeze: boolean do
       end;
       token_row[0] := token_go;
       if token_go then
+        progress := true;
         token_pending := false;
         token_waited := false;
         token_starving := false;
@@ -639,7 +753,7 @@ ruleset ready0: boolean; ready1: boolean; extra_freeze: boolean do
 
       -- RETURNING REPLAYS
       for l: Lane do
-        if due[l] then
+        if due[l] & line[0][l].carries then
           assert live_count(line[0][l].flow) = 1 "returning replay meets a live entry";
           assert !real_entry_behind_head(line[0][l].flow) "returning replay meets a real entry";
         end;
@@ -654,13 +768,26 @@ ruleset ready0: boolean; ready1: boolean; extra_freeze: boolean do
       -- FLOW-KEY MASK DRAIN
       if hold_ingress & drained() then
         hold_ingress := false;
+        progress := true;
+      end;
+
+      -- PROGRESS
+      if something_waits() then
+        if waiting & !progress then
+          assert stall < STALL_LIMIT "progress within the stall limit";
+          stall := stall + 1;
+        else
+          stall := 0;
+        end;
+      else
+        undefine stall;
       end;
 
     end;
 
     -- FREEZE GENERATOR (never frozen)
     freeze := freeze_request;
-    freeze_request := fifo_count >= FREEZE_THRESHOLD | extra_freeze;
+    freeze_request := fill >= FREEZE_THRESHOLD;
   end;
 end;
 
@@ -696,10 +823,10 @@ begin
     clear_member(pair[l]);
   end;
   for f: Flow do
-    arrived[f] := 0;
-    left[f] := 0;
+    in_flight[f] := 0;
   end;
-  arrived_total := 0;
+  events := 0;
+  undefine stall;
   token_requests := 0;
   token_pending := false;
   token_waited := false;
@@ -725,5 +852,37 @@ invariant "one live vector per flow"
 invariant "no lost or duplicated vector"
   one_copy_each();
 
-liveness "everything leaves"
-  everything_done();
+-- COVERAGE
+
+cover "write buffer in use"
+  exists l: Lane do queue[l].buffer_word.valid endexists;
+
+cover "replays due on both lanes"
+  line[LINE_DEPTH - 1][0].board = GHOST_ENTRY & line[LINE_DEPTH - 1][1].board = GHOST_ENTRY;
+
+cover "both lanes diverted together"
+  line[0][0].board = GHOST_ENTRY & line[0][1].board = GHOST_ENTRY;
+
+cover "member waits on a ghost"
+  exists l: Lane do
+    pair[l].valid & !pair[l].done & !pair[l].vector.background
+    & board_match(pair[l].vector.flow, GHOST_ENTRY)
+  endexists;
+
+cover "token waits for a replay"
+  token_pending & token_waited;
+
+cover "token starving"
+  token_starving;
+
+cover "mask drain with a ghost in the line"
+  hold_ingress & exists p: Position do exists l: Lane do line[p][l].board = GHOST_ENTRY endexists endexists;
+
+cover "replay read data held by a freeze"
+  freeze & exists l: Lane do queue[l].read_data.valid endexists;
+
+cover "one egress member held"
+  fifo_count > 0 & fifo[0][0].valid & fifo[0][1].valid & fifo[0][0].sent != fifo[0][1].sent;
+
+cover "egress threshold freeze"
+  freeze & fifo_count >= FREEZE_THRESHOLD;
