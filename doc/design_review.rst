@@ -5,9 +5,8 @@ Kalisz-MAU design review
 The plan was read against the requirements by reviewers who had no part in writing it. They worked concrete
 cases through it and recomputed its budgets, and each row below is a fault shown by a failing case. Rows R1
 to R13 come from that review. R14 to R19 come from a second reading of the plan, R20 to R26 from a reading
-of the specification with its RTL interfaces, and R27 from simulation of the RTL. Every fix named here is
-already in the specification or the interface specification. A cover marked planned does not exist yet, and
-the testbench runs named here are all present in the testbench.
+of the specification with its RTL interfaces, R27 from simulation of the RTL and R28 from the Murphi models. Every fix named here is
+already in the specification or the interface specification, and every cover named here exists.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +51,7 @@ the testbench runs named here are all present in the testbench.
      - Frames are separated by an idle cycle and their length follows from the command. After a reset the node
        discards words until it sees an idle cycle, and every node drops a frame that ends short.
      - * testbench run ring_reset
-       * planned: Murphi message model
+       * Murphi ring model
    * - R5
      - The core raises a completion, then a core reset clears the request and its data before the ring samples
        them, and the node returns zero or mixed data as a read's answer. A ring reset during an open command
@@ -80,7 +79,7 @@ the testbench runs named here are all present in the testbench.
      - Each reset port feeds a two-flop synchronizer, and the registered domain reset gates the domain's ready
        and valid outputs. The reset ports get a written ``set_max_delay`` and ``set_false_path -hold``.
      - * testbench runs core_reset and ring_reset
-       * planned: sign-off timing of mau_top
+       * sign-off timing of mau_top
    * - R8
      - At 56% a stage of 16,600 um2 leaves 4,521 um2 beside 4,775 um2 of macros, while 5,300 scan flops
        (1,932 um2), the crossbars, hashes, taps and hold buffers already take about 3,000 um2 before the action
@@ -88,16 +87,16 @@ the testbench runs named here are all present in the testbench.
      - serious
      - The first cut is a stage of 108 x 168 um and an outline of 620 x 205 um, derived in the specification.
        Trial synthesis sets the final stage size at 56%, and the outline follows.
-     - * planned: trial synthesis cell count
-       * placed utilization script
+     - * trial synthesis cell count
+       * utilization script on the routed stage
    * - R9
      - The stage's own IR run feeds its whole M6 straps, while in the top it draws current only where M9
        crosses them, so about 0.7% of strap drop between via stacks falls in neither run.
      - serious
      - The top's M8 straps lie over the stage's M6 power pins at the same pitch with via stacks along the
        overlap, and the stage's own run takes its sources at those stack points.
-     - * planned: sign-off IR drop at both levels
-       * planned: IR sum script
+     - * sign-off IR drop at both levels
+       * IR sum script
    * - R10
      - Five vectors of one flow on each lane count 5 in each lane's bank, so a read returns 5 instead of 10,
        and a meter refills at its rate in each lane.
@@ -112,7 +111,7 @@ the testbench runs named here are all present in the testbench.
      - Each way's pointer has a valid bit, and after a core reset each stage clears its tables in a sweep
        while ``ing_ready`` stays low.
      - * testbench run core_reset
-       * planned: four-state reset simulation
+       * four-state reset check of the RTL and both final netlists
    * - R12
      - The flow-cache macro has no write mask, so writing way 1 of a bucket zeroes way 0.
      - minor
@@ -124,7 +123,7 @@ the testbench runs named here are all present in the testbench.
        against 14,000.
      - minor
      - The size table is itemized, and trial synthesis reports each level against the requirements' figure.
-     - planned: trial synthesis cell count
+     - trial synthesis cell count
    * - R14
      - Each egress lane had its own FIFO. With ``egr_ready[1]`` low, a flow's vector on lane 0 leaves before an
        older vector of the same flow waiting on lane 1.
@@ -154,7 +153,7 @@ the testbench runs named here are all present in the testbench.
        command dropped by a core reset completes as DROPPED and is answered REFUSED. A completion arriving after
        a ring reset is discarded, and no new command crosses until it has.
      - * testbench runs core_reset and ring_reset
-       * planned: Murphi message model
+       * Murphi ring model
    * - R18
      - A table write accepted just after a core reset is executed and answered DONE, then erased by the sweep.
      - serious
@@ -191,7 +190,7 @@ the testbench runs named here are all present in the testbench.
      - The receiver's acknowledge on both crossings, like the sender's request, is cleared only when both
        domains are in reset, so each handshake completes exactly once.
      - * testbench runs core_reset and ring_reset
-       * planned: Murphi message model
+       * Murphi ring model
    * - R23
      - A and B of one flow arrive as a pair, A issues without a release and B is diverted. In B's decision
        cycle A's entry still stands at position ``D - 1`` beside B's ghost, so a check of the replay against
@@ -221,9 +220,9 @@ the testbench runs named here are all present in the testbench.
        stateful unit reached the write register 67 ps early without wires and missed by 15 ps on its own
        layout estimate.
      - serious, estimated
-     - None yet. If the stage's sign-off confirms it, the compare and the increment move into step 9 with
-       forwarding from there, which changes no port, latency or ``D``.
-     - planned: sign-off timing of mau_stage
+     - The forwarding compares moved one step earlier and the upper-word increment into step 9, which changes
+       no port, latency or ``D``. The routed stage then met setup with 34.7 ps to spare at SS.
+     - sign-off timing of mau_stage
    * - R27
      - A vector's action has the release bit set in stages 0 and 2. The first release clears its scoreboard
        entry at position 11, and the second reaches position 29 and finds it clear. An RTL assertion that
@@ -232,3 +231,13 @@ the testbench runs named here are all present in the testbench.
      - The interface specification states that only the first release on a path frees the entry and later
        ones have no effect. The RTL behaves so, and the assertion was removed.
      - testbench run conflicts
+   * - R28
+     - A ring reset ends while the core's synchronized copy still shows it, and a core reset then counts as a
+       reset of both domains and clears a completion the ring is about to copy. Or both resets overlap so
+       briefly that the core leaves reset still seeing a request the ring has withdrawn, and copies undefined
+       data.
+     - serious
+     - None in the RTL. The specification sets two rules on the chip's reset sequence: a reset of both domains
+       holds both ports low together for at least 30 ns, and otherwise the two ports' edges lie at least 20 ns
+       apart. Under these rules the Murphi ring model finds no error.
+     - Murphi ring model, under the two rules

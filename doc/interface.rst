@@ -587,7 +587,8 @@ The node
   more than 11 words is forwarded as its first 11 words.
 * ``ring_out`` carries at least one idle cycle after each frame, and exactly one while passing words are
   queued. A response starts only when no passing word is queued or arriving and the output was idle in the
-  cycle before, so it never cuts a passing frame.
+  cycle before, so it never cuts a passing frame. A pending response therefore needs three idle cycles of
+  ``ring_in`` in a row. The host must leave such a gap on the ring within the time it allows for an answer.
 
 Order and timing at the ports
 =============================

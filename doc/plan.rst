@@ -679,8 +679,9 @@ Resets
 
 Each reset port feeds a ``mau_reset_sync`` in the top. The domain is in reset from two or three of its clock
 edges after the port falls until two or three edges after it rises, and the registered output resets the
-domain synchronously. The stages take the core reset from one more register, placed near each stage, so all
-four leave reset together one cycle after the top. ``ing_ready``, ``egr_valid`` and ``ring_out_valid`` are
+domain synchronously through one level of registered copies, one for each region of the die (issue section,
+egress, command unit, each stage, ring node), so no reset net crosses the die inside a cycle. All copies switch
+in the same cycle, so the top and the four stages leave reset together. ``ing_ready``, ``egr_valid`` and ``ring_out_valid`` are
 gated by their domain's reset right before the port, so no port accepts or offers a transfer while the logic
 behind it is in reset. A reset pulse must be longer than one period of its domain's clock, so that the
 synchronizer samples it at least once. In ``test_mode``
@@ -690,8 +691,13 @@ Two flags track the command in flight. The ring node's outstanding flag is set w
 and cleared when its completion is copied. The core's accepted flag is set when it copies a command and
 cleared when the completion handshake ends. A ring reset while the outstanding flag is set marks the command
 stale. These flags, the stale mark and the handshake registers of both crossings are cleared only when both
-domains are in reset at once. Each side learns of the other's reset through a synchronizer, so a full reset
-must hold both ports low together for at least 30 ns.
+domains are in reset at once. Each side learns of the other's reset through a synchronizer, so the chip's
+reset sequence must keep two rules, which the message model found necessary (section Model checking):
+
+* A reset of both domains holds both ports low together for at least 30 ns, so that both sides clear their
+  flags and each synchronizer shows the cleared levels before either reset ends.
+* Otherwise the edges of the two reset ports lie at least 20 ns apart, more than a synchronizer's delay and one
+  cycle of each clock, so that neither side takes the other's reset for a reset of both.
 
 Core reset alone
 ----------------
@@ -756,7 +762,8 @@ Test
 
 The flops are ``SDFH`` scan flops. Each stage has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``), which
 the RTL ties off and the layout stitches. The top has sixteen core chains, chain ``4s + c`` running through
-top registers and then stage ``s``'s chain ``c``, and one ring chain from ``scan_ring_in`` to
+stage ``s``'s chain ``c`` and then top registers, so each stage's scan inputs stay on the top's ports as in the
+RTL, and one ring chain from ``scan_ring_in`` to
 ``scan_ring_out``. No chain crosses between the domains. A core chain holds about 1,700 flops (1,325 of a
 stage and about 380 of the top), the ring chain about 1,400, so one load takes about 17 us at 100 MHz. In
 ``shift`` every clock gate opens through ``scan_en`` and the reset synchronizers pass their ports.
@@ -764,12 +771,53 @@ stage and about 380 of the top), the ring chain about 1,400, so one load takes a
 Model checking
 ==============
 
-The issue rules, replays, tokens, freeze and the mask-write drain are a protocol of their own, so they are
-model-checked in Murphi before their RTL, at the smallest size at which requests collide. The issue model
-follows the scoreboard line, the replay queues, the pair rules, a token and a mask write cycle by cycle, with
-two stages, two flow indices and five vectors, and keeps the relation ``D`` = last release position + 1.
-A message model of frames through the node, the frame FIFO and both crossings with their flags, with a reset
-of either domain at any point, is planned. The models check order, data and deadlock.
+The issue rules, replays, tokens, freeze and the mask-write drain are a protocol of their own, and so are the
+ring frames with the two crossings, so both are model-checked in Murphi at the smallest size at which requests
+collide (``make model``, outside CI, about 3 minutes on two threads).
 
-The findings of ``make model``, the decisions the models forced and what each model leaves out are recorded in
-this section once they have run.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - Model
+     - Scale
+     - States
+     - Time
+   * - Issue pipeline
+     - Two lanes, two flow indices and vectors of other flows that are always diverted, four events (vector,
+       token or mask write) a run, two stages, D = 5, replay read at D - 2, a row FIFO of four rows
+     - 1,260,501
+     - 42 s
+   * - Ring and crossings
+     - Three requests with tags, passing and unknown frames, short and long frames, a frame FIFO of 2 and a bypass
+       of 4 words, both four-phase crossings with free synchronizer delays, two resets of either domain
+     - 13,359,380
+     - 130 s
+
+The issue model checks per-flow order at every state write-back and at egress, one live vector per flow, no
+lost or duplicated vector, that a returning replay meets no live entry, the replay banks and the write buffer,
+one completion per token, and progress within D unfrozen cycles while anything waits. The ring model checks one
+response per accepted request with its own tag and kind and never another request's data, no answer to a
+request from before a ring reset, one command in the core at a time, passing frames forwarded in order and
+whole, the bypass bound, and that every request settles. A word that a state does not expect is an error. Each
+check was seen to fail on a planted bug.
+
+What the models found:
+
+* The replay assertion as first written (no real entry anywhere in the line) fires on a legal pair of one
+  flow with no release: the lane 0 member still sits in the last slot when its partner returns. The assertion
+  now covers the slots before the last, where the model proves it.
+* A pair that waits while a mask write drains the block deadlocks, because the drain waits for the front end.
+  The drain holds only ``ing_ready`` low, and the pair already taken is decided as usual.
+* An acknowledge that its own domain's reset clears lets the receiver copy a command, or a completion, twice.
+  Both acknowledges survive a reset of their own domain.
+* Clearing the crossing flags when both domains are in reset races with the synchronizers. The reset sequence
+  rules of section Resets close it; the RTL relies on them.
+* A response waits for three idle cycles of ``ring_in`` in a row. A host must leave such a gap within the time
+  it allows for an answer; a ring saturated by passing frames holds responses back.
+
+What the models leave out: core reset and the sweep in the issue model, the ingress skid and hash stages, a
+release at the last stage, word contents other than kind and tag, real frame lengths and hop values. A run
+with the stages far enough apart that two vectors of one flow are in them together (5,182,806 states, 266 s)
+and one with three flows (3,164,060 states, 225 s) passed once and are too slow for ``make model``. The egress
+FIFO depth is only weakly covered, because two flows never fill it quickly.
