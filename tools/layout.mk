@@ -56,9 +56,9 @@ $(eval $(call layout_inputs,stage,$(LAYOUT_BUILD)/mau_stage/layout/flow.sha))
 $(eval $(call layout_inputs,top))
 
 # ORFS follows the files of its steps, not the hooks and settings they read, so a changed
-# script or setting of the stage redoes its layout from the netlist.
+# script or setting of the stage redoes its layout from the netlist. The picture script changes no layout.
 $(LAYOUT_BUILD)/mau_stage/layout/flow.sha: FORCE
-	$(call content_stamp,$(wildcard $(LAYOUT_ROOT)/flow/mau_stage/* $(LAYOUT_ROOT)/flow/*.tcl),$(LAYOUT_DONT_USE))
+	$(call content_stamp,$(filter-out %/picture.tcl,$(wildcard $(LAYOUT_ROOT)/flow/mau_stage/* $(LAYOUT_ROOT)/flow/*.tcl)),$(LAYOUT_DONT_USE))
 
 .PHONY: layout-stage-inputs layout-top-inputs layout-stage-abstract
 

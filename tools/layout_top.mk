@@ -14,7 +14,7 @@ top-stage-views:
 
 # DEF AND PICTURE OF A STEP
 # top-def-3_place writes 3_place.def beside 3_place.odb, and top-picture-3_place draws it.
-TOP_PICTURE_STEPS = 3_place 4_cts 5_1_grt 5_route 6_final
+TOP_PICTURE_STEPS = 3_place 4_cts 5_1_grt 5_2_route 5_route 6_final
 
 define top_step_views
 top-def-$(1): top-stage-views
@@ -37,10 +37,11 @@ top-scan-chains: $(TOP_RESULTS)/scan_chains.tsv $(STAGE_VIEWS)/mau_stage_scan_ch
 	  $(LAYOUT_BUILD)/mau_top/scan_chains.tsv $(LAYOUT_BUILD)/mau_top/scan_chains.json
 
 # TOP TO GDS
-# The routed top with its final DEF and GDS (the stage's merged), the chain file and both pictures.
+# The routed top with its final DEF and GDS (the stage's merged), the chain file, and pictures
+# of the placed top, the routed top before fill and the final top.
 top-layout: top-finish
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(lastword $(MAKEFILE_LIST)) \
-	  top-scan-chains top-picture-3_place top-picture-6_final
+	$(MAKE) --no-print-directory top-scan-chains \
+	  top-picture-3_place top-picture-5_2_route top-picture-6_final
 
 # ANY ORFS TARGET
 # For example top-place, or top-do-3_3_place_gp to redo one step from the step before it.
