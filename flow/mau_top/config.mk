@@ -6,11 +6,11 @@ export DESIGN_NICKNAME = mau_top
 export PLATFORM        = asap7
 
 # NETLIST AND CONSTRAINTS
-# The stage is a black box in the netlist. Its placed abstract and timing views come from the
+# The stage is a black box in the netlist. Its abstract, timing views and GDS come from the
 # stage's own run.
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/mau_top/synth/mau_top.v
 export SDC_FILE            ?= $(PROJECT_DIR)/constraints/mau_top.sdc
-STAGE_VIEWS ?= $(PROJECT_DIR)/build/mau_stage/views
+export STAGE_VIEWS ?= $(PROJECT_DIR)/build/mau_stage/views
 
 # LIBRARIES
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -21,13 +21,15 @@ export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(STAGE_VIEWS)
 export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(STAGE_VIEWS)/mau_stage_slow.lib
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(STAGE_VIEWS)/mau_stage_fast.lib
-export GDS_ALLOW_EMPTY  = fake.*
+export ADDITIONAL_GDS   = $(STAGE_VIEWS)/mau_stage.gds
+export GDS_ALLOW_EMPTY ?= fake.*
 
 # FLOORPLAN
 # The outline follows from the stage's size and these regions (um): see the floorplan hook.
 export TOP_WEST_REGION   = 135
 export TOP_EAST_REGION   = 25
 export STAGE_CHANNEL     = 8
+export STAGE_NORTH_HALO  = 2.16
 export CORE_MARGIN       = 1.08
 export MACRO_ROWS_HALO_X = 0
 export MACRO_ROWS_HALO_Y = 0.54
@@ -35,9 +37,18 @@ export MACRO_PLACE_HALO  = 4.32 0
 export PRE_FLOORPLAN_TCL  = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/regions.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(PROJECT_DIR)/flow/macro_halos.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL        = $(LEVEL_DIR)/scan_chains.tcl
+
+# SCAN
+# Where the top's flops stand in each core chain: before_stage or after_stage. Behind the stage,
+# each core chain leaves the stage's scan_out pin for the top's own flops and ends at the top's
+# scan_out port, so the netlist's direct tie from the stage pin to the port is cut and the
+# sign-off netlist keeps the RTL's port drivers as scan-only logic (top layout record, run J).
+export SCAN_TOP_RUN ?= after_stage
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER     = M2
@@ -50,3 +61,21 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 export SKIP_REPORT_METRICS    = 1
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/report_placed.tcl
+
+# CLOCK TREE
+# A tree of BUFx12f with its skew bounded. The stages' clock pins carry their own insertion delay
+# in their timing views, which the builder takes into the balance. Timing is repaired behind the
+# tree once the constraints are read again.
+export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -max_skew 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(LEVEL_DIR)/after_tree.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# ROUTING
+# Hold is repaired again on the extracted routes, with a smaller margin than after the tree.
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_repair.tcl
+export ROUTED_HOLD_MARGIN    = 4
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl

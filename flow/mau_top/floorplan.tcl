@@ -5,12 +5,12 @@
 # Height: a third of the width, but at least enough that the stages and a north band of wires
 # stay below the north tenth, which the strip revision gives up.
 #
-# With the first full stage (die 116.154 x 164.16 um):
-#   width   135 + 4 x 116.154 + 3 x 8 + 25 = 648.616 um, so 12,012 sites = 648.648 um of core
-#           and 650.808 um of die
-#   height  650.808 / 3 = 216.94 um, so 796 rows = 214.92 um of core and 217.08 um of die
-#   strip   the north tenth starts at 195.37 um and the stages end at 165.24 um, which leaves a
-#           north band of 30 um after the strip
+# With the routed stage of 112.536 x 170.1 um:
+#   width   135 + 4 x 112.536 + 3 x 8 + 25 = 634.144 um, so 11,744 sites = 634.176 um of core
+#           and 636.336 um of die
+#   height  636.336 / 3 = 212.11 um, so 778 rows = 210.06 um of core and 212.22 um of die
+#   strip   the north tenth starts at 191.00 um and the stages end at 171.18 um, which leaves a
+#           north band of 19.8 um after the strip
 
 set west_region $::env(TOP_WEST_REGION)
 set east_region $::env(TOP_EAST_REGION)
@@ -58,3 +58,9 @@ puts [format "Top outline: stage %.3f x %.3f um, die %.3f x %.3f um (%.2f:1)" \
   $stage_width $stage_height $die_width $die_height [expr { $die_width / $die_height }]]
 puts [format "Top outline: stages end at %.3f um, north tenth from %.3f um" \
   [expr { $margin + $stage_height }] [expr { 0.9 * $die_height }]]
+
+# LOGIC AS SYNTHESIZED
+# Repairs size, buffer and move cells but keep the synthesized logic and pin order. With logic
+# rebuilt in the ingress hashes and skid, the proof of the routed netlist against the RTL left
+# 139 registers undecided.
+set_opt_config -keep_logic 1

@@ -2,7 +2,9 @@
 # u_stage0 to u_stage3 from west to east along the south core edge, after the west region,
 # with channels of STAGE_CHANNEL between them. Each stage's halo covers half of each channel, so
 # the channels get no rows and no M5 or M6 straps: they carry the lane buses straight across on
-# M6, and rows that narrow would get no taps.
+# M6, and rows that narrow would get no taps. The halo also reaches STAGE_NORTH_HALO over the
+# stage's north edge, whose pins are small M5 shapes: without it the top's M5 straps ended on
+# some of them and the router, denied M5, shorted M6 into the stage.
 
 set west_region $::env(TOP_WEST_REGION)
 set channel $::env(STAGE_CHANNEL)
@@ -33,7 +35,8 @@ foreach name [lsort -dictionary $stage_names] {
   set inst [$block findInst $name]
   place_macro -macro_name $name -location [list $x $core_bottom] -orientation R0
   set half_channel [expr { round($channel / 2 * $dbu) }]
-  odb::dbBox_create $inst $half_channel 0 $half_channel 0
+  set north_halo [expr { round($::env(STAGE_NORTH_HALO) * $dbu) }]
+  odb::dbBox_create $inst $half_channel 0 $half_channel $north_halo
   set x [expr { $x + [[$inst getMaster] getWidth] / double($dbu) + $channel }]
 }
 

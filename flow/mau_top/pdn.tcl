@@ -50,37 +50,47 @@ puts [format "Strap phases: pitch %.3f um, first %s at %.3f um, the other %.3f u
   $pitch $first $offset $gap]
 
 # STANDARD CELL GRID
-# Rails on M1 and M2, M5 and M6 straps over the top's own regions, and a mesh of M8 and M9 over
-# the die. The stages' halos keep the M5 and M6 straps out of the channels, which leaves the
-# lane tracks there free. M7 carries no straps, since it is the top's highest signal layer: the
-# top's M6 straps lie a quarter pitch off the M8 straps, and M5 meets M8 by small stacks where
-# they cross, not by stacks along a whole strap that would close M7 to vertical wires.
+# Rails on M1 and M2, M5 and M6 straps over the top's own regions, M7 straps and a mesh of M8
+# and M9 over the die. The stages' halos keep the M5 and M6 straps out of the channels, which
+# leaves the lane tracks there free. The top's M6 straps lie a quarter pitch off the M8 straps.
+# The deck allows M6 and M7 shapes no wider than 0.64 um across their direction, so no stack
+# may land on the 1.6 um M8 straps from M6: M5 and the M6 straps reach M8 through narrow M7
+# straps, with stacks only where these cross, and each net's M7 strap recurs every
+# two pitches to leave M7 mostly to vertical wires.
 set m6_width 0.288
+set m7_width 0.288
+set m7_offset 1.35
 set m8_width 1.6
 set m9_width 1.6
-set m9_pitch [expr { 2 * $pitch }]
-define_pdn_grid -name top -voltage_domains CORE
+set wide_pitch [expr { 2 * $pitch }]
+# The M9 straps are the block's supply pins, where the chip's grid feeds it.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 1.0
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing [expr { $gap - $m6_width }] \
   -pitch $pitch -offset [expr { $offset + $pitch / 4 }] -starts_with $first
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr { $pitch - $m7_width }] \
+  -pitch $wide_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr { $gap - $m8_width }] \
   -pitch $pitch -offset $offset -starts_with $first
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr { $m9_pitch / 2 - $m9_width }] \
-  -pitch $m9_pitch -offset [expr { $pitch / 2 }]
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr { $pitch - $m9_width }] \
+  -pitch $wide_pitch -offset [expr { $pitch / 2 }]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
-# The M6 to M7 cuts of a stack would stand 34 nm apart and the M8 to M9 cuts break the wire
-# rules at pdngen's own pitch, so both get a wider cut pitch.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+# pdngen's own cut pitch leaves 34 nm between V6 cuts where the deck wants 45, and its M8 to M9
+# arrays break the wire rules, so these get wider cut pitches.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # STAGE GRIDS
+# The stages' M6 supply pins lie under the M8 straps of their net and meet them through the M7
+# straps, so each pin has a stack at every M7 strap of its net that crosses it.
 define_pdn_grid -name stages -voltage_domains CORE -macro -cells mau_stage
-add_pdn_connect -grid stages -layers {M6 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid stages -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # SRAM GRIDS
 define_pdn_grid -name srams -voltage_domains CORE -macro -orient {R0 MY MX R180} \

@@ -41,18 +41,35 @@ proc nearest_tracks { wanted tracks } {
 }
 
 # WEST AND EAST EDGES
-# Ready pins sit beside their lane's valid pin, at the height of the stage's token pin.
+# Each data bit sits at the height of its stage pin, so it runs straight across the die. The
+# valid and ready pins of both lanes sit together in the middle of each edge's data pins, where
+# the ingress skid and the egress row control are placed: ing_ready is combinational from
+# registers of the issue section and has only the output budget for its way to the pin. They
+# take their tracks first, and the data bits the nearest tracks left.
+proc middle_height { block stage prefix } {
+  set heights {}
+  foreach lane {0 1} {
+    for { set bit 0 } { $bit < 256 } { incr bit } {
+      lappend heights [stage_pin_height $block $stage "$prefix$lane\[$bit\]"]
+    }
+  }
+  set heights [lsort -real $heights]
+  return [lindex $heights [expr { [llength $heights] / 2 }]]
+}
+
+set west_middle [middle_height $block u_stage0 in_data]
+set east_middle [middle_height $block u_stage3 out_data]
 set west_pins {}
 set west_heights {}
 set east_pins {}
 set east_heights {}
 foreach lane {0 1} {
   lappend west_pins "ing_valid\[$lane\]" "ing_ready\[$lane\]"
-  lappend west_heights [stage_pin_height $block u_stage0 "in_valid\[$lane\]"] \
-    [stage_pin_height $block u_stage0 "in_token\[$lane\]"]
+  lappend west_heights $west_middle $west_middle
   lappend east_pins "egr_valid\[$lane\]" "egr_ready\[$lane\]"
-  lappend east_heights [stage_pin_height $block u_stage3 "out_valid\[$lane\]"] \
-    [stage_pin_height $block u_stage3 "out_token\[$lane\]"]
+  lappend east_heights $east_middle $east_middle
+}
+foreach lane {0 1} {
   for { set bit 0 } { $bit < 256 } { incr bit } {
     lappend west_pins "ing_data$lane\[$bit\]"
     lappend west_heights [stage_pin_height $block u_stage0 "in_data$lane\[$bit\]"]
