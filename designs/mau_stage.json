@@ -59,7 +59,10 @@
       "+test=ring_reset",
       "+test=ring_frames",
       "+test=token_replay",
-      "+test=mask_change"
+      "+test=mask_change",
+      "+test=conflicts +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=tables +seed=4"
     ],
     "inc": []
   },

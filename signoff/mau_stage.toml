@@ -63,3 +63,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the four chains, which the RTL leaves as tied-off ports"
+
+# POWER
+# The workload's steady state with egr_ready high, between the two times that the run prints.
+[power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
