@@ -43,6 +43,41 @@ top-layout: top-finish
 	$(MAKE) --no-print-directory top-scan-chains \
 	  top-picture-3_place top-picture-5_2_route top-picture-6_final
 
+# TOP HAND-OFF VIEWS
+# The routed top's LEF, pin file and a Liberty view for each corner, each written in a session with
+# that corner alone loaded and from constraints without the driving-cell lines (flow/abstract.tcl),
+# then its netlist, parasitics, constraints and GDS with the stages' merged.
+TOP_VIEWS = $(LAYOUT_BUILD)/mau_top/views
+
+top-views: top-stage-views
+	test -f $(TOP_RESULTS)/6_final.odb
+	rm -f $(TOP_VIEWS)/mau_top.lef
+	for corner in $(LAYOUT_CORNERS); do \
+	  $(call layout_orfs,top,run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/abstract.tcl CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=abstract_$$corner VIEWS_DIR=$(TOP_VIEWS) VIEW_SOURCE=6_final) > /dev/null || exit 1; \
+	done
+	cd $(TOP_RESULTS) && \
+	  cp 6_final.v $(TOP_VIEWS)/mau_top.v && \
+	  cp 6_final.spef $(TOP_VIEWS)/mau_top.spef && \
+	  cp 6_final.sdc $(TOP_VIEWS)/mau_top.sdc && \
+	  cp 6_final.gds $(TOP_VIEWS)/mau_top.gds
+	ls -l $(TOP_VIEWS)
+
+# TOP CLOCK TREE
+# Skew and insertion delay of the routed top at each corner, with the stages' clock pins timed by
+# their views, on the top's extracted parasitics.
+top-clock: top-def-6_final
+	status=0; for corner in slow fast typical; do \
+	  CLOCK_DEF=$(TOP_RESULTS)/6_final.def CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    CLOCK_SDC=constraints/mau_top.func.sdc CLOCK_CORNER=$$corner \
+	    EXTRA_LEFS=$(STAGE_VIEWS)/mau_stage.lef EXTRA_LIBS=$(STAGE_VIEWS)/mau_stage_$$corner.lib \
+	    $(OPENROAD) -exit -no_init $(LAYOUT_ROOT)/scripts/clock_tree.tcl \
+	    > $(TOP_WORK)/clock_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(CLOCK|core_clk|ring_clk|  macro)' $(TOP_WORK)/clock_$$corner.log; \
+	done; exit $$status
+
+.PHONY: top-views top-clock
+
 # ANY ORFS TARGET
 # For example top-place, or top-do-3_3_place_gp to redo one step from the step before it.
 top-%: layout-top-inputs top-stage-views
