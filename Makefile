@@ -167,12 +167,13 @@ check-flow: $(STAGE_PLACED_DEF)
 .PHONY: checks check-utilization check-channels check-vt-share check-ir check-bench-figures check-flow
 
 # SIGN-OFF
-# Both levels to GDS, the stage's sign-off first since the top takes its views, then the top's base revision,
+# Both levels to GDS with their hand-off views and clock measurements, the stage's sign-off first since the
+# top takes its views, then the top's base revision,
 # then the project's own checks. Each step runs whatever the steps before it left, and the target fails if any
 # of them does. The strip revision is not part of this target.
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory layout-stage top-finish top-def-6_final || status=1; \
+	$(MAKE) --no-print-directory layout-stage top-layout top-def-6_final top-views top-clock || status=1; \
 	$(SIGNOFF) run signoff/mau_stage.toml --out $(STAGE_SIGNOFF) || status=1; \
 	$(SIGNOFF) run signoff/mau_top.toml -D variant=base --out $(TOP_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \

@@ -21,6 +21,7 @@ export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(STAGE_VIEWS)
 export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(STAGE_VIEWS)/mau_stage_slow.lib
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(STAGE_VIEWS)/mau_stage_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(STAGE_VIEWS)/mau_stage_typical.lib
 export ADDITIONAL_GDS   = $(STAGE_VIEWS)/mau_stage.gds
 export GDS_ALLOW_EMPTY ?= fake.*
 
