@@ -64,11 +64,13 @@ top-views: top-stage-views
 	ls -l $(TOP_VIEWS)
 
 # TOP CLOCK TREE
-# Skew and insertion delay of the routed top at each corner, with the stages' clock pins timed by
-# their views, on the top's extracted parasitics.
+# Skew and insertion delay of the routed top at each corner, on the top's extracted parasitics. A
+# stage's clock pin counts with the stage's own mean insertion delay at that corner added.
 top-clock: top-def-6_final
 	status=0; for corner in slow fast typical; do \
-	  CLOCK_DEF=$(TOP_RESULTS)/6_final.def CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  inside=$$(sed -n 's/^core_clk at '$$corner': .* mean \([0-9.]*\) ps.*/\1/p' $(call layout_work,stage)/clock_$$corner.log); \
+	  test -n "$$inside" || { echo "no stage insertion delay at $$corner"; exit 1; }; \
+	  BLOCK_INSERTION=mau_stage=$$inside CLOCK_DEF=$(TOP_RESULTS)/6_final.def CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef \
 	    CLOCK_SDC=constraints/mau_top.func.sdc CLOCK_CORNER=$$corner \
 	    EXTRA_LEFS=$(STAGE_VIEWS)/mau_stage.lef EXTRA_LIBS=$(STAGE_VIEWS)/mau_stage_$$corner.lib \
 	    $(OPENROAD) -exit -no_init $(LAYOUT_ROOT)/scripts/clock_tree.tcl \
