@@ -5,7 +5,7 @@ proc give_up { words } {
 
 # SETTINGS
 # CLOCK_DEF, CLOCK_SDC and CLOCK_CORNER (slow, fast or typical) are required. CLOCK_SPEF, EXTRA_LEFS,
-# EXTRA_LIBS, SKEW_LIMIT_PS and MACRO_OFFSET_LIMIT_PS are optional. The script exits 1 when the tree misses a
+# EXTRA_LIBS, BLOCK_INSERTION, SKEW_LIMIT_PS and MACRO_OFFSET_LIMIT_PS are optional. The script exits 1 when the tree misses a
 # limit and 2 when it can't be measured.
 foreach name { CLOCK_DEF CLOCK_SDC CLOCK_CORNER } {
   if { ![info exists ::env($name)] } {
@@ -31,6 +31,19 @@ if { [info exists ::env(MACRO_OFFSET_LIMIT_PS)] } {
   set macro_limit $::env(MACRO_OFFSET_LIMIT_PS)
 }
 
+# A hardened block's registers are clocked after its pin by the block's own tree. BLOCK_INSERTION gives
+# that mean insertion delay for each block master (mau_stage=189.3), as the same script measured it on the
+# block, and a block pin is held to the flops' mean with it added.
+set block_insertion [dict create]
+if { [info exists ::env(BLOCK_INSERTION)] } {
+  foreach entry $::env(BLOCK_INSERTION) {
+    if { ![regexp {^([^=]+)=([-0-9.]+)$} $entry -> master delay] } {
+      give_up "cannot read BLOCK_INSERTION entry '$entry'"
+    }
+    dict set block_insertion $master $delay
+  }
+}
+
 # VIEWS
 # The kit's cells of all three thresholds at the corner, the SRAM macros, and whatever else the level needs.
 set flow_home [expr { [info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow" }]
@@ -42,7 +55,9 @@ foreach flavour { R L SL } {
   lappend lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
   lappend libs {*}[glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_${flavour}VT_${tag}_nldm_*.lib*]
 }
+set kit_macros {}
 foreach macro [glob -nocomplain -tails -directory $platform/lef fakeram*.lef fakeregfile*.lef] {
+  lappend kit_macros [file rootname $macro]
   lappend lefs $platform/lef/$macro
   lappend libs $platform/lib/NLDM/[file rootname $macro].lib
 }
@@ -104,7 +119,14 @@ foreach clock [all_clocks] {
     set latency [expr { ($early + $late) / 2.0 }]
     set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
     if { $inst != "NULL" && [[$inst getMaster] isBlock] } {
-      lappend macros [list [get_full_name $pin] $latency]
+      set master [[$inst getMaster] getName]
+      set inside 0.0
+      if { [dict exists $block_insertion $master] } {
+        set inside [dict get $block_insertion $master]
+      } elseif { $master ni $kit_macros } {
+        give_up "no insertion delay given for block $master (BLOCK_INSERTION)"
+      }
+      lappend macros [list [get_full_name $pin] [expr { $latency + $inside }] $inside]
     } else {
       lappend flops [list [get_full_name $pin] $latency]
     }
@@ -125,7 +147,7 @@ foreach clock [all_clocks] {
   if { [info exists ::env(CLOCK_LATENCIES)] } {
     set table [open $::env(CLOCK_LATENCIES) w]
     foreach entry [concat $sorted $macros] {
-      puts $table [format "%s\t%.2f" {*}$entry]
+      puts $table [format "%s\t%.2f" {*}[lrange $entry 0 1]]
     }
     close $table
   }
@@ -134,9 +156,10 @@ foreach clock [all_clocks] {
     incr failures
   }
   foreach entry [lsort -index 0 $macros] {
-    lassign $entry pin latency
+    lassign $entry pin latency inside
     set offset [expr { $latency - $mean }]
-    puts [format "  macro %-50s %7.1f ps, %+6.1f ps from the flops' mean" $pin $latency $offset]
+    set note [expr { $inside != 0.0 ? [format " (%.1f ps inside)" $inside] : "" }]
+    puts [format "  macro %-50s %7.1f ps, %+6.1f ps from the flops' mean%s" $pin $latency $offset $note]
     if { abs($offset) > $macro_limit } {
       puts [format "CLOCK FAIL %s %+.1f ps from the flops' mean at %s, over %g ps" $pin $offset $corner $macro_limit]
       incr failures
