@@ -8,3 +8,7 @@
 
 set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
 set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
+
+# The shared constraints bound every core to ring path by one core period, and that bound outranks the
+# multicycle above. The same ten periods apply from both ports into the ring domain.
+set_max_delay -ignore_clock_latency 9430 -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
