@@ -451,6 +451,50 @@ about 10,000 um2 of macros and cells. The west, east and south pins keep their c
 revisions every west and east pin lies below 184.5 um less the core margin. The north pins move down with the
 edge in their order. The top keeps its netlist and constraints and is placed again.
 
+As built
+--------
+
+The first full pass left these sizes (run records 001, 003 and 004). Both levels are larger than estimated
+in cells, while their cell area is close to the estimate, because the average cell is small.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Plan
+     - Built
+   * - Stage, synthesized cells at six units
+     - 24,000
+     - 31,584
+   * - Top, synthesized cells
+     - 14,000 to 15,100
+     - 26,576
+   * - Stage core (um)
+     - 108 x 168
+     - 110.376 x 167.940
+   * - Stage outline (um)
+     -
+     - 112.536 x 170.100
+   * - Stage utilization
+     - 56%
+     - 56.43%
+   * - Channel between stages (um)
+     - 8
+     - 8.04
+   * - Top outline (um)
+     - 620 x 205
+     - 636.336 x 212.220
+   * - Stage origins (um)
+     -
+     - x = 136.080, 256.656, 377.184, 497.712, y = 1.088
+
+The stage core is 2.4 um wider than derived above because the cell area grew by 1.13 from the netlist to routing,
+and its core width is rounded so that both lane columns sit on the M5 tracks alike. The outline
+grew with the stage. Its height is a third of its width, as planned, so the north band above the stages is
+41 um wide, 19.8 um of it below the north tenth. The stages end at 171.188 um and their halo
+at 173.348 um, below the north tenth (190.998 um).
+
 Buffers and queues
 ------------------
 
@@ -764,8 +808,8 @@ The flops are ``SDFH`` scan flops. Each stage has four chains (``scan_in[3:0]`` 
 the RTL ties off and the layout stitches. The top has sixteen core chains, chain ``4s + c`` running through
 stage ``s``'s chain ``c`` and then top registers, so each stage's scan inputs stay on the top's ports as in the
 RTL, and one ring chain from ``scan_ring_in`` to
-``scan_ring_out``. No chain crosses between the domains. A core chain holds about 1,700 flops (1,325 of a
-stage and about 380 of the top), the ring chain about 1,400, so one load takes about 17 us at 100 MHz. In
+``scan_ring_out``. No chain crosses between the domains. A core chain holds about 2,017 flops (1,505 of a
+stage and about 512 of the top), the ring chain 1,281, so one load takes about 20 us at 100 MHz. In
 ``shift`` every clock gate opens through ``scan_en`` and the reset synchronizers pass their ports.
 
 Model checking
