@@ -98,7 +98,7 @@ TOP_FINAL_DEF ?= $(TOP_SIGNOFF)/layout/final.def
 STAGE_PARASITICS ?= $(STAGE_SIGNOFF)/parasitics
 TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
 STAGE_CHAIN_TABLE ?= $(call layout_results,stage)/scan_chains.tsv
-TOP_CHAIN_TABLE ?= $(call layout_results,top)/scan_chains.tsv
+TOP_CHAIN_TABLE ?= $(LAYOUT_BUILD)/mau_top/scan_chains.tsv
 CHECK_STAGE_LEF ?= $(STAGE_VIEWS)/mau_stage.lef
 CHECK_STAGE_LIB ?= $(STAGE_VIEWS)/mau_stage_slow.lib
 WORKLOAD_LOG ?= $(TOP_SIGNOFF)/bench/run.test=workload.log
