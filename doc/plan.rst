@@ -469,7 +469,7 @@ in cells, while their cell area is close to the estimate, because the average ce
      - 31,584
    * - Top, synthesized cells
      - 14,000 to 15,100
-     - 26,576
+     - 26,568
    * - Stage core (um)
      - 108 x 168
      - 110.376 x 167.940

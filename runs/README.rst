@@ -1,0 +1,127 @@
+Runs
+====
+
+One row for each run that decided something. Slack is in ps at SS for setup and at FF for hold; figures marked
+(flow) are the layout's own estimate, the others sign-off's. Each record gives the paths or report lines, the
+cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 8 8 14 8 24
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - synthesis, stage (001)
+     - netlist
+     - -78 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 31,590 cells, 9,114 um2
+   * - synthesis, top (001)
+     - netlist
+     - -13 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26,572 cells, 10,428 um2
+   * - first placement, stage (002)
+     - global placement
+     - +28.1 (flow)
+     - 0
+     - n/a
+     - placer 0.099
+     - n/a
+     - 116.2 x 164.2 um, 57.4%
+   * - first placement, top (002)
+     - global placement
+     - -2067.8 (flow)
+     - -1,055,000
+     - n/a
+     - placer 0.100
+     - n/a
+     - 650.8 x 217.1 um
+   * - stage A (003)
+     - detailed route
+     - +12.1 (flow)
+     - 0
+     - +8.1 (flow)
+     - 1 edge
+     - 500
+     - 5,515 um2 cells, 59.65%
+   * - stage B (003)
+     - detailed route
+     - +11.2 (flow)
+     - 0
+     - +6.0 (flow)
+     - 1 edge
+     - 272
+     - not measured
+   * - stage C (003)
+     - GDS, sign-off
+     - +34.0
+     - 0
+     - +5.6
+     - 1 edge
+     - 0
+     - 5,575 um2 cells, 56.18%
+   * - stage D (003)
+     - GDS, sign-off
+     - +34.7
+     - 0
+     - +9.1
+     - 2 edges
+     - 0
+     - 5,620 um2 cells, 56.43%
+   * - top H (004)
+     - GDS, sign-off
+     - pass
+     - 0
+     - pass
+     - not recorded
+     - fail
+     - not measured
+   * - top I (004)
+     - GDS, sign-off
+     - +109
+     - 0
+     - +5.7
+     - not recorded
+     - 0
+     - not measured
+   * - top J (004)
+     - GDS, sign-off
+     - not run whole
+     - n/a
+     - n/a
+     - not recorded
+     - n/a
+     - not measured
+   * - top K (004)
+     - GDS, sign-off
+     - -176.5 (flow)
+     - -180,669 (flow)
+     - +9.8 (flow)
+     - not recorded
+     - not run
+     - not measured
+   * - top L (004)
+     - GDS, sign-off
+     - +103.2
+     - 0
+     - +6.4
+     - 5 edges, free tracks
+     - 0
+     - 636.3 x 212.2 um, 40,358 cells, 6,339 um2
+
+Records 005 (RTL freeze) and 006 (mutation survivors) decided no layout. ``signoff-excerpts.rst`` holds the
+verdict lines of the last whole sign-off of each level and the project checks' summary lines, and
+``signoff.csv`` the figures that sign-off recorded.

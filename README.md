@@ -1,0 +1,128 @@
+# Kalisz-MAU
+
+Kalisz-MAU is the match-action pipeline of an 800G SmartNIC, built in ASAP7 for 1.06 GHz (943 ps) at SS. It
+takes up to two 256-bit header vectors a cycle from the parser, hashes each vector's flow key to a 12-bit flow
+index, holds back a vector whose flow still has an older vector in flight (a scoreboard with replay queues),
+and issues the rest into four identical match-action stages, each with a flow cache, action units and a
+stateful unit. A 16-bit register ring on its own clock carries configuration and table commands. The stage is
+hardened once and placed four times. The top holds the issue section, the egress, the command unit and the
+ring node, with four replay SRAMs. The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
+are in [doc/interface.rst](doc/interface.rst), and the chip's view of the block is in
+[doc/integration.rst](doc/integration.rst).
+
+![Routed mau_top, 636 x 212 um: the issue section and replay SRAMs in the west, four stages, the egress in the east](doc/images/mau_top.png)
+
+*The routed top of run 004 L, drawn by `flow/picture.tcl` (`make top-layout`), without the supply nets.*
+
+## Status
+
+Both levels are routed to GDS and signed off: `signoff run` gives **SIGNOFF PASS** for `mau_stage` and for
+`mau_top` (revision `base`), in both modes, and every project check passes. The RTL is frozen. The strip
+revision of the top is not built yet. The figures below come from the layouts and runs of commit 0d60065, in
+which the inputs of both layouts are those of this commit; the verdict lines and check outputs are in
+[runs/signoff-excerpts.rst](runs/signoff-excerpts.rst), and the run table is [runs/README.rst](runs/README.rst).
+
+## Targets and results
+
+Sign-off's figures are at SS for setup and FF for hold, in both modes; the rest come from the project's checks
+(`make checks`, `make layout-stage`, `make top-clock`). Runs are named by their record in `runs/`.
+
+| Target | Limit | `mau_stage` | `mau_top` | Run |
+|---|---|---|---|---|
+| Clock, `core_clk` | 943 ps at SS | setup +34.7 ps | setup +103.2 ps | 003 D, 004 L |
+| Hold | met at FF | +9.1 ps | +6.4 ps | 003 D, 004 L |
+| Flat timing, both netlists, both modes | met at SS and FF | setup +34.0 ps, hold +6.2 ps (worst of all four) | | 004 L |
+| Sustained throughput | 2.0 vectors a cycle | | 2.00 | workload run |
+| Latency, ingress to egress | at most 48 cycles | | 42 cycles | workload run |
+| Issue decision | one cycle | | met, +175.3 ps | 004 L |
+| Partition utilization | 56% | 56.43% | | 003 D |
+| Channel between stages | at most 10 um | | 8.04 um | 004 L |
+| SLVT share | at most 35% | 4.42% | 1.39% | 003 D, 004 L |
+| Static drop, stage and top added | at most 3% a rail | 0.81% | 1.92% (sum 2.72%) | 003 D, 004 L |
+| Clock skew (project's script) | at most 45 ps | 17.6 ps | 27.9 ps | 003 D, 004 L |
+| Cells, synthesized | 24,000 a stage, about 14,000 top | 31,584 (over) | 26,568 (over) | 001 |
+| Power, workload's steady window | reported | 75.6 mW | 356.7 mW (SRAMs at 4 mW) | 003 D, 004 L |
+| Line and branch coverage | at least 90% | 100% / 100% | 99.27% / 99.29% | sign-off |
+| Mutants caught | sign-off's bar | 30 of 30, control 18 of 20 | 30 of 30, control 18 of 20 | 006 |
+| Scan chains flushed | every chain | 4 | 16 core and 1 ring | 003 D, 004 L |
+| Outline | plan 620 x 205 um | 112.536 x 170.100 um | 636.336 x 212.220 um | 004 L |
+
+## Closed and open
+
+Closed: the specification, interface and review table; the Murphi models and the reference model; the RTL at
+full size; the testbench with twelve runs; constraints for both modes at both levels; synthesis, floorplan,
+scan, clock trees, routing and GDS of both levels; hand-off views from the Makefile; whole sign-off of both
+levels with SIGNOFF PASS; the project checks; coverage and mutants in CI; RTL freeze.
+
+Open, and known weaknesses:
+
+* **Sizes over the plan.** A stage synthesizes to 31,584 cells at six action units (the least allowed) against
+  24,000, and the top to 26,568 against about 14,000. Nothing was added or cut to reach the figures; the cell
+  area is close to the estimate, because the average cell is small (run record 001).
+* **Reset sequence.** Clearing the crossing flags when both domains are in reset races with the
+  synchronizers. The RTL relies on two rules for the chip's reset sequence (specification, section Resets;
+  design review R28), which the ring model checks; no RTL check enforces them.
+* **Responses on a saturated ring.** A response waits for three idle cycles of `ring_in`, so passing traffic
+  without such gaps holds it back indefinitely (design review R25).
+* **SRAM views.** The SRAMs have typical timing views only, so every path through them is an estimate, and
+  their power is the 4 mW each that the specification assumes.
+* **Not judged by the kit.** ASAP7 has no antenna rules, no metal fill rules and no LVS deck: sign-off's
+  antenna check is not applicable, the rows hold filler and decap cells only, and LVS traces the GDS's metal
+  to the cells' pins without extracting devices.
+* **Static drop.** The top's drop of 1.92% is close to its 2% share, and it was computed with every M9 strap
+  as a source, since no bump map exists yet.
+* **Stage mutants.** The stage is tested only through the top, so two stage mutants that need the lanes to
+  carry different tokens survive its mutation run (run record 006).
+* **Strip revision.** The second floorplan revision, which cedes the north tenth, is not built. The stages
+  already lie below that tenth.
+
+## RTL freeze
+
+The RTL is frozen at the tree of `rtl/` in commit f53d1cf (record in [runs/005-rtl-freeze.rst](runs/005-rtl-freeze.rst)).
+A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
+
+## Building and testing
+
+The test command, which CI runs from `.ci/run` on a clean checkout, is
+
+    make ci
+
+It runs the testbench, coverage and mutants at both levels through the sign-off command, the four-state reset
+simulation of the RTL, the stage through global placement with its flow check, equivalence of that netlist with
+the RTL, the early sign-off of both levels and the floorplan check of the placed stage. It took 16 minutes on
+15 cores.
+
+| Command | What it does |
+|---|---|
+| `make sim` | The twelve testbench runs |
+| `make model` | The Murphi models of the issue pipeline and of the ring (outside CI, about 3 minutes) |
+| `make synth` | Both levels, with cells by unit and threshold |
+| `make layout-stage` | The stage to GDS with its checks, clock measurement and views |
+| `make top-layout top-views top-clock` | The top to GDS with the stages' GDS merged, its views and clock measurement |
+| `make signoff` | Both levels from the RTL to GDS, sign-off of both, then `make checks` |
+| `make checks` | The project's own checks on the signed-off layouts |
+
+`make` needs these tools on the machine:
+
+* `signoff`, the sign-off command, which judges every level. Only its `SIGNOFF PASS` counts as signed off.
+* The synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), with
+  their versions and which step each runs.
+* OpenROAD and the ORFS flow scripts (`FLOW_HOME`, default `/opt/orfs/flow`), with the ASAP7 platform.
+* Verilator, Python 3, and Rumur for `make model`.
+
+`build/` holds every result and is not committed.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | The RTL, one module per file |
+| `tb/` | The self-checking top-level testbench |
+| `model/` | The transaction-level reference model, the Murphi models and the SRAM simulation models |
+| `constraints/` | The SDC of each level, shared and by mode |
+| `flow/` | Floorplan, pins, power grid, scan, clock tree and repair scripts of each level |
+| `scripts/` | The project's own checks, each with a failing case in `tests/cases` |
+| `signoff/` | Sign-off configurations and the locked limits |
+| `runs/` | The run table and a record of each run that decided something |
+| `doc/` | Specification, interface, integration notes and the design review |
+| `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
