@@ -434,8 +434,8 @@ band and 2 um of margin, 205 um, so the outline is 620 x 205 um (3.0 to 1).
   93.6 um tall, and the issue logic sits between the two columns, which leaves about 60 um of width for it.
 * The east region holds the row FIFO and the output registers, about 3,100 flops and 1,400 um2 in the
   4,600 um2 that remain to it after the strip.
-* The north band carries the ring node at its west end, the release transport, the freeze distribution
-  registers and the scan wires.
+* The north band carries the ring node and the command unit over the two western stages, the release
+  transport, the freeze distribution registers and the scan wires.
 
 A channel carries the lane wires straight across, because a stage's ``out_*`` pins face the next stage's
 ``in_*`` pins at the same heights. Its 8 um hold two 2 um macro halos and 4 um of rows for hold and repair
@@ -583,10 +583,11 @@ Clocks and modes
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes. Registers that share an enable sit behind
 one ``mau_clock_gate``, whose test enable is ``scan_en``. In the frozen sections every register's clock passes a
-gate whose enable includes ``!freeze``. ``core_clk`` enters on the north edge. The top's tree runs a trunk along
-the north band and feeds the west region, the east region and the four stage clock pins, balanced against each
-stage's own insertion delay so that the registers on both sides of a channel see the same edge. The ring clock
-tree stays in the node at the west end of the north band. No clock is divided.
+gate whose enable includes ``!freeze``. ``core_clk`` enters on the north edge. The top's tree is built of
+``BUFx12f`` buffers with its skew bounded to 20 ps, and feeds the west region, the east region and the four stage
+clock pins. The stages' timing views carry their own insertion delay, so the builder reaches each stage pin
+that much earlier, and the registers on both sides of a channel see the same edge. The ring clock
+tree stays in the node, in the north band over the two western stages. No clock is divided.
 
 Every path between the two clocks ends at a synchronizer's first flop or at a register that a synchronized
 request enables. Both kinds get a written ``set_max_delay -datapath_only`` of one ``core_clk`` period. Held
