@@ -89,8 +89,8 @@ The test command, which CI runs from `.ci/run` on a clean checkout, is
 
 It runs the testbench, coverage and mutants at both levels through the sign-off command, the four-state reset
 simulation of the RTL, the stage through global placement with its flow check, equivalence of that netlist with
-the RTL, the early sign-off of both levels and the floorplan check of the placed stage. It took 16 minutes on
-15 cores.
+the RTL, the early sign-off of both levels and the floorplan check of the placed stage. On a clean checkout
+it took 10 minutes on an idle 15-core machine, and 16 beside a layout run.
 
 | Command | What it does |
 |---|---|
