@@ -18,9 +18,9 @@ are in [doc/interface.rst](doc/interface.rst), and the chip's view of the block 
 
 Both levels are routed to GDS and signed off: `signoff run` gives **SIGNOFF PASS** for `mau_stage` and for
 `mau_top` (revision `base`), in both modes, and every project check passes. The RTL is frozen. The strip
-revision of the top is not built yet. The figures below come from the layouts and runs of commit 0d60065, in
-which the inputs of both layouts are those of this commit; the verdict lines and check outputs are in
-[runs/signoff-excerpts.rst](runs/signoff-excerpts.rst), and the run table is [runs/README.rst](runs/README.rst).
+revision of the top is not built yet. The figures below come from runs on commit 0d60065, and no input of
+either layout has changed since. The verdict lines and check outputs are in
+[runs/signoff-excerpts.rst](runs/signoff-excerpts.rst), and the run table is in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
@@ -40,7 +40,7 @@ Sign-off's figures are at SS for setup and FF for hold, in both modes; the rest 
 | SLVT share | at most 35% | 4.42% | 1.39% | 003 D, 004 L |
 | Static drop, stage and top added | at most 3% a rail | 0.81% | 1.92% (sum 2.72%) | 003 D, 004 L |
 | Clock skew (project's script) | at most 45 ps | 17.6 ps | 27.9 ps | 003 D, 004 L |
-| Cells, synthesized | 24,000 a stage, about 14,000 top | 31,584 (over) | 26,568 (over) | 001 |
+| Cells, synthesized | 24,000 a stage, about 14,000 top | 31,584 (over) | 26,568 (over) | sign-off, 003 D, 004 L |
 | Power, workload's steady window | reported | 75.6 mW | 356.7 mW (SRAMs at 4 mW) | 003 D, 004 L |
 | Line and branch coverage | at least 90% | 100% / 100% | 99.27% / 99.29% | sign-off |
 | Mutants caught | sign-off's bar | 30 of 30, control 18 of 20 | 30 of 30, control 18 of 20 | 006 |
