@@ -122,6 +122,6 @@ cause and the fix.
      - 0
      - 636.3 x 212.2 um, 40,358 cells, 6,339 um2
 
-Records 005 (RTL freeze), 006 (mutation survivors) and 007 (project checks on bad inputs) decided no layout. ``signoff-excerpts.rst`` holds the
-verdict lines of the last whole sign-off of each level and the project checks' summary lines, and
-``signoff.csv`` the figures that sign-off recorded.
+Records 005 (RTL freeze), 006 (mutation survivors) and 007 (project checks on bad inputs) decided no layout.
+``signoff-excerpts.rst`` holds the verdict lines of the last whole sign-off of each level and the project
+checks' summary lines, and ``signoff.csv`` the figures that sign-off recorded.
