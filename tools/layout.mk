@@ -13,15 +13,20 @@ STAGE_VIEWS     = $(LAYOUT_BUILD)/mau_stage/views
 # swapped scan flops.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
+# The top's floorplan revision: base, or strip, which cedes the north tenth of the outline.
+TOP_VARIANT ?= base
+
 stage_NAME    = mau_stage
+stage_VARIANT = base
 stage_NETLIST ?= $(LAYOUT_BUILD)/mau_stage/synth/mau_stage.v
 stage_SDC     ?= $(LAYOUT_ROOT)/constraints/mau_stage.sdc
 top_NAME      = mau_top
+top_VARIANT   = $(TOP_VARIANT)
 top_NETLIST   ?= $(LAYOUT_BUILD)/mau_top/synth/mau_top.v
 top_SDC       ?= $(LAYOUT_ROOT)/constraints/mau_top.sdc $(LAYOUT_ROOT)/constraints/mau_top.layout.sdc
 
 layout_work    = $(LAYOUT_BUILD)/$($(1)_NAME)/layout
-layout_results = $(call layout_work,$(1))/results/asap7/$($(1)_NAME)/base
+layout_results = $(call layout_work,$(1))/results/asap7/$($(1)_NAME)/$($(1)_VARIANT)
 
 # One ORFS call for level $(1) and targets $(2). The netlist and its constraints are copied in by
 # the rules below, and -o keeps ORFS from running its own synthesis on them.
@@ -29,7 +34,7 @@ layout_orfs = mkdir -p $(call layout_work,$(1)) && cd $(call layout_work,$(1)) &
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/$($(1)_NAME)/config.mk \
     WORK_HOME=$(call layout_work,$(1)) FLOW_HOME=$(FLOW_HOME) \
-    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) CONSTRAINTS_SDC=$(call layout_results,$(1))/1_2_yosys.sdc \
+    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) FLOW_VARIANT=$($(1)_VARIANT) CONSTRAINTS_SDC=$(call layout_results,$(1))/1_2_yosys.sdc \
     SYNTH_NETLIST_FILES=$($(1)_NETLIST) SDC_FILE=$(call layout_results,$(1))/1_2_yosys.sdc \
     DONT_USE_CELLS='$(LAYOUT_DONT_USE)' STAGE_VIEWS=$(STAGE_VIEWS) $(LAYOUT_ARGS) \
     -o $(call layout_results,$(1))/1_2_yosys.v -o $(call layout_results,$(1))/1_2_yosys.sdc \

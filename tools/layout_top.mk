@@ -4,6 +4,7 @@
 TOP_LAYOUT_THREADS ?= 8
 TOP_RESULTS = $(call layout_results,top)
 TOP_WORK = $(call layout_work,top)
+TOP_SUFFIX = $(if $(filter-out base,$(TOP_VARIANT)),-$(TOP_VARIANT))
 TOP_STAGE_VIEWS := $(STAGE_VIEWS)/mau_stage.lef $(STAGE_VIEWS)/mau_stage.gds \
   $(foreach corner,slow fast typical,$(STAGE_VIEWS)/mau_stage_$(corner).lib)
 
@@ -24,7 +25,7 @@ top-def-$(1): top-stage-views
 top-picture-$(1): top-def-$(1)
 	$$(call layout_orfs,top,run RUN_SCRIPT=$$(LAYOUT_ROOT)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_$(1) \
 	  OPENROAD_EXE=$$(OPENROAD) OR_ARGS=-gui QT_QPA_PLATFORM=offscreen \
-	  PICTURE_DEF=$$(TOP_RESULTS)/$(1).def PICTURE_PNG=$$(TOP_WORK)/mau_top_$(1).png) > /dev/null
+	  PICTURE_DEF=$$(TOP_RESULTS)/$(1).def PICTURE_PNG=$$(TOP_WORK)/mau_top$$(TOP_SUFFIX)_$(1).png) > /dev/null
 
 .PHONY: top-def-$(1) top-picture-$(1)
 endef
@@ -34,7 +35,7 @@ $(foreach step,$(TOP_PICTURE_STEPS),$(eval $(call top_step_views,$(step))))
 # The top's chains joined with the stage's, for the flush test.
 top-scan-chains: $(TOP_RESULTS)/scan_chains.tsv $(STAGE_VIEWS)/mau_stage_scan_chains.tsv
 	tclsh $(LAYOUT_ROOT)/flow/mau_top/scan_chain_file.tcl $^ \
-	  $(LAYOUT_BUILD)/mau_top/scan_chains.tsv $(LAYOUT_BUILD)/mau_top/scan_chains.json
+	  $(LAYOUT_BUILD)/mau_top/scan_chains$(TOP_SUFFIX).tsv $(LAYOUT_BUILD)/mau_top/scan_chains$(TOP_SUFFIX).json
 
 # TOP TO GDS
 # The routed top with its final DEF and GDS (the stage's merged), the chain file, and pictures
@@ -47,7 +48,7 @@ top-layout: top-finish
 # The routed top's LEF, pin file and a Liberty view for each corner, each written in a session with
 # that corner alone loaded and from constraints without the driving-cell lines (flow/abstract.tcl),
 # then its netlist, parasitics, constraints and GDS with the stages' merged.
-TOP_VIEWS = $(LAYOUT_BUILD)/mau_top/views
+TOP_VIEWS = $(LAYOUT_BUILD)/mau_top/views$(TOP_SUFFIX)
 
 top-views: top-stage-views
 	test -f $(TOP_RESULTS)/6_final.odb
@@ -74,8 +75,8 @@ top-clock: top-def-6_final
 	    CLOCK_SDC=constraints/mau_top.func.sdc CLOCK_CORNER=$$corner \
 	    EXTRA_LEFS=$(STAGE_VIEWS)/mau_stage.lef EXTRA_LIBS=$(STAGE_VIEWS)/mau_stage_$$corner.lib \
 	    $(OPENROAD) -exit -no_init $(LAYOUT_ROOT)/scripts/clock_tree.tcl \
-	    > $(TOP_WORK)/clock_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(CLOCK|core_clk|ring_clk|  macro)' $(TOP_WORK)/clock_$$corner.log; \
+	    > $(TOP_WORK)/clock$(TOP_SUFFIX)_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(CLOCK|core_clk|ring_clk|  macro)' $(TOP_WORK)/clock$(TOP_SUFFIX)_$$corner.log; \
 	done; exit $$status
 
 .PHONY: top-views top-clock
