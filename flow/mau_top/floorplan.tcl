@@ -50,6 +50,14 @@ set rows [expr { int(ceil(($die_height - 2 * $margin) / $row_height - 1e-6)) }]
 set core_height [expr { $rows * $row_height }]
 set die_height [expr { $core_height + 2 * $margin }]
 
+# STRIP REVISION
+# The die ends at the base revision's north tenth, in whole rows, and everything else stays.
+if { $::env(FLOW_VARIANT) == "strip" } {
+  set rows [expr { int(floor((0.9 * $die_height - 2 * $margin) / $row_height + 1e-6)) }]
+  set core_height [expr { $rows * $row_height }]
+  set die_height [expr { $core_height + 2 * $margin }]
+}
+
 set ::env(CORE_AREA) [list $margin $margin \
   [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]

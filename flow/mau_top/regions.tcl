@@ -6,7 +6,7 @@
 # and the reads of the top registers crossed the whole die in one cycle. Only the registers are
 # held in the band, and their logic follows them. The flow key mask and the ingress hold stay
 # out of it, beside the ingress logic that they drive. The band ends at the north tenth, which
-# the strip revision gives up.
+# the strip revision gives up, so there it ends at the core's edge.
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -16,6 +16,9 @@ set west [[[$block findInst u_stage0] getBBox] xMin]
 set east [[[$block findInst u_stage1] getBBox] xMax]
 set south [[[$block findInst u_stage0] getBBox] yMax]
 set north [expr { round(0.9 * [$die yMax]) }]
+if { $::env(FLOW_VARIANT) == "strip" } {
+  set north [[$block getCoreArea] yMax]
+}
 set south [expr { $south + round($::env(STAGE_NORTH_HALO) * $dbu) }]
 
 set region [odb::dbRegion_create $block north_band]
