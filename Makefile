@@ -90,7 +90,7 @@ early: $(STAGE_PLACED_DEF) $(TOP_SYNTH)/mau_top.v layout-stage-abstract
 # sign-off's exports and the layout's results, and any of them can be given on the command line.
 CHECKS_BUILD := build/checks
 STAGE_SIGNOFF ?= build/signoff/mau_stage
-TOP_SIGNOFF ?= build/signoff/mau_top-base
+TOP_SIGNOFF ?= build/signoff/mau_top-$(TOP_VARIANT)
 STAGE_FINAL_NETLIST ?= $(STAGE_SIGNOFF)/layout/final.v
 TOP_FINAL_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
 STAGE_FINAL_DEF ?= $(STAGE_SIGNOFF)/layout/final.def
@@ -98,7 +98,7 @@ TOP_FINAL_DEF ?= $(TOP_SIGNOFF)/layout/final.def
 STAGE_PARASITICS ?= $(STAGE_SIGNOFF)/parasitics
 TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
 STAGE_CHAIN_TABLE ?= $(call layout_results,stage)/scan_chains.tsv
-TOP_CHAIN_TABLE ?= $(LAYOUT_BUILD)/mau_top/scan_chains.tsv
+TOP_CHAIN_TABLE ?= $(LAYOUT_BUILD)/mau_top/scan_chains$(TOP_SUFFIX).tsv
 CHECK_STAGE_LEF ?= $(STAGE_VIEWS)/mau_stage.lef
 CHECK_STAGE_LIB ?= $(STAGE_VIEWS)/mau_stage_slow.lib
 WORKLOAD_LOG ?= $(TOP_SIGNOFF)/bench/run.test=workload.log
@@ -168,14 +168,13 @@ check-flow: $(STAGE_PLACED_DEF)
 
 # SIGN-OFF
 # Both levels to GDS with their hand-off views and clock measurements, the stage's sign-off first since the
-# top takes its views, then the top's base revision,
-# then the project's own checks. Each step runs whatever the steps before it left, and the target fails if any
-# of them does. The strip revision is not part of this target.
+# top takes its views, then the top's revision (TOP_VARIANT, base or strip), then the project's own checks.
+# Each step runs whatever the steps before it left, and the target fails if any of them does.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory layout-stage top-layout top-def-6_final top-views top-clock || status=1; \
 	$(SIGNOFF) run signoff/mau_stage.toml --out $(STAGE_SIGNOFF) || status=1; \
-	$(SIGNOFF) run signoff/mau_top.toml -D variant=base --out $(TOP_SIGNOFF) || status=1; \
+	$(SIGNOFF) run signoff/mau_top.toml -D variant=$(TOP_VARIANT) --out $(TOP_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
