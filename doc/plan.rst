@@ -451,6 +451,10 @@ about 10,000 um2 of macros and cells. The west, east and south pins keep their c
 revisions every west and east pin lies below 184.5 um less the core margin. The north pins move down with the
 edge in their order. The top keeps its netlist and constraints and is placed again.
 
+This derivation counts the band's registers but not its wires. The first global route of the strip revision
+(run record 008) overflowed, because about 2,700 nets between the west region and the rest cross above the
+stages on M2, M4 and M6, and 16.5 um of band holds about 750 tracks. The strip floorplan is open.
+
 As built
 --------
 

@@ -18,9 +18,11 @@ are in [doc/interface.rst](doc/interface.rst), and the chip's view of the block 
 
 Both levels are routed to GDS and signed off: `signoff run` gives **SIGNOFF PASS** for `mau_stage` and for
 `mau_top` (revision `base`), in both modes, and every project check passes. The RTL is frozen. The strip
-revision of the top is not built yet. The figures below come from runs on commit 0d60065, and no input of
-either layout has changed since. The verdict lines and check outputs are in
-[runs/signoff-excerpts.rst](runs/signoff-excerpts.rst), and the run table is in [runs/README.rst](runs/README.rst).
+revision of the top is not built: its first global route overflowed. The figures below come from runs on commit
+0d60065. The later changes to the layout scripts, for the strip revision, leave the base layouts as they were:
+the top's routed database, built again, is the same file. The verdict lines and check outputs are in
+[runs/signoff-excerpts.rst](runs/signoff-excerpts.rst), and the run table is in
+[runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
@@ -74,7 +76,9 @@ Open, and known weaknesses:
 * **Stage mutants.** The stage is tested only through the top, so two stage mutants that need the lanes to
   carry different tokens survive its mutation run (run record 006).
 * **Strip revision.** The second floorplan revision, which cedes the north tenth, is not built. The stages
-  already lie below that tenth.
+  already lie below that tenth, but its first global route overflowed by 111,953 tracks: about 2,700 nets
+  between the west region and the rest cross above the stages, and the narrower north band holds about 750
+  tracks for them (run record 008).
 
 ## RTL freeze
 
