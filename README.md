@@ -103,7 +103,7 @@ it took 10 minutes on an idle 15-core machine, and 16 beside a layout run.
 | `make synth` | Both levels, with cells by unit and threshold |
 | `make layout-stage` | The stage to GDS with its checks, clock measurement and views |
 | `make top-layout top-views top-clock` | The top to GDS with the stages' GDS merged, its views and clock measurement |
-| `make signoff` | Both levels from the RTL to GDS, sign-off of both, then `make checks` |
+| `make signoff` | Both levels from the RTL to GDS, sign-off of both, then `make checks` (49 minutes on a clean checkout of commit 53b5e13, with the same figures) |
 | `make checks` | The project's own checks on the signed-off layouts |
 
 `make` needs these tools on the machine:
