@@ -6,7 +6,7 @@
 # and the reads of the top registers crossed the whole die in one cycle. Only the registers are
 # held in the band, and their logic follows them. The flow key mask and the ingress hold stay
 # out of it, beside the ingress logic that they drive. The band ends at the north tenth, which
-# the strip revision gives up, so there it ends at the core's edge.
+# the strip revision gives up.
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -16,13 +16,20 @@ set west [[[$block findInst u_stage0] getBBox] xMin]
 set east [[[$block findInst u_stage1] getBBox] xMax]
 set south [[[$block findInst u_stage0] getBBox] yMax]
 set north [expr { round(0.9 * [$die yMax]) }]
+set south [expr { $south + round($::env(STAGE_NORTH_HALO) * $dbu) }]
+set band [list $west $south $east $north]
+
+# In the strip revision the band over the stages is too low for the node's and the command unit's
+# wires to the issue section, so both stand in the north of the west region instead, clear of the
+# issue freeze box, and only the completion runs the length of the die.
 if { $::env(FLOW_VARIANT) == "strip" } {
   set north [[$block getCoreArea] yMax]
+  set band [list [[$block getCoreArea] xMin] [expr { $north - 40 * $dbu }] \
+    [expr { $west - 24 * $dbu }] $north]
 }
-set south [expr { $south + round($::env(STAGE_NORTH_HALO) * $dbu) }]
 
 set region [odb::dbRegion_create $block north_band]
-odb::dbBox_create $region $west $south $east $north
+odb::dbBox_create $region {*}$band
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region north_band]
 
@@ -38,9 +45,10 @@ foreach inst [$block getInsts] {
 if { $members == 0 } {
   error "no ring node or command unit cells found for the north band"
 }
+lassign $band band_west band_south band_east band_north
 puts [format "North band: %d cells in %.1f..%.1f x %.1f..%.1f um" $members \
-  [expr { $west / double($dbu) }] [expr { $east / double($dbu) }] \
-  [expr { $south / double($dbu) }] [expr { $north / double($dbu) }]]
+  [expr { $band_west / double($dbu) }] [expr { $band_east / double($dbu) }] \
+  [expr { $band_south / double($dbu) }] [expr { $band_north / double($dbu) }]]
 
 
 # INGRESS CONTROLS
