@@ -74,8 +74,11 @@ Outline and placement
      - N
 
 The stages end 171.188 um above the south edge and keep a 2.16 um halo above that, below 190.998 um, the
-north tenth of the outline. The strip revision cedes that tenth and keeps the stages where they are. The
-channels between stages are 8.04 um wide.
+north tenth of the outline. The channels between stages are 8.04 um wide.
+
+The strip revision (``make top-layout top-views TOP_VARIANT=strip``, views under ``build/mau_top/views-strip``)
+is 636.336 x 190.890 um. It keeps the stage origins, the west and east pins' coordinates and the north pins'
+order, with the north pins moved down to the new edge.
 
 Pins
 ====

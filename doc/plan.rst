@@ -452,8 +452,10 @@ revisions every west and east pin lies below 184.5 um less the core margin. The 
 edge in their order. The top keeps its netlist and constraints and is placed again.
 
 This derivation counts the band's registers but not its wires. The first global route of the strip revision
-(run record 008) overflowed, because about 2,700 nets between the west region and the rest cross above the
-stages on M2, M4 and M6, and 16.5 um of band holds about 750 tracks. The strip floorplan is open.
+(run record 008) overflowed, because about 2,700 nets between the west region and the rest crossed above the
+stages on M2, M4 and M6, and 16.5 um of band holds about 750 tracks. In the strip revision the ring node and
+the command unit therefore stand in the north 40 um of the west region, and only the completion and the freeze
+run the length of the die. The strip revision is 636.336 x 190.890 um.
 
 As built
 --------

@@ -121,7 +121,7 @@ cause and the fix.
      - 5 edges, free tracks
      - 0
      - 636.3 x 212.2 um, 40,358 cells, 6,339 um2
-   * - top strip (008)
+   * - top strip A (008)
      - global route, stopped
      - n/a
      - n/a
@@ -129,6 +129,14 @@ cause and the fix.
      - 111,953 tracks
      - n/a
      - 636.3 x 190.9 um
+   * - top strip B (008)
+     - GDS, sign-off
+     - +74.3
+     - 0
+     - +6.9
+     - 10 edges, free tracks
+     - 0
+     - 636.3 x 190.9 um, 39,657 cells, 6,273 um2
 
 Records 005 (RTL freeze), 006 (mutation survivors) and 007 (project checks on bad inputs) decided no layout.
 ``signoff-excerpts.rst`` holds the verdict lines of the last whole sign-off of each level and the project

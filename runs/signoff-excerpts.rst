@@ -1,7 +1,7 @@
 Sign-off excerpts
 =================
 
-The verdict lines of the last whole sign-off run of each level, as the sign-off command printed them, with its
+The verdict lines of the last whole sign-off run of each level and revision, as the sign-off command printed them, with its
 notes left out. The stage's run (``signoff run signoff/mau_stage.toml --record``) read run D of record 003,
 built again from the same files with equal figures, and the top's (``signoff run signoff/mau_top.toml -D variant=base --record``) read layout L of record 004. The
 figures they wrote stand in ``runs/signoff.csv``.
@@ -90,6 +90,50 @@ mau_top, revision base
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS mau_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+mau_top, revision strip
+-----------------------
+
+Run B of record 008, read by ``signoff run signoff/mau_top.toml -D variant=strip --record``.
+
+::
+
+    signoff 1.6d: mau_top-strip (block, asap7); logs in build/signoff/mau_top-strip
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 25 s
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  structure    6 of 6 items passed, 32 s
+    PASS  bench        16 of 16 items passed, 32 s
+    PASS  grid         7 of 7 items passed, 56 s
+    PASS  crossings    8 of 8 items passed, 73 s
+    PASS  coverage     3 of 3 items passed, 74 s
+    PASS  macros       11 of 11 items passed, 89 s
+    PASS  equiv        6 of 6 items passed, 89 s
+    PASS  parasitics   3 of 3 items passed, 97 s
+    PASS  electrical   13 of 13 items passed, 97 s
+    PASS  slack        36 of 36 items passed, 102 s
+    PASS  corners      11 of 11 items passed, 102 s
+    PASS  gatesim      24 of 24 items passed, 290 s
+    PASS  power        4 of 4 items passed, 366 s
+    PASS  routing      6 of 6 items passed, 374 s
+    PASS  rtl          7 of 7 items passed, 389 s
+    PASS  exceptions   3 of 3 items passed, 426 s
+    PASS  constrained  19 of 19 items passed, 426 s
+    PASS  clocks       16 of 16 items passed, 426 s
+    PASS  sdc          21 of 21 items passed, 428 s
+    PASS  mutants      2 of 2 items passed, 535 s
+    PASS  ir           2 of 2 items passed, 598 s
+    PASS  lvs          7 of 7 items passed, 612 s
+    PASS  drc          3 of 3 items passed, 1282 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mau_top-strip: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 Project checks
 --------------
 
@@ -149,3 +193,18 @@ The stage's (``make layout-stage``), at SS:
 
     core_clk at slow: 6018 flops, insertion 182.3 to 200.0 ps, mean 189.3 ps, skew 17.6 ps (limit 45)
     CLOCK PASS slow
+
+The project checks on the strip revision (``make checks TOP_VARIANT=strip``), without the stage-only ones:
+
+::
+
+    FLAT TIMING PASS func fast
+    FLAT TIMING PASS func slow
+    FLAT TIMING PASS shift fast
+    FLAT TIMING PASS shift slow
+    CHANNELS PASS 4 stages in a row, widest channel 8.040 um (at most 10 um)
+    VT SHARE PASS SLVT 3.67% of 39657 cells (at most 35%)
+    IR SUM PASS worst rail 2.724% (at most 3% per rail)
+    ISSUE TIMING PASS every decision path single-cycle, no exception, worst slack 255.3 ps
+    BENCH FIGURES PASS throughput at least 2, latency at most 48 cycles
+    SCAN FLUSH PASS 17 chains, 2966 scan output bits checked

@@ -16,11 +16,12 @@ are in [doc/interface.rst](doc/interface.rst), and the chip's view of the block 
 
 ## Status
 
-Both levels are routed to GDS and signed off: `signoff run` gives **SIGNOFF PASS** for `mau_stage` and for
-`mau_top` (revision `base`), in both modes, and every project check passes. The RTL is frozen. The strip
-revision of the top is not built: its first global route overflowed. The figures below come from runs on commit
+Both levels are routed to GDS and signed off: `signoff run` gives **SIGNOFF PASS** for `mau_stage` and for both
+revisions of `mau_top` (`base`, and `strip`, which cedes the north tenth), in both modes, and every project
+check passes on both revisions. The RTL is frozen. The base revision's figures below come from runs on commit
 0d60065. The later changes to the layout scripts, for the strip revision, leave the base layouts as they were:
-the top's routed database, built again, is the same file. The verdict lines and check outputs are in
+the top's routed database, built again, is the same file. The strip revision's figures come from commit
+47ae152 and are in run record 008. The verdict lines and check outputs are in
 [runs/signoff-excerpts.rst](runs/signoff-excerpts.rst), and the run table is in
 [runs/README.rst](runs/README.rst).
 
@@ -48,13 +49,15 @@ Sign-off's figures are at SS for setup and FF for hold, in both modes; the rest 
 | Mutants caught | sign-off's bar | 30 of 30, control 18 of 20 | 30 of 30, control 18 of 20 | 006 |
 | Scan chains flushed | every chain | 4 | 16 core and 1 ring | 003 D, 004 L |
 | Outline | plan 620 x 205 um | 112.536 x 170.100 um | 636.336 x 212.220 um | 004 L |
+| Strip revision: setup, hold, outline | as above | | +74.3 ps, +6.9 ps, 636.336 x 190.890 um | 008 B |
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the Murphi models and the reference model; the RTL at
 full size; the testbench with twelve runs; constraints for both modes at both levels; synthesis, floorplan,
 scan, clock trees, routing and GDS of both levels; hand-off views from the Makefile; whole sign-off of both
-levels with SIGNOFF PASS; the project checks; coverage and mutants in CI; RTL freeze.
+levels, and of both revisions of the top, with SIGNOFF PASS; the project checks; coverage and mutants in CI; RTL
+freeze.
 
 Open, and known weaknesses:
 
@@ -75,10 +78,6 @@ Open, and known weaknesses:
   as a source, since no bump map exists yet.
 * **Stage mutants.** The stage is tested only through the top, so two stage mutants that need the lanes to
   carry different tokens survive its mutation run (run record 006).
-* **Strip revision.** The second floorplan revision, which cedes the north tenth, is not built. The stages
-  already lie below that tenth, but its first global route overflowed by 111,953 tracks: about 2,700 nets
-  between the west region and the rest cross above the stages, and the narrower north band holds about 750
-  tracks for them (run record 008).
 
 ## RTL freeze
 
@@ -102,7 +101,7 @@ it took 10 minutes on an idle 15-core machine, and 16 beside a layout run.
 | `make model` | The Murphi models of the issue pipeline and of the ring (outside CI, about 3 minutes) |
 | `make synth` | Both levels, with cells by unit and threshold |
 | `make layout-stage` | The stage to GDS with its checks, clock measurement and views |
-| `make top-layout top-views top-clock` | The top to GDS with the stages' GDS merged, its views and clock measurement |
+| `make top-layout top-views top-clock` | The top to GDS with the stages' GDS merged, its views and clock measurement (`TOP_VARIANT=strip` for the strip revision) |
 | `make signoff` | Both levels from the RTL to GDS, sign-off of both, then `make checks` (49 minutes on a clean checkout of commit 53b5e13, with the same figures) |
 | `make checks` | The project's own checks on the signed-off layouts |
 
