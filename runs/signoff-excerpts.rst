@@ -1,10 +1,11 @@
 Sign-off excerpts
 =================
 
-The verdict lines of the last whole sign-off run of each level and revision, as the sign-off command printed them, with its
-notes left out. The stage's run (``signoff run signoff/mau_stage.toml --record``) read run D of record 003,
-built again from the same files with equal figures, and the top's (``signoff run signoff/mau_top.toml -D variant=base --record``) read layout L of record 004. The
-figures they wrote stand in ``runs/signoff.csv``.
+The verdict lines of the last whole sign-off run of each level and revision, as the sign-off command printed
+them, with its notes left out. The stage's run (``signoff run signoff/mau_stage.toml --record``) read run D of
+record 003, built again from the same files with equal figures, and the top's (``signoff run
+signoff/mau_top.toml -D variant=base --record``) read layout L of record 004. The figures they wrote stand in
+``runs/signoff.csv``.
 
 mau_stage
 ---------
