@@ -42,7 +42,8 @@ $(CURDIR)/$(STAGE_SYNTH)/mau_stage.v: $(STAGE_SYNTH)/mau_stage.v ;
 $(CURDIR)/$(TOP_SYNTH)/mau_top.v: $(TOP_SYNTH)/mau_top.v ;
 
 # ALL
-all: signoff
+# Both levels with the top's base revision, then the strip revision of the top on the same stage.
+all: signoff signoff-strip
 
 # LINT
 lint: rtl-lint-tool
@@ -169,14 +170,25 @@ check-flow: $(STAGE_PLACED_DEF)
 # SIGN-OFF
 # Both levels to GDS with their hand-off views and clock measurements, the stage's sign-off first since the
 # top takes its views, then the top's revision (TOP_VARIANT, base or strip), then the project's own checks.
-# Each step runs whatever the steps before it left, and the target fails if any of them does.
+# Each step runs whatever the steps before it left, and the target fails at its end if any of them failed.
+# The steps are recipe lines of their own, so that make -n runs only the sub-makes and never a sign-off run,
+# which would empty its folder.
 signoff:
-	status=0; \
-	$(MAKE) --no-print-directory layout-stage top-layout top-def-6_final top-views top-clock || status=1; \
-	$(SIGNOFF) run signoff/mau_stage.toml --out $(STAGE_SIGNOFF) || status=1; \
-	$(SIGNOFF) run signoff/mau_top.toml -D variant=$(TOP_VARIANT) --out $(TOP_SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
-	exit $$status
+	@mkdir -p build && rm -f build/signoff.failed
+	$(MAKE) --no-print-directory layout-stage top-layout top-def-6_final top-views top-clock || touch build/signoff.failed
+	$(SIGNOFF) run signoff/mau_stage.toml --out $(STAGE_SIGNOFF) || touch build/signoff.failed
+	$(SIGNOFF) run signoff/mau_top.toml -D variant=$(TOP_VARIANT) --out $(TOP_SIGNOFF) || touch build/signoff.failed
+	$(MAKE) --no-print-directory -k checks || touch build/signoff.failed
+	@test ! -f build/signoff.failed
+
+# The strip revision of the top on the stage that signoff has built and signed off.
+signoff-strip:
+	@mkdir -p build && rm -f build/signoff-strip.failed
+	$(MAKE) --no-print-directory TOP_VARIANT=strip top-layout top-def-6_final top-views top-clock \
+	  || touch build/signoff-strip.failed
+	$(SIGNOFF) run signoff/mau_top.toml -D variant=strip --out build/signoff/mau_top-strip || touch build/signoff-strip.failed
+	$(MAKE) --no-print-directory -k TOP_VARIANT=strip checks || touch build/signoff-strip.failed
+	@test ! -f build/signoff-strip.failed
 
 # CONTINUOUS INTEGRATION
 # The function of both levels and the top's RTL from unknown registers, the stage through global placement with
@@ -194,4 +206,4 @@ ci-early: $(STAGE_PLACED_DEF) $(TOP_SYNTH)/mau_top.v layout-stage-abstract
 	$(SIGNOFF) run signoff/mau_stage.toml --early $(STAGE_PLACED_DEF) --out build/signoff/ci/mau_stage.early
 	$(SIGNOFF) run signoff/mau_top.toml --early $(TOP_SYNTH)/mau_top.v --out build/signoff/ci/mau_top.early
 
-.PHONY: all lint synth sim model early floorplan-check signoff ci ci-function-stage ci-function-top ci-early FORCE
+.PHONY: all lint synth sim model early floorplan-check signoff signoff-strip ci ci-function-stage ci-function-top ci-early FORCE

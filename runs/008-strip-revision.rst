@@ -74,5 +74,6 @@ Power                  356.7 mW    356.9 mW
 =====================  ==========  ==========
 
 Slack and skew are in ps. The top's worst drop lies over the stages in both revisions, where the grid is the
-same. The north pins moved down with the edge and kept their order, and the west and east pins kept their
+same. The routed layout is drawn in ``doc/images/mau_top_strip.png`` (``make top-layout TOP_VARIANT=strip``,
+by the picture script). The north pins moved down with the edge and kept their order, and the west and east pins kept their
 coordinates.

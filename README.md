@@ -18,10 +18,10 @@ are in [doc/interface.rst](doc/interface.rst), and the chip's view of the block 
 
 Both levels are routed to GDS and signed off: `signoff run` gives **SIGNOFF PASS** for `mau_stage` and for both
 revisions of `mau_top` (`base`, and `strip`, which cedes the north tenth), in both modes, and every project
-check passes on both revisions. The RTL is frozen. The base revision's figures below come from runs on commit
-0d60065. The later changes to the layout scripts, for the strip revision, leave the base layouts as they were:
-the top's routed database, built again, is the same file. The strip revision's figures come from commit
-47ae152 and are in run record 008. The verdict lines and check outputs are in
+check passes on both revisions. The RTL is frozen. The table gives the run and commit of each figure. The later
+changes to the layout scripts, for the strip revision, leave the base layouts as they were: the top's routed
+database, built again, is the same file. The strip revision's figures are in run record 008, and its picture
+is [doc/images/mau_top_strip.png](doc/images/mau_top_strip.png). The verdict lines and check outputs are in
 [runs/signoff-excerpts.rst](runs/signoff-excerpts.rst), and the run table is in
 [runs/README.rst](runs/README.rst).
 
@@ -30,26 +30,29 @@ the top's routed database, built again, is the same file. The strip revision's f
 Sign-off's figures are at SS for setup and FF for hold, in both modes; the rest come from the project's checks
 (`make checks`, `make layout-stage`, `make top-clock`). Runs are named by their record in `runs/`.
 
-| Target | Limit | `mau_stage` | `mau_top` | Run |
-|---|---|---|---|---|
-| Clock, `core_clk` | 943 ps at SS | setup +34.7 ps | setup +103.2 ps | 003 D, 004 L |
-| Hold | met at FF | +9.1 ps | +6.4 ps | 003 D, 004 L |
-| Flat timing, both netlists, both modes | met at SS and FF | setup +34.0 ps, hold +6.2 ps (worst of all four) | | 004 L |
-| Sustained throughput | 2.0 vectors a cycle | | 2.00 | workload run |
-| Latency, ingress to egress | at most 48 cycles | | 42 cycles | workload run |
-| Issue decision | one cycle | | met, +175.3 ps | 004 L |
-| Partition utilization | 56% | 56.43% | | 003 D |
-| Channel between stages | at most 10 um | | 8.04 um | 004 L |
-| SLVT share | at most 35% | 4.42% | 1.39% | 003 D, 004 L |
-| Static drop, stage and top added | at most 3% a rail | 0.81% | 1.92% (sum 2.72%) | 003 D, 004 L |
-| Clock skew (project's script) | at most 45 ps | 17.6 ps | 27.9 ps | 003 D, 004 L |
-| Cells, synthesized | 24,000 a stage, about 14,000 top | 31,584 (over) | 26,568 (over) | sign-off, 003 D, 004 L |
-| Power, workload's steady window | reported | 75.6 mW | 356.7 mW (SRAMs at 4 mW) | 003 D, 004 L |
-| Line and branch coverage | at least 90% | 100% / 100% | 99.27% / 99.29% | sign-off |
-| Mutants caught | sign-off's bar | 30 of 30, control 18 of 20 | 30 of 30, control 18 of 20 | 006 |
-| Scan chains flushed | every chain | 4 | 16 core and 1 ring | 003 D, 004 L |
-| Outline | plan 620 x 205 um | 112.536 x 170.100 um | 636.336 x 212.220 um | 004 L |
-| Strip revision: setup, hold, outline | as above | | +74.3 ps, +6.9 ps, 636.336 x 190.890 um | 008 B |
+| Target | Limit | `mau_stage` | `mau_top` | Run | Commit |
+|---|---|---|---|---|---|
+| Clock, `core_clk` | 943 ps at SS | setup +34.7 ps | setup +103.2 ps | 003 D, 004 L | 0a8fe0d, 0d60065 |
+| Hold | met at FF | +9.1 ps | +6.4 ps | 003 D, 004 L | 0a8fe0d, 0d60065 |
+| Flat timing, both netlists, both modes | met at SS and FF | setup +34.0 ps, hold +6.2 ps (worst of all four) | | checks on 003 D and 004 L | 0963393 |
+| Sustained throughput | 2.0 vectors a cycle | | 2.00 | workload run of 004 L's sign-off | 0d60065 |
+| Latency, ingress to egress | at most 48 cycles | | 42 cycles | workload run of 004 L's sign-off | 0d60065 |
+| Issue decision | one cycle | | met, +175.3 ps | checks on 004 L | 0963393 |
+| Partition utilization | 56% | 56.43% | | checks on 003 D | 0963393 |
+| Channel between stages | at most 10 um | | 8.04 um | checks on 004 L | 0963393 |
+| SLVT share | at most 35% | 4.42% | 1.39% | checks on 003 D and 004 L | 0963393 |
+| Static drop, stage and top added | at most 3% a rail | 0.81% | 1.92% (sum 2.72%) | 003 D, 004 L | 0a8fe0d, 0d60065 |
+| Clock skew (project's script) | at most 45 ps | 17.6 ps | 27.9 ps | 003 D, 004 L | 0a8fe0d, f8f73f8 |
+| Cells, synthesized | 24,000 a stage, about 14,000 top | 31,584 (over) | 26,568 (over) | sign-off of 003 D, 004 L | 0a8fe0d, 0d60065 |
+| Power, workload's steady window | reported | 75.6 mW | 356.7 mW (SRAMs at 4 mW) | 003 D, 004 L | 0a8fe0d, 0d60065 |
+| Line and branch coverage | at least 90% | 100% / 100% | 99.27% / 99.29% | sign-off of 003 D, 004 L | 0a8fe0d, 0d60065 |
+| Mutants caught | sign-off's bar | 30 of 30, control 18 of 20 | 30 of 30, control 18 of 20 | sign-off of 003 D, 004 L; 006 | 0a8fe0d, 0d60065 |
+| Scan chains flushed | every chain | 4 | 16 core and 1 ring | checks on 003 D and 004 L | 0963393 |
+| Outline | plan 620 x 205 um | 112.536 x 170.100 um | 636.336 x 212.220 um | 004 L | 0d60065 |
+| Strip revision: setup, hold, outline | as above | | +74.3 ps, +6.9 ps, 636.336 x 190.890 um | 008 B | 47ae152 |
+
+The stage's layout was made at 0a8fe0d and the top's base layout at 0d60065; the commits after them change no
+input of either. The checks ran at 0963393 on those layouts.
 
 ## Closed and open
 
@@ -103,6 +106,8 @@ it took 10 minutes on an idle 15-core machine, and 16 beside a layout run.
 | `make layout-stage` | The stage to GDS with its checks, clock measurement and views |
 | `make top-layout top-views top-clock` | The top to GDS with the stages' GDS merged, its views and clock measurement (`TOP_VARIANT=strip` for the strip revision) |
 | `make signoff` | Both levels from the RTL to GDS, sign-off of both, then `make checks` (49 minutes on a clean checkout of commit 53b5e13, with the same figures) |
+| `make signoff-strip` | The strip revision of the top on the stage that `make signoff` left, its sign-off and checks |
+| `make` | `make signoff`, then `make signoff-strip` |
 | `make checks` | The project's own checks on the signed-off layouts |
 
 `make` needs these tools on the machine:
