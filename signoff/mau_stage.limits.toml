@@ -29,3 +29,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# OUTLINE AT RTL FREEZE: 112.536 x 170.100 um at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 19150

@@ -51,6 +51,11 @@ output_ns = [0.0, 0.425]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
+# OUTLINE AT RTL FREEZE: 636.336 x 212.220 um for the base revision; the strip revision lies inside it
+[[goal]]
+figure = "die_area_um2"
+max = 135050
+
 # THROUGHPUT AND LATENCY FROM THE SUSTAINED WORKLOAD RUN
 [[goal]]
 figure = "bench_vectors_per_cycle"
