@@ -37,10 +37,29 @@ top-scan-chains: $(TOP_RESULTS)/scan_chains.tsv $(STAGE_VIEWS)/mau_stage_scan_ch
 	tclsh $(LAYOUT_ROOT)/flow/mau_top/scan_chain_file.tcl $^ \
 	  $(LAYOUT_BUILD)/mau_top/scan_chains$(TOP_SUFFIX).tsv $(LAYOUT_BUILD)/mau_top/scan_chains$(TOP_SUFFIX).json
 
+# LAYOUT INPUTS
+# The hash and path of each file that the top's layout reads, beside the revision's results, so
+# that the revisions can be held to the same stage, netlist and constraints.
+TOP_LAYOUT_INPUTS = $(TOP_STAGE_VIEWS) $(STAGE_VIEWS)/mau_stage.v $(top_NETLIST) \
+  $(wildcard $(LAYOUT_ROOT)/constraints/mau_top*.sdc)
+TOP_LAYOUT_MANIFEST = $(TOP_RESULTS)/layout_inputs.sha256
+
+top_inputs_manifest = cd $(LAYOUT_ROOT) && \
+  sha256sum $(patsubst $(LAYOUT_ROOT)/%,%,$(TOP_LAYOUT_INPUTS)) > $(TOP_LAYOUT_MANIFEST).new && \
+  mv -f $(TOP_LAYOUT_MANIFEST).new $(TOP_LAYOUT_MANIFEST)
+
+# For a revision laid out before the manifest existed. It hashes the files as they are now.
+top-layout-inputs-manifest: top-stage-views
+	test -f $(TOP_RESULTS)/6_final.odb
+	$(top_inputs_manifest)
+
 # TOP TO GDS
-# The routed top with its final DEF and GDS (the stage's merged), the chain file, and pictures
-# of the placed top, the routed top before fill and the final top.
+# The routed top with its final DEF and GDS (the stage's merged), the manifest of its inputs, the
+# chain file, and pictures of the placed top, the routed top before fill and the final top.
+# The manifest is written only when the final database is newer than it. ORFS does not follow
+# the stage views, so a manifest rewritten over an unchanged layout could list views it never read.
 top-layout: top-finish
+	if [ $(TOP_RESULTS)/6_final.odb -nt $(TOP_LAYOUT_MANIFEST) ]; then $(top_inputs_manifest); fi
 	$(MAKE) --no-print-directory top-scan-chains \
 	  top-picture-3_place top-picture-5_2_route top-picture-6_final
 
@@ -88,4 +107,4 @@ top-%: layout-top-inputs top-stage-views
 
 top-%: LAYOUT_THREADS = $(TOP_LAYOUT_THREADS)
 
-.PHONY: top-stage-views top-scan-chains top-layout
+.PHONY: top-stage-views top-scan-chains top-layout top-layout-inputs-manifest
