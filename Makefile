@@ -115,7 +115,8 @@ KIT_CELL_LEFS := $(foreach flavour,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavou
 include tools/checks.mk
 
 checks: check-flat-timing check-utilization check-channels check-vt-share check-ir check-issue-timing \
-  check-bench-figures check-scan-stage check-scan-top check-reset-x-rtl check-reset-x-netlist
+  check-bench-figures check-scan-stage check-scan-top check-reset-x-rtl check-reset-x-netlist \
+  $(if $(filter strip,$(TOP_VARIANT)),check-revisions)
 
 # Cell models for the netlist simulations, from the kit's Liberty.
 $(CHECK_CELL_MODELS): scripts/cell_models.py
@@ -140,6 +141,22 @@ check-ir:
 
 check-bench-figures:
 	$(PYTHON) scripts/bench_figures.py --log $(WORKLOAD_LOG) --report $(TOP_SIGNOFF)/report.json
+
+# REVISIONS
+# The strip revision's pins and stages against the base revision's, and the inputs that each revision's
+# layout recorded against each other and against the files as they are now.
+BASE_FINAL_DEF ?= build/signoff/mau_top-base/layout/final.def
+STRIP_FINAL_DEF ?= build/signoff/mau_top-strip/layout/final.def
+BASE_LAYOUT_MANIFEST ?= $(call layout_work,top)/results/asap7/mau_top/base/layout_inputs.sha256
+STRIP_LAYOUT_MANIFEST ?= $(call layout_work,top)/results/asap7/mau_top/strip/layout_inputs.sha256
+REVISION_INPUTS ?= $(TOP_LAYOUT_INPUTS)
+
+check-revisions:
+	$(PYTHON) scripts/check_revisions.py --base $(BASE_FINAL_DEF) --strip $(STRIP_FINAL_DEF) \
+	  --base-manifest $(BASE_LAYOUT_MANIFEST) --strip-manifest $(STRIP_LAYOUT_MANIFEST) \
+	  --root $(LAYOUT_ROOT) $(addprefix --input ,$(REVISION_INPUTS))
+
+.PHONY: check-revisions
 
 # FLOORPLAN OF THE PLACED STAGE
 floorplan-check: $(STAGE_PLACED_DEF)

@@ -1,15 +1,22 @@
 Project checks on their bad inputs
 ==================================
 
-We ran every project check once on its case from ``tests/cases`` and once on the real inputs, at commit 0fa840d.
-The real inputs are the sign-off exports of the stage and of the top's base revision, and the stage's placed DEF
-for ``check-flow``. Each case replaced exactly one input, and the others stayed real. Six cases went in on the
-make command line (``WORKLOAD_LOG``, ``TOP_FINAL_DEF``, ``STAGE_FINAL_DEF``, ``STAGE_FINAL_NETLIST``, ``TOP_RTL``
-and ``FLOW_CHECK_SDC``). The other seven replace an input that the recipe fixes, so we ran the target's command
+We ran every project check once on its case from ``tests/cases`` and once on the real inputs, at commit 0fa840d,
+and ``check-revisions`` on the working tree on top of 7b3c55b. The real inputs are the sign-off exports of the
+stage and of the top's base revision, and the stage's placed DEF for ``check-flow``. ``check-revisions`` reads the
+sign-off DEFs of both top revisions and the manifests of their layout inputs. Each case replaced exactly one
+input, and the others stayed real. Nine cases went in on the make command line (``WORKLOAD_LOG``,
+``TOP_FINAL_DEF``, ``STAGE_FINAL_DEF``, ``STAGE_FINAL_NETLIST``, ``TOP_RTL``, ``FLOW_CHECK_SDC`` and three times
+``STRIP_FINAL_DEF``). The other seven replace an input that the recipe fixes, so we ran the target's command
 with the case in its place: the mode file of ``check-flat-timing`` (one session, functional mode at SS) and of
 ``check-issue-timing``, a level's report of ``check-ir``, the netlist of ``check-scan-stage`` and the placed DEF
-of ``check-flow``. Twelve cases fail their check. One does not. The floorplan and clock checks, which have no case file, were seen
-to fail on an edited placed DEF and on a real layout.
+of ``check-flow``. Fifteen cases fail their check. One does not. The floorplan and clock checks, which have no
+case file, were seen to fail on an edited placed DEF and on a real layout. ``check-revisions`` was also seen to
+fail on a manifest with one changed entry.
+
+The three cases of ``check-revisions`` are the strip revision's DEF trimmed to its header, die area, pins and
+stage instances, with one edit each, and are written by ``scripts/revision_cases.py``. The same DEF trimmed
+without an edit passes, so each case fails on its edit alone.
 
 The exit status is the script's own. Make returns 2 over any failed recipe.
 
@@ -69,6 +76,32 @@ The exit status is the script's own. Make returns 2 over any failed recipe.
      - ``X CHECK at 8.496 ns: egr_valid is xx``, ``X CHECK FAIL 33 misses``
      - 1
      - ``X CHECK PASS 397 core cycles, 16 vectors out, 3 ring words``
+   * - ``check-revisions``
+     - ``revisions_west_pin_moved.def`` (``ing_data0[2]`` one M4 track north)
+     - ``MISS west pin ing_data0[2] is M4 FIXED (0.048, 4.908) um N in the strip revision, M4 FIXED (0.048,
+       4.860) um N in the base``, ``REVISIONS FAIL 1 miss``
+     - 1
+     - ``REVISIONS PASS 1106 signal pins (516 west, 516 east, 0 south, 74 north), 4 mau_stage instances and 11
+       layout inputs as in the base revision``
+   * - ``check-revisions``
+     - ``revisions_north_pins_swapped.def`` (``ring_in[0]`` and ``ring_in[1]`` swapped)
+     - ``MISS north pin order differs at position 4 of 74: ring_in[1] in the strip revision, ring_in[0] in the
+       base``, ``REVISIONS FAIL 3 misses`` (the other two are the pins' x)
+     - 1
+     - as above
+   * - ``check-revisions``
+     - ``revisions_stage_moved.def`` (``u_stage2`` one site, 0.054 um, east)
+     - ``MISS mau_stage instance u_stage2 is FIXED (377.238, 1.088) um N in the strip revision, FIXED (377.184,
+       1.088) um N in the base``, ``REVISIONS FAIL 1 miss``
+     - 1
+     - as above
+   * - ``check-revisions``
+     - the strip revision's manifest with one digit of the stage GDS's hash changed (a copy in the build folder,
+       given as ``STRIP_LAYOUT_MANIFEST`` and not kept)
+     - ``MISS layout input build/mau_stage/views/mau_stage.gds differs between the revisions' layouts``,
+       ``REVISIONS FAIL 2 misses`` (the other is the file on disk against that copy)
+     - 1
+     - as above
    * - ``check-scan-stage``
      - ``scan_broken_chain.v`` (a flop's scan input tied to data, so chain 1 ends early)
      - ``SCAN FLUSH FAIL scan_in[1]: the chain stops at u_b1.QN: it reaches no scan input or scan port``
@@ -117,6 +150,13 @@ Misses
   ``STAGE_FINAL_NETLIST``, where the check would fail on the missing module instead of the fault.
 * ``flow_check_macros.def`` must not be given as ``STAGE_PLACED_DEF``. That variable is also the target of the
   rule that exports the placed stage, so make would write the placed stage over the case and then pass.
+* Both top layouts were made before the layout wrote a manifest of its inputs, so their manifests were written
+  afterwards by ``make top-layout-inputs-manifest`` from the files as they are now. For these two layouts
+  ``check-revisions`` shows that both manifests agree and that the files have not changed since, but not which
+  stage views each layout read. The netlist and layout constraints that each layout copied into its results
+  (``1_2_yosys.v`` and ``1_2_yosys.sdc``) do match today's files, and the stage views are older than both layouts.
+* ``check-revisions`` compares the supply pins ``VDD`` and ``VSS`` by name and use only, because their stripes
+  end at the die's edge and so change with the strip.
 * ``floorplan-check`` has no case of its own in ``tests/cases``, because its input is the whole placed stage.
   It was seen to fail on an edited copy of that DEF, as the table shows. ``check-scan-top`` and
   ``check-reset-x-netlist`` share their scripts with cases above and have none of their own. On the real inputs
