@@ -113,6 +113,9 @@ KIT_LIBERTY := $(foreach flavour,LVT RVT SLVT,$(addprefix $(KIT_DIR)/lib/NLDM/as
 KIT_CELL_LEFS := $(foreach flavour,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
 include tools/checks.mk
+include handoff.mk
+
+.PHONY: handoff handoff-timing
 
 checks: check-flat-timing check-utilization check-channels check-vt-share check-ir check-issue-timing \
   check-bench-figures check-scan-stage check-scan-top check-reset-x-rtl check-reset-x-netlist \
@@ -224,3 +227,29 @@ ci-early: $(STAGE_PLACED_DEF) $(TOP_SYNTH)/mau_top.v layout-stage-abstract
 	$(SIGNOFF) run signoff/mau_top.toml --early $(TOP_SYNTH)/mau_top.v --out build/signoff/ci/mau_top.early
 
 .PHONY: all lint synth sim model early floorplan-check signoff signoff-strip ci ci-function-stage ci-function-top ci-early FORCE
+
+# RECORDS
+# The worst paths of each signed-off level, and the routed stage's picture for the documents. The picture hides
+# the signal wiring too, which would cover the cells, and keeps 32 colours so that the file stays small.
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py --signoff build/signoff mau_stage mau_top-base mau_top-strip
+
+PICTURE_BUILD := build/pictures
+STAGE_PICTURE_DEF ?= $(call layout_results,stage)/6_final.def
+PICTURE_LEFS := $(addprefix $(KIT_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)
+
+pictures:
+	test -f $(STAGE_PICTURE_DEF)
+	mkdir -p $(PICTURE_BUILD)
+	printf '%s\n' 'gui::set_display_controls "Nets/*" visible false' 'source $(CURDIR)/flow/picture.tcl' \
+	  > $(PICTURE_BUILD)/mau_stage.tcl
+	rm -f $(PICTURE_BUILD)/mau_stage.png
+	TECH_LEF=$(KIT_DIR)/lef/asap7_tech_1x_201209.lef SC_LEF=$(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  ADDITIONAL_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$(STAGE_PICTURE_DEF) PICTURE_PNG=$(PICTURE_BUILD)/mau_stage.png \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash $(PICTURE_BUILD)/mau_stage.tcl \
+	  > $(PICTURE_BUILD)/mau_stage.log 2>&1; status=$$?; \
+	  test $$status -eq 0 -a -s $(PICTURE_BUILD)/mau_stage.png || { tail -5 $(PICTURE_BUILD)/mau_stage.log; exit 1; }
+	magick $(PICTURE_BUILD)/mau_stage.png -dither None -colors 32 PNG8:doc/images/mau_stage.png
+
+.PHONY: worst-paths pictures

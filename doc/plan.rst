@@ -376,7 +376,7 @@ Cell estimates
    * - Top: front end and hashes 3,800, line, compares and issue registers 4,500, replay buffers and SRAM
        hold buffers 2,500, egress FIFO 2,600, ring node and crossings 1,200, freeze, release and clock gates 500
      - 15,100
-   * - Placed in all
+   * - Four stages and the top, logic cells
      - about 111,000
 
 Every figure in this section rests on these estimates and on typical-only SRAM models, and trial synthesis
@@ -460,8 +460,8 @@ run the length of the die. The strip revision is 636.336 x 190.890 um.
 As built
 --------
 
-The first full pass left these sizes (run records 001, 003 and 004). Both levels are larger than estimated
-in cells, while their cell area is close to the estimate, because the average cell is small.
+The first full pass left these sizes (run records 001, 003, 004 and 010). Both levels are larger than
+estimated in cells, while their cell area is close to the estimate, because the average cell is small.
 
 .. list-table::
    :header-rows: 1
@@ -476,6 +476,18 @@ in cells, while their cell area is close to the estimate, because the average ce
    * - Top, synthesized cells
      - 14,000 to 15,100
      - 26,568
+   * - Stage, placed cells
+     -
+     - 38,626
+   * - Top, placed cells
+     -
+     - 40,358 (strip revision 39,657)
+   * - Four stages and the top, logic cells (sign-off's count)
+     - about 111,000
+     - 152,635
+   * - Four stages and the top, placed cells
+     - about 110,000 (requirements)
+     - 4 x 38,626 + 40,358 = 194,862
    * - Stage core (um)
      - 108 x 168
      - 110.376 x 167.940
@@ -500,6 +512,29 @@ and its core width is rounded so that both lane columns sit on the M5 tracks ali
 grew with the stage. Its height is a third of its width, as planned, so the north band above the stages is
 41 um wide, 19.8 um of it below the north tenth. The stages end at 171.188 um and their halo
 at 173.348 um, below the north tenth (190.998 um).
+
+.. figure:: images/mau_stage.png
+   :width: 40%
+
+   The routed stage of run 003 D, 112.536 x 170.100 um, with lane 0's macro column in the west, lane 1's in
+   the east and the logic between them. Wiring, fill and taps are hidden (``make pictures``).
+
+The requirements' 110,000 placed cells are four stages of 24,000 and a top of 14,000, so they count logic
+cells, as our estimate does. Sign-off counts 152,635 logic cells in the built block, 42,635 more, and the
+layouts add 42,227 cells to them (run record 010):
+
+* Synthesis puts an inverter after the output of 98% of a stage's flip-flops and 65% of the top's, because
+  the kit's flops have only an inverted output and synthesis keeps each register's polarity. These are 5,929
+  cells of a stage (18.8%) and 6,168 of the top (23.2%), 29,884 in all. Without them a stage has 25,616 logic
+  cells and the top 20,287.
+* The top's other 20,287 logic cells lie just above the design review's recount of its items (16,000 to
+  20,000), which was itself above the requirements' 14,000.
+* The layout adds 21,853 hold buffers, 11,835 repair buffers and inverters, 5,284 port buffers and 1,531
+  clock tree buffers over all levels. Hold buffers are 8.9% of a placed stage and 19.9% of the placed top.
+
+The estimates above are left as they were made. From here on we plan with the built sizes: about 31,500
+logic and 38,600 placed cells a stage, about 26,500 and 40,400 at the top, and about 152,600 and 194,900 in
+all levels. Nothing was added or cut to reach them.
 
 Buffers and queues
 ------------------

@@ -50,7 +50,25 @@ ir, exceptions, constrained, clocks, sdc) and failed one::
     ERROR record  0 of 1 items passed
       error run: runs/signoff.csv has no row for mau_stage: run once with --record, and commit it
 
-Figures of run D: skew 18.6 ps, latency 188 ps, clock slew 32.6 ps (limit 60), port skew 11.1 ps, IR drop 0.38%
-(the stage's share is 1%), power 29.3 mW, 38,626 cells with SLVT at 4.4%. Not judged: metal fill (the platform has
-no fill rules, so only filler and decap cells fill the rows), antennas (ASAP7 has no antenna rules), and paths
-through the SRAMs, whose views are typical-only and carry a 10% derate, so those figures are estimates.
+Sign-off read this layout twice, and only power and drop differ between the two runs. The first, above, ran
+with the sign-off configuration of commit f0fbae5, which set no power window, so power was averaged over the
+whole workload run (23,215 cycles, about 21.9 us). Commit 0a8fe0d limited power to the workload's steady
+window, between the ``steady_start_ns`` and ``steady_end_ns`` that the run prints, and gave the stage the top's
+twelve testbench runs. The stage was built again from the same files at that commit, and the second run
+(``--record``) gave SIGNOFF PASS. The README, record 004 and ``signoff.csv`` take their figures from it.
+
+=======================  ==================  ============  =========================  ========  =====
+Sign-off run             Configuration       Recorded in   Power window               Power     Drop
+=======================  ==================  ============  =========================  ========  =====
+First, ``record`` fails  f0fbae5             72ac219       whole workload run         29.3 mW   0.38%
+Second, SIGNOFF PASS     0a8fe0d             99143d8       14,077 to 15,209 ns        75.6 mW   0.81%
+=======================  ==================  ============  =========================  ========  =====
+
+The first run's logs were overwritten by the second, so its window is known from its configuration alone.
+
+Figures of run D from the second run: sign-off's skew 18.6 ps (the project's clock script reads 17.6 ps at SS),
+latency 188 ps, clock slew 32.6 ps (limit 60), port skew 11.1 ps, IR drop 0.81% (the stage's share is 1%),
+power 75.6 mW, 38,626 placed cells with SLVT at 4.4%, outline 112.536 x 170.100 um, and line and branch
+coverage of 100% and 100%. Not judged: metal fill (the platform has no fill rules, so only filler and decap
+cells fill the rows), antennas (ASAP7 has no antenna rules), and paths through the SRAMs, whose views are
+typical-only and carry a 10% derate, so those figures are estimates.

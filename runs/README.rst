@@ -137,6 +137,14 @@ cause and the fix.
      - 10 edges, free tracks
      - 0
      - 636.3 x 190.9 um, 39,657 cells, 6,273 um2
+   * - size as built (010)
+     - cells of stage D and top L counted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 152,635 logic and 194,862 placed cells in all levels
 
 Records 005 (RTL freeze), 006 (mutation survivors) and 007 (project checks on bad inputs) decided no layout.
 ``signoff-excerpts.rst`` holds the verdict lines of the last whole sign-off of each level and the project

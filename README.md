@@ -21,7 +21,9 @@ revisions of `mau_top` (`base`, and `strip`, which cedes the north tenth), in bo
 check passes on both revisions. The RTL is frozen. The table gives the run and commit of each figure. The later
 changes to the layout scripts, for the strip revision, leave the base layouts as they were: the top's routed
 database, built again, is the same file. The strip revision's figures are in run record 008, and its picture
-is [doc/images/mau_top_strip.png](doc/images/mau_top_strip.png). The verdict lines and check outputs are in
+is [doc/images/mau_top_strip.png](doc/images/mau_top_strip.png). The routed stage of run 003 D, with its two
+macro columns, is drawn in [doc/images/mau_stage.png](doc/images/mau_stage.png) by `make pictures`, which also
+needs ImageMagick. The verdict lines and check outputs are in
 [runs/signoff-excerpts.rst](runs/signoff-excerpts.rst), and the run table is in
 [runs/README.rst](runs/README.rst).
 
@@ -44,6 +46,8 @@ Sign-off's figures are at SS for setup and FF for hold, in both modes; the rest 
 | Static drop, stage and top added | at most 3% a rail | 0.81% | 1.92% (sum 2.72%) | 003 D, 004 L | 0a8fe0d, 0d60065 |
 | Clock skew (project's script) | at most 45 ps | 17.6 ps | 27.9 ps | 003 D, 004 L | 0a8fe0d, f8f73f8 |
 | Cells, synthesized | 24,000 a stage, about 14,000 top | 31,584 (over) | 26,568 (over) | sign-off of 003 D, 004 L | 0a8fe0d, 0d60065 |
+| Cells placed, without fill, decap and taps | reported | 38,626 | 40,358 | sign-off of 003 D, 004 L; 010 | 0a8fe0d, 0d60065 |
+| Cells, four stages and the top | about 110,000 placed | | 152,635 logic (over), 4 x 38,626 + 40,358 = 194,862 placed (over) | sign-off of 004 L; 010 | 0d60065 |
 | Power, workload's steady window | reported | 75.6 mW | 356.7 mW (SRAMs at 4 mW) | 003 D, 004 L | 0a8fe0d, 0d60065 |
 | Line and branch coverage | at least 90% | 100% / 100% | 99.27% / 99.29% | sign-off of 003 D, 004 L | 0a8fe0d, 0d60065 |
 | Mutants caught | sign-off's bar | 30 of 30, control 18 of 20 | 30 of 30, control 18 of 20 | sign-off of 003 D, 004 L; 006 | 0a8fe0d, 0d60065 |
