@@ -55,27 +55,26 @@ puts [format "Strap phases: pitch %.3f um, first %s at %.3f um, the other %.3f u
 # leaves the lane tracks there free. The top's M6 straps lie a quarter pitch off the M8 straps.
 # The deck allows M6 and M7 shapes no wider than 0.64 um across their direction, so no stack
 # may land on the 1.6 um M8 straps from M6: M5 and the M6 straps reach M8 through narrow M7
-# straps, with stacks only where these cross, and each net's M7 strap recurs every
-# two pitches to leave M7 mostly to vertical wires.
+# straps, with stacks only where these cross. Each net has an M7 strap every pitch.
 set m6_width 0.288
 set m7_width 0.288
 set m7_offset 1.35
 set m8_width 1.6
 set m9_width 1.6
-set wide_pitch [expr { 2 * $pitch }]
-# The M9 straps are the block's supply pins, where the chip's grid feeds it.
+# The M9 straps are the block's supply pins, where the chip's bumps feed it. Each net has one
+# every pitch, so a bump pad of 25 um covers four or five straps of its net.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 1.0
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing [expr { $gap - $m6_width }] \
   -pitch $pitch -offset [expr { $offset + $pitch / 4 }] -starts_with $first
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr { $pitch - $m7_width }] \
-  -pitch $wide_pitch -offset $m7_offset
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr { $pitch / 2 - $m7_width }] \
+  -pitch $pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr { $gap - $m8_width }] \
   -pitch $pitch -offset $offset -starts_with $first
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr { $pitch - $m9_width }] \
-  -pitch $wide_pitch -offset [expr { $pitch / 2 }]
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr { $pitch / 2 - $m9_width }] \
+  -pitch $pitch -offset [expr { $pitch / 2 }]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -87,10 +86,19 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # STAGE GRIDS
-# The stages' M6 supply pins lie under the M8 straps of their net and meet them through the M7
-# straps, so each pin has a stack at every M7 strap of its net that crosses it.
+# The stages' M6 supply pins lie under the M8 straps of their net and meet them through M7
+# straps that this grid lays over each stage in place of the die's. They stand in VDD and VSS
+# pairs every pitch from the stage's own origin, so every copy is fed at the same points of
+# its pins, the points that the stage is signed off with. One pair straddles the middle of
+# the pins, where sign-off lumps the current that a hardened block draws from each pin shape.
+set stage_middle [expr { ([$stage_master getWidth] / 2) / double($dbu) }]
+set pair_spacing 0.512
+set pair_offset [expr { fmod($stage_middle - ($m7_width + $pair_spacing) / 2, $pitch) }]
 define_pdn_grid -name stages -voltage_domains CORE -macro -cells mau_stage
+add_pdn_stripe -grid stages -layer M7 -width $m7_width -spacing $pair_spacing -pitch $pitch \
+  -offset $pair_offset -starts_with POWER
 add_pdn_connect -grid stages -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid stages -layers {M7 M8} -cut_pitch {0.08 0.08}
 
 # SRAM GRIDS
 define_pdn_grid -name srams -voltage_domains CORE -macro -orient {R0 MY MX R180} \
