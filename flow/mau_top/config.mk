@@ -50,6 +50,9 @@ export POST_GLOBAL_PLACE_TCL        = $(LEVEL_DIR)/scan_chains.tcl
 # scan_out port, so the netlist's direct tie from the stage pin to the port is cut and the
 # sign-off netlist keeps the RTL's port drivers as scan-only logic (top layout record, run J).
 export SCAN_TOP_RUN ?= after_stage
+# A final chain table whose order the chains keep, for a revision that follows another; empty
+# stitches by location.
+export SCAN_ORDER_TABLE ?=
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER     = M2

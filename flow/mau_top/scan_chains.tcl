@@ -206,11 +206,37 @@ if { $after_stage } {
 set core_units [serpentine [units_of $block [dict get $flops core_clk]] $column_width]
 set chains [expr { 4 * $stage_chains }]
 set core_total [llength $core_units]
+
+# ORDER OF ANOTHER REVISION
+# With SCAN_ORDER_TABLE, a revision's final chain table, each chain takes that table's flops in
+# its order, so that a revision laid out again keeps the netlist of the one it follows.
+set given_order [expr { [info exists ::env(SCAN_ORDER_TABLE)] && $::env(SCAN_ORDER_TABLE) != "" }]
+set given [dict create]
+if { $given_order } {
+  set handle [open $::env(SCAN_ORDER_TABLE)]
+  gets $handle header
+  while { [gets $handle line] >= 0 } {
+    lassign [split $line "\t"] chain position pin inverted
+    if { ![string match */SI $pin] || [string match u_stage* $pin] } {
+      continue
+    }
+    set inst [$block findInst [string range $pin 0 end-3]]
+    if { $inst == "NULL" } {
+      error "scan chains: no flop for $pin of $::env(SCAN_ORDER_TABLE)"
+    }
+    dict lappend given $chain [list $inst]
+  }
+  close $handle
+  puts "Scan chains: the order of $::env(SCAN_ORDER_TABLE)"
+}
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set stage [expr { $chain / $stage_chains }]
   set stage_chain [expr { $chain % $stage_chains }]
   set run [lrange $core_units [expr { $chain * $core_total / $chains }] \
     [expr { ($chain + 1) * $core_total / $chains - 1 }]]
+  if { $given_order } {
+    set run [dict get $given $chain]
+  }
 
   if { $after_stage } {
     # The stage's scan output now feeds the first flop, and the last flop the output buffer.
@@ -258,6 +284,9 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
 
 # RING CHAIN
 set ring_units [serpentine [units_of $block [dict get $flops ring_clk]] $column_width]
+if { $given_order } {
+  set ring_units [dict get $given ring]
+}
 set ring_in_port [$block findBTerm scan_ring_in]
 set ring_in_net [$ring_in_port getNet]
 if { $ring_in_net == "NULL" } {

@@ -114,8 +114,14 @@ dict for { chain rows } $chains {
     error "scan reorder: chain $chain ends at $tail_pin"
   }
 
-  # Units by the clock net at their flops, a synchronizer's two stages as one unit.
+  # Units by the clock net at their flops, a synchronizer's two stages as one unit. A chain
+  # whose order another revision gave keeps it.
   set leaves [dict create]
+  if { [info exists ::env(SCAN_ORDER_TABLE)] && $::env(SCAN_ORDER_TABLE) != "" } {
+    set flops_in_order $flops
+  } else {
+    set flops_in_order {}
+  }
   foreach flop $flops {
     set name [$flop getName]
     if { [string match *sync_stage2* $name] } {
@@ -147,6 +153,9 @@ dict for { chain rows } $chains {
     foreach unit $group {
       lappend order {*}$unit
     }
+  }
+  if { [llength $flops_in_order] } {
+    set order $flops_in_order
   }
   if { [llength $order] != [llength $flops] } {
     error "scan reorder: chain $chain has [llength $flops] flops, [llength $order] reordered"
