@@ -58,12 +58,17 @@ $(call layout_results,$(1))/1_2_yosys.sdc: $($(1)_SDC)
 layout-$(1)-inputs: $(call layout_results,$(1))/1_2_yosys.v $(call layout_results,$(1))/1_2_yosys.sdc
 endef
 $(eval $(call layout_inputs,stage,$(LAYOUT_BUILD)/mau_stage/layout/flow.sha))
-$(eval $(call layout_inputs,top))
+$(eval $(call layout_inputs,top,$(LAYOUT_BUILD)/mau_top/layout/flow-$(TOP_VARIANT).sha))
 
 # ORFS follows the files of its steps, not the hooks and settings they read, so a changed
 # script or setting of the stage redoes its layout from the netlist. The picture script changes no layout.
 $(LAYOUT_BUILD)/mau_stage/layout/flow.sha: FORCE
 	$(call content_stamp,$(filter-out %/picture.tcl,$(wildcard $(LAYOUT_ROOT)/flow/mau_stage/* $(LAYOUT_ROOT)/flow/*.tcl)),$(LAYOUT_DONT_USE))
+
+# The top is redone likewise when its scripts, the stage's views or the chain order it follows change.
+$(LAYOUT_BUILD)/mau_top/layout/flow-$(TOP_VARIANT).sha: FORCE
+	$(call content_stamp,$(filter-out %/picture.tcl,$(wildcard $(LAYOUT_ROOT)/flow/mau_top/* $(LAYOUT_ROOT)/flow/*.tcl)) \
+	  $(TOP_STAGE_VIEWS) $(TOP_SCAN_ORDER),$(LAYOUT_DONT_USE) $(TOP_VARIANT))
 
 .PHONY: layout-stage-inputs layout-top-inputs layout-stage-abstract
 

@@ -8,8 +8,13 @@ TOP_SUFFIX = $(if $(filter-out base,$(TOP_VARIANT)),-$(TOP_VARIANT))
 TOP_STAGE_VIEWS := $(STAGE_VIEWS)/mau_stage.lef $(STAGE_VIEWS)/mau_stage.gds \
   $(foreach corner,slow fast typical,$(STAGE_VIEWS)/mau_stage_$(corner).lib)
 
+# The strip revision keeps the base revision's scan chains, so that its netlist is the base
+# revision's, and is laid out after it.
+TOP_SCAN_ORDER = $(if $(filter strip,$(TOP_VARIANT)),$(LAYOUT_BUILD)/mau_top/layout/results/asap7/mau_top/base/scan_chains.tsv)
+LAYOUT_ARGS += $(if $(TOP_SCAN_ORDER),SCAN_ORDER_TABLE=$(TOP_SCAN_ORDER))
+
 top-stage-views:
-	@for view in $(TOP_STAGE_VIEWS); do \
+	@for view in $(TOP_STAGE_VIEWS) $(TOP_SCAN_ORDER); do \
 	  test -f $$view || { echo "missing stage view $$view"; exit 1; }; \
 	done
 
