@@ -8,41 +8,89 @@ parser, and joins the receive and transmit instances on the register ring. These
 needs to place, connect, time and test the block. The ports, registers and frame formats are in the interface
 specification, and the reasons for each figure are in the specification.
 
-Views
-=====
+Hand-off
+========
 
-``make signoff`` builds both levels from the RTL to GDS, with their views, and runs sign-off on both. The top's
-views alone come from ``make top-views`` once the top is routed, and the stage's from ``make layout-stage``.
+Both revisions of the top are handed off, ``base`` and ``strip``, each with the stage. ``make handoff`` gathers
+them from the routed layouts and sign-off's exports into ``build/handoff/base`` and ``build/handoff/strip``.
+It needs the layouts and the sign-off runs of the stage and of both revisions (``make``), and it stops when a
+file that sign-off read has changed since, so the netlists and parasitics always belong to the layout. Each
+folder holds these files, the stage's named alike:
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 40 60
 
-   * - File, under ``build/mau_top/views``
+   * - File
      - Contents
    * - ``mau_top.gds``
-     - The whole block, the stages' layouts merged
-   * - ``mau_top.lef``
-     - Abstract with its pins, obstructions on M1 to M9 and the M9 supply straps as pins
-   * - ``mau_top_slow.lib``, ``mau_top_fast.lib``, ``mau_top_typical.lib``
-     - Timing models at SS, FF and TT
-   * - ``mau_top.v``
-     - The routed netlist, with ``mau_stage`` as a cell
-   * - ``mau_top.spef``
-     - The top's extracted parasitics, at the slow corner's rules
-   * - ``mau_top.sdc``
-     - The constraints the layout was timed with
-   * - ``mau_top_pins.tsv``
-     - Every signal pin's layer and centre, in um from the block's origin
+     - The whole block with the stages' layouts merged, checked against the stage's own GDS at every stage
+       instance of the routed DEF
+   * - ``mau_stage.gds``
+     - The routed stage
+   * - ``mau_top.lef``, ``mau_stage.lef``
+     - Abstracts with their pins and obstructions. The top's M9 supply straps are its supply pins.
+   * - ``mau_top_slow.lib``, ``mau_top_typical.lib``, ``mau_top_fast.lib``
+     - Timing models at SS, TT and FF, and the same for the stage
+   * - ``mau_top.v``, ``mau_stage.v``
+     - The routed netlists without filler, tap and decap cells. The top holds ``mau_stage`` as a cell.
+   * - ``mau_top_slow.spef``, ``mau_top_typical.spef``, ``mau_top_fast.spef``
+     - The parasitics that sign-off extracted from the routed layout for each corner, and the same for the stage.
+       The kit has one set of extraction rules, so the three files of a level are equal.
+   * - ``mau_top.func.slow.sdc`` and the other five of the top, the same six of the stage
+     - The constraints of each mode (``func``, ``shift``) at each corner (``slow``, ``typical``, ``fast``), written
+       out plain
+   * - ``mau_top_pins.tsv``, ``mau_stage_pins.tsv``
+     - Every signal pin's direction, edge, layer and centre, in um from the level's origin, taken from the
+       routed DEF
+   * - ``mau_top_scan_chains.tsv``, ``mau_stage_scan_chains.tsv``
+     - The order of every chain and the polarity at each scan input. The top's file follows each core chain
+       through its stage.
+   * - ``manifest.tsv``
+     - The size and sha256 of every file, and the commit that gathered them
 
-The stage's views stand beside them under ``build/mau_stage/views``, with the same names, and
-``mau_stage_scan_chains.tsv``, the order and polarity of each stage chain. A flat run needs ``mau_top.v`` and
-``mau_stage.v``, and the stage's SPEF read once for each copy with ``-path u_stageN``.
+A flat run needs ``mau_top.v`` and ``mau_stage.v``, and the stage's SPEF read once for each copy with
+``-path u_stageN``.
 
-Each Liberty view is written in a session that has only its own corner loaded, from the constraints without
+The LEF and Liberty views are the flow's own, which ``make layout-stage`` writes to ``build/mau_stage/views``
+and ``make top-views`` to ``build/mau_top/views`` (``views-strip`` for the strip revision). Each Liberty view
+is written in a session that has only its own corner loaded, from the constraints without
 their ``set_driving_cell`` lines. With several corners loaded, the fast view took the slow clock-to-output,
 and a driving cell on the clock port would be counted into every arc. The views carry the clock tree's
 insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pins.
+
+Constraints
+-----------
+
+The project's mode files set each port budget against the mean clock arrival of the routed tree, through a
+procedure of the sign-off command that the chip does not have. ``make handoff`` therefore sources each mode file
+in a session on the routed netlist and sign-off's parasitics, and writes out every constraint as the timer
+holds it. A budget then names the clock pin of the register nearest the mean arrival (``-reference_pin``).
+That register differs between corners, so each corner has its own file. A second session reads the written
+file in place of the mode file and must give the same worst setup and hold slack on the same number of
+endpoints, and every file says which layout and commit it came from.
+
+The files set propagated clocks and on-chip variation. The timing session must also turn on recovery and
+removal checks and clock-gating checks (``sta_recovery_removal_checks_enabled`` and
+``sta_gated_clock_checks_enabled`` in OpenSTA), as sign-off does. The kit's clock-gating cells carry a
+falling-edge arc whose condition disables the default arc while ``ENA`` or ``SE`` is high, so a gate that
+``shift`` holds open would pass no clock. The project's timing sessions read the kit's sequential Liberty
+without that condition, and the chip's session must do the same to time ``shift``.
+
+``make handoff-timing`` reads the top of each revision in plain OpenSTA from its hand-off folder and the kit's
+Liberty alone, and reports each mode at the slow and fast corners beside sign-off's figure (run record 009).
+
+Rules for the chip
+------------------
+
+The block relies on these rules of the chip, which no check inside the block enforces:
+
+* Reset sequence (design review R28). A reset of both domains holds ``core_rst_n`` and ``ring_rst_n`` low
+  together for at least 30 ns. Otherwise the edges of the two ports lie at least 20 ns apart.
+* Ring gap (design review R25). The node sends a response only after three idle cycles of ``ring_in`` in a
+  row, so the host must leave such a gap within the time it allows for an answer. Passing traffic with
+  single idle gaps holds a response back for as long as it lasts.
+* Supply feed. The chip's grid must feed the block's straps as given in section Supply feed.
 
 Outline and placement
 =====================
@@ -56,6 +104,9 @@ Outline and placement
      - Orientation
    * - ``mau_top`` die
      - 636.336 x 212.220
+     -
+   * - ``mau_top`` core
+     - (1.080, 1.080) to (635.256, 211.140)
      -
    * - ``mau_stage`` die
      - 112.536 x 170.100
@@ -76,16 +127,120 @@ Outline and placement
 The stages end 171.188 um above the south edge and keep a 2.16 um halo above that, below 190.998 um, the
 north tenth of the outline. The channels between stages are 8.04 um wide.
 
-The strip revision (``make top-layout top-views TOP_VARIANT=strip``, views under ``build/mau_top/views-strip``)
-is 636.336 x 190.890 um. It keeps the stage origins, the west and east pins' coordinates and the north pins'
-order, with the north pins moved down to the new edge.
-
 Pins
 ====
 
 The parser's ports (``ing_*``) sit on the west edge and the deparser's (``egr_*``) on the east edge, on M4,
 with the two lanes' bits interleaved from the south edge up. The clocks, resets, ring ports and scan ports sit on the
 north edge on M5. The south edge has no pins. ``mau_top_pins.tsv`` gives every position.
+
+Strip revision
+==============
+
+The strip revision gives up the north tenth of the base outline. It keeps the netlist, the constraints, the
+stage origins, the west and east pins' coordinates and the north pins' order, and moves the north pins down
+with the edge. Its hand-off folder is ``build/handoff/strip``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Size or origin (um)
+     - Orientation
+   * - ``mau_top`` die
+     - 636.336 x 190.890
+     -
+   * - ``mau_top`` core
+     - (1.080, 1.080) to (635.256, 189.810)
+     -
+   * - ``u_stage0`` to ``u_stage3``
+     - as in the base revision
+     - N
+
+The pins by group, from the routed DEF (``make handoff`` prints the same summary). West and east pins are
+given by their centre's y, at x = 0.048 um on the west edge and x = 636.288 um on the east edge. North pins
+are given by their centre's x, at y = 190.842 um, where the base revision has them at y = 212.172 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 8 8 40
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Centres (um)
+   * - ``ing_data0``, ``ing_data1``, bits interleaved
+     - west
+     - M4
+     - 512
+     - y = 3.804 to 169.932
+   * - ``ing_valid[1:0]``, then ``ing_ready[1:0]``
+     - west
+     - M4
+     - 4
+     - y = 86.748 to 86.892
+   * - ``egr_data0``, ``egr_data1``, bits interleaved
+     - east
+     - M4
+     - 512
+     - y = 3.804 to 169.932
+   * - ``egr_valid[1:0]``, then ``egr_ready[1:0]``
+     - east
+     - M4
+     - 4
+     - y = 86.748 to 86.892
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``
+     - north
+     - M5
+     - 3
+     - x = 6.828, 8.700, 10.140
+   * - ``ring_in[15:0]``
+     - north
+     - M5
+     - 16
+     - x = 11.628 to 35.820
+   * - ``ring_out_valid``
+     - north
+     - M5
+     - 1
+     - x = 37.260
+   * - ``ring_out[15:0]``
+     - north
+     - M5
+     - 16
+     - x = 38.748 to 62.892
+   * - ``scan_ring_in``, ``scan_ring_out``
+     - north
+     - M5
+     - 2
+     - x = 64.332, 65.820
+   * - ``test_mode``, ``scan_en``, ``core_rst_n``, ``core_clk``
+     - north
+     - M5
+     - 4
+     - x = 78.396, 93.228, 108.444, 123.708
+   * - ``scan_in[3:0]``, then ``scan_out[3:0]``
+     - north
+     - M5
+     - 8
+     - x = 176.220 to 189.996, 194.700 to 208.908
+   * - ``scan_in[7:4]``, then ``scan_out[7:4]``
+     - north
+     - M5
+     - 8
+     - x = 296.364 to 310.572, 314.940 to 329.196
+   * - ``scan_in[11:8]``, then ``scan_out[11:8]``
+     - north
+     - M5
+     - 8
+     - x = 416.892 to 431.052, 435.852 to 449.628
+   * - ``scan_in[15:12]``, then ``scan_out[15:12]``
+     - north
+     - M5
+     - 8
+     - x = 537.804 to 551.580, 556.380 to 570.540
 
 Power
 =====
@@ -124,8 +279,7 @@ of a channel see the same edge. The insertion delays below come from the routed 
      - 129 to 143 ps
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and synchronized inside. The chip's reset
-sequence must keep the two rules of the specification's section Resets: a reset of both domains holds both
-ports low together for at least 30 ns, and otherwise the edges of the two ports lie at least 20 ns apart.
+sequence must keep the rules under Rules for the chip.
 
 Test
 ====
@@ -134,7 +288,7 @@ Test
 chain and opens every clock gate. There are sixteen core chains (``scan_in[15:0]`` to ``scan_out[15:0]``) of
 about 2,017 flops each, chain ``4s + c`` passing stage ``s``'s chain ``c`` and then top registers, and one ring
 chain of 1,281 flops from ``scan_ring_in`` to ``scan_ring_out``. No chain changes clock, so none has a lockup
-latch. ``build/mau_top/scan_chains.tsv`` gives every chain's order and the polarity at each scan input, since
+latch. ``mau_top_scan_chains.tsv`` gives every chain's order and the polarity at each scan input, since
 each scan flop inverts. Shift at 10 ns loads a core chain in about 20 us.
 
 Limits of these views
@@ -142,6 +296,7 @@ Limits of these views
 
 * The SRAMs have typical timing views only, which the constraints derate by 10% in place of 5%, so paths through them
   are estimates.
+* The kit's SRAMs are abstracts without layout, so their cells in both GDS files are empty.
 * The kit has no antenna rules and no metal fill rules. The rows are filled with filler and decap cells only.
 * The timing models leave out paths inside the stages against each other's registers. Flat timing across the
   hierarchy is the project's own check (``make check-flat-timing``).

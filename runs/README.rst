@@ -137,6 +137,14 @@ cause and the fix.
      - 10 edges, free tracks
      - 0
      - 636.3 x 190.9 um, 39,657 cells, 6,273 um2
+   * - hand-off views, base and strip (009)
+     - hand-off views, plain timing session
+     - +103.2 base, +74.3 strip
+     - 0
+     - +6.4 base, +6.9 strip
+     - n/a
+     - n/a
+     - as top L and strip B
    * - size as built (010)
      - cells of stage D and top L counted
      - n/a
