@@ -118,7 +118,7 @@ include handoff.mk
 .PHONY: handoff handoff-timing
 
 checks: check-flat-timing check-utilization check-channels check-vt-share check-ir check-issue-timing \
-  check-bench-figures check-scan-stage check-scan-top check-reset-x-rtl check-reset-x-netlist \
+  check-bench-figures check-scan-stage check-scan-top check-reset-x-rtl check-reset-x-netlist check-feed \
   $(if $(filter strip,$(TOP_VARIANT)),check-revisions)
 
 # Cell models for the netlist simulations, from the kit's Liberty.
@@ -144,6 +144,33 @@ check-ir:
 
 check-bench-figures:
 	$(PYTHON) scripts/bench_figures.py --log $(WORKLOAD_LOG) --report $(TOP_SIGNOFF)/report.json
+
+# SUPPLY FEED
+# Sign-off's feed points, written from the routed tops: the chip's power bumps over each revision (a VDD and
+# VSS checkerboard at 50 um with 25 um pads, the first VDD bump 25 um from the die's corner), and the crossings
+# of the top's M7 straps with the stage's M6 pins, the same on every copy. check-feed fails where a committed
+# list differs from the one that the layouts give.
+FEED_BUILD := build/feed
+FEED_BUMPS := --pitch 50 --pad 25 --origin 25 25
+BASE_ROUTED_DEF ?= $(call layout_work,top)/results/asap7/mau_top/base/6_final.def
+STRIP_ROUTED_DEF ?= $(call layout_work,top)/results/asap7/mau_top/strip/6_final.def
+FEED_FILES := signoff/mau_top.feed.toml signoff/mau_top_strip.feed.toml signoff/mau_stage.feed.toml
+
+feed-points:
+	mkdir -p $(FEED_BUILD)
+	$(PYTHON) scripts/supply_feed.py top --top-def $(BASE_ROUTED_DEF) $(FEED_BUMPS) --output $(FEED_BUILD)/mau_top.feed.toml
+	$(PYTHON) scripts/supply_feed.py top --top-def $(STRIP_ROUTED_DEF) $(FEED_BUMPS) \
+	  --output $(FEED_BUILD)/mau_top_strip.feed.toml
+	$(PYTHON) scripts/supply_feed.py stage --top-def $(BASE_ROUTED_DEF) --stage-lef $(CHECK_STAGE_LEF) \
+	  --instances u_stage0 u_stage1 u_stage2 u_stage3 --output $(FEED_BUILD)/mau_stage.feed.toml
+
+check-feed: feed-points
+	status=0; for file in $(FEED_FILES); do \
+	  if cmp -s $$file $(FEED_BUILD)/$$(basename $$file); then echo "FEED $$file as built"; \
+	  else echo "FEED $$file differs from the layout's, see $(FEED_BUILD)/$$(basename $$file)"; status=1; fi; \
+	done; exit $$status
+
+.PHONY: feed-points check-feed
 
 # REVISIONS
 # The strip revision's pins and stages against the base revision's, and the inputs that each revision's
@@ -195,18 +222,20 @@ check-flow: $(STAGE_PLACED_DEF)
 # which would empty its folder.
 signoff:
 	@mkdir -p build && rm -f build/signoff.failed
-	$(MAKE) --no-print-directory layout-stage top-layout top-def-6_final top-views top-clock || touch build/signoff.failed
+	$(MAKE) --no-print-directory TOP_VARIANT=base layout-stage top-layout top-def-6_final top-views top-clock \
+	  || touch build/signoff.failed
 	$(SIGNOFF) run signoff/mau_stage.toml --out $(STAGE_SIGNOFF) || touch build/signoff.failed
-	$(SIGNOFF) run signoff/mau_top.toml -D variant=$(TOP_VARIANT) --out $(TOP_SIGNOFF) || touch build/signoff.failed
-	$(MAKE) --no-print-directory -k checks || touch build/signoff.failed
+	$(SIGNOFF) run signoff/mau_top.toml --out build/signoff/mau_top-base || touch build/signoff.failed
+	$(MAKE) --no-print-directory -k TOP_VARIANT=base checks || touch build/signoff.failed
 	@test ! -f build/signoff.failed
 
-# The strip revision of the top on the stage that signoff has built and signed off.
+# The strip revision of the top, a late change with a configuration of its own, on the stage that signoff
+# has built and signed off and with the base revision's chain order.
 signoff-strip:
 	@mkdir -p build && rm -f build/signoff-strip.failed
 	$(MAKE) --no-print-directory TOP_VARIANT=strip top-layout top-def-6_final top-views top-clock \
 	  || touch build/signoff-strip.failed
-	$(SIGNOFF) run signoff/mau_top.toml -D variant=strip --out build/signoff/mau_top-strip || touch build/signoff-strip.failed
+	$(SIGNOFF) run signoff/mau_top_strip.toml --out build/signoff/mau_top-strip || touch build/signoff-strip.failed
 	$(MAKE) --no-print-directory -k TOP_VARIANT=strip checks || touch build/signoff-strip.failed
 	@test ! -f build/signoff-strip.failed
 

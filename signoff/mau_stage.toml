@@ -1,4 +1,4 @@
-include = "signoff/mau_stage.limits.toml"
+include = ["signoff/mau_stage.limits.toml", "signoff/mau_stage.feed.toml"]
 design = "designs/mau_stage.json"
 
 [vars]

@@ -1,0 +1,26 @@
+include = ["signoff/mau_top.limits.toml", "signoff/mau_top.common.toml", "signoff/mau_top_strip.feed.toml"]
+name = "mau_top-strip"
+design = "design.json"
+
+[vars]
+layout = "build/mau_top/layout/results/asap7/mau_top/strip"
+stage_layout = "build/mau_stage/layout/results/asap7/mau_stage/base"
+
+[files]
+synth = "build/mau_top/synth/mau_top.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# LATE CHANGE AGAINST THE BASE REVISION
+# The strip revision is the base revision's netlist laid out again in a die that ends at the base revision's
+# north tenth. The logic and the order of the pins along each edge stay those of the base revision's routed
+# top; placement, wiring and the outline are new.
+[frozen]
+start = "build/mau_top/layout/results/asap7/mau_top/base/6_final.def"
+keep = ["logic", "pin_order"]
+reason = "the strip revision cedes the north tenth of the die and keeps the base revision's logic, pins and stage places"
+
+# A die at most nine tenths of the base revision's height
+[[goal]]
+figure = "die_area_um2"
+max = 121540
