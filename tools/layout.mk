@@ -97,7 +97,8 @@ layout-stage-views: layout-stage-final
 	  cp 6_final.v $(STAGE_VIEWS)/mau_stage.v && \
 	  cp 6_final.spef $(STAGE_VIEWS)/mau_stage.spef && \
 	  cp 6_final.sdc $(STAGE_VIEWS)/mau_stage.sdc && \
-	  cp 6_final.gds $(STAGE_VIEWS)/mau_stage.gds && \
+	  klayout -zz -rd source=6_final.gds -rd target=$(STAGE_VIEWS)/mau_stage.gds -rd block=mau_stage \
+	    -r $(LAYOUT_ROOT)/flow/gds_cell_prefix.py && \
 	  cp scan_chains.tsv $(STAGE_VIEWS)/mau_stage_scan_chains.tsv
 
 .PHONY: layout-stage-abstract layout-stage-views
