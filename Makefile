@@ -5,6 +5,8 @@ SHELL := bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
+# For example --release for the release run, or --record after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 PYTHON ?= python3
 
 empty :=
@@ -224,8 +226,8 @@ signoff:
 	@mkdir -p build && rm -f build/signoff.failed
 	$(MAKE) --no-print-directory TOP_VARIANT=base layout-stage top-layout top-def-6_final top-views top-clock \
 	  || touch build/signoff.failed
-	$(SIGNOFF) run signoff/mau_stage.toml --out $(STAGE_SIGNOFF) || touch build/signoff.failed
-	$(SIGNOFF) run signoff/mau_top.toml --out build/signoff/mau_top-base || touch build/signoff.failed
+	$(SIGNOFF) run signoff/mau_stage.toml $(SIGNOFF_FLAGS) --out $(STAGE_SIGNOFF) || touch build/signoff.failed
+	$(SIGNOFF) run signoff/mau_top.toml $(SIGNOFF_FLAGS) --out build/signoff/mau_top-base || touch build/signoff.failed
 	$(MAKE) --no-print-directory -k TOP_VARIANT=base checks || touch build/signoff.failed
 	@test ! -f build/signoff.failed
 
@@ -235,7 +237,8 @@ signoff-strip:
 	@mkdir -p build && rm -f build/signoff-strip.failed
 	$(MAKE) --no-print-directory TOP_VARIANT=strip top-layout top-def-6_final top-views top-clock \
 	  || touch build/signoff-strip.failed
-	$(SIGNOFF) run signoff/mau_top_strip.toml --out build/signoff/mau_top-strip || touch build/signoff-strip.failed
+	$(SIGNOFF) run signoff/mau_top_strip.toml $(SIGNOFF_FLAGS) \
+	  --out build/signoff/mau_top-strip || touch build/signoff-strip.failed
 	$(MAKE) --no-print-directory -k TOP_VARIANT=strip checks || touch build/signoff-strip.failed
 	@test ! -f build/signoff-strip.failed
 
