@@ -39,7 +39,7 @@ export PRE_FLOORPLAN_TCL  = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(PROJECT_DIR)/flow/macro_halos.tcl
+export POST_PDN_TCL        = $(LEVEL_DIR)/after_grid.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/pins.tcl
 
 # ROUTING LAYERS
