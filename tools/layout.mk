@@ -98,8 +98,6 @@ layout-stage-views: layout-stage-final
 	  cp 6_final.spef $(STAGE_VIEWS)/mau_stage.spef && \
 	  cp 6_final.sdc $(STAGE_VIEWS)/mau_stage.sdc && \
 	  klayout -zz -rd source=6_final.gds -rd target=$(STAGE_VIEWS)/mau_stage.gds -rd block=mau_stage \
-	    -rd layer_map=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	    -rd lefs="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef)" \
 	    -r $(LAYOUT_ROOT)/flow/gds_for_merge.py && \
 	  cp scan_chains.tsv $(STAGE_VIEWS)/mau_stage_scan_chains.tsv
 
