@@ -5,7 +5,7 @@ Kalisz-MAU design review
 The plan was read against the requirements by reviewers who had no part in writing it. They worked concrete
 cases through it and recomputed its budgets, and each row below is a fault shown by a failing case. Rows R1
 to R13 come from that review. R14 to R19 come from a second reading of the plan, R20 to R26 from a reading
-of the specification with its RTL interfaces, R27 from simulation of the RTL and R28 from the Murphi models. Every fix named here is
+of the specification with its RTL interfaces, R27 from simulation of the RTL, R28 from the Murphi models, and R29 to R32 from a reading of the signed-off layouts against the chip's supply and its hand-off. Every fix named here is
 already in the specification or the interface specification, and every cover named here exists.
 
 .. list-table::
@@ -241,3 +241,38 @@ already in the specification or the interface specification, and every cover nam
        holds both ports low together for at least 30 ns, and otherwise the two ports' edges lie at least 20 ns
        apart. Under these rules the Murphi ring model finds no error.
      - Murphi ring model, under the two rules
+   * - R29
+     - Sign-off fed the static drop at every M9 strap of the top (a source every 5.4 um over the whole die) and
+       along the whole length of every stage's M6 pins. No chip feeds a block so. Fed at 50 um bumps and at the
+       top's M7 crossings, the routed layouts dropped 3.04% at the top and 1.47% in a stage, over both shares.
+     - serious
+     - The chip's feed is derived and stated (integration notes, section Supply feed) and given to sign-off
+       as points. The grid was redesigned: M7 and M9 straps every pitch for each net, M7 pairs over each stage
+       from the stage's own origin, wider M5 straps in the stage and M5 pairs over its SRAMs.
+     - * sign-off drop of both levels, runs 011 and 012
+       * ``make check-ir`` and ``make check-feed``
+   * - R30
+     - Run record 003 gave the stage's power as 29.3 mW and its drop as 0.38%, the README 75.6 mW and 0.81%
+       for the same layout. The first figures came from a sign-off run whose workload window was the whole
+       run, the second from one with the steady window.
+     - minor
+     - The record names the sign-off run and window behind each figure.
+     - run record 003
+   * - R31
+     - The requirements ask for about 110,000 placed cells in all. The layouts place 194,862 (4 x 38,626 and
+       40,358), and sign-off counts 152,635 logic cells. No record said so.
+     - minor
+     - None in the design, which keeps its function. The size as built, its cause (inverters beside the
+       kit's QN-only flops, hold buffers) and corrected planned sizes are recorded.
+     - run record 010, README targets
+   * - R32
+     - The strip revision stitched its scan chains by location, so its netlist differed from the base
+       revision's in 8,876 places although the requirements keep the partitions and the logic. The handed-off
+       constraints sourced the sign-off installation's helper, which the chip does not have.
+     - serious
+     - The strip revision takes the base revision's chain order, and its own sign-off configuration freezes
+       the logic and pin order against the base revision. The hand-off constraints are written out plain, by
+       mode and corner.
+     - * sign-off frozen check of ``mau_top-strip``, runs 008 and 012
+       * ``make check-revisions``
+       * ``make handoff-timing``, run 009

@@ -245,17 +245,77 @@ are given by their centre's x, at y = 190.842 um, where the base revision has th
 Power
 =====
 
-VDD and VSS are the only supplies. The block's supply pins are its M9 straps, 1.6 um wide, which run north
-to south with VDD and VSS alternating every 5.4 um, and the chip's grid joins them from above. Below them, M8 straps run east
-to west over the stages' M6 pins with via stacks through M7. Sign-off fed the static drop analysis over every
-M9 strap, since no bump map exists yet. Each SRAM counts as 4 mW.
+VDD and VSS are the only supplies. The block's supply pins are its M9 straps, 1.6 um wide, which run north to
+south with VDD and VSS alternating every 2.7 um, and the chip's bumps land on them. Below them, M8 straps run
+east to west over the stages' M6 pins, and M7 straps join the two. Over each stage the M7 straps stand in VDD
+and VSS pairs every 5.4 um, laid out from the stage's own origin, so that every copy is joined at the same
+points of its pins. Each SRAM counts with its Liberty power and another 4 mW.
+
+Supply feed
+-----------
+
+The block draws 357 mW in the workload's steady window (sign-off of the top, run 004 L), which is 0.51 A on
+each rail at 0.7 V over its 0.135 mm2, or 2.6 W/mm2 and 3.8 A/mm2. Of the 3% static drop per rail, the top
+holds 2% and each stage 1%. The chip's own drop, in the package, the bumps and anything above the block's
+M9, comes on top of these and is the chip's to budget.
+
+The block's upper grid is the kit's M8 and M9, at about 0.4 ohm a square, with no thick redistribution metal
+above it. With one net's straps 1.6 um wide every 5.4 um on both layers, the mesh is about 1.35 ohm a square
+for each rail. A bump feeds a disc of the mesh, and the drop from its pad to the edge of that disc is about
+J Rs / 2 (R^2 ln(R/a) - (R^2 - a^2) / 2), where J is the current density, Rs the mesh's sheet resistance, a the
+pad's radius and R the radius of the disc that one bump of the rail serves. In a VDD and VSS checkerboard of
+pitch p, each bump of a rail serves 2 p^2, so R = p (2/pi)^0.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump pitch
+     - Pad
+     - Current a bump
+     - Drop in the M8 and M9 mesh alone
+   * - 130 um (area-array solder or copper pillar on an organic substrate)
+     - 70 um
+     - 130 mA
+     - about 18 mV, 2.5%
+   * - 90 um
+     - 50 um
+     - 62 mA
+     - about 8 mV, 1.2%
+   * - 50 um (micro-bumps)
+     - 25 um
+     - 19 mA
+     - about 3 mV, 0.4%
+
+The mesh alone would take the whole of the top's share at the common 130 um pitch, and the stages' current
+still has to come down to M6. The block therefore requires of the chip:
+
+- power bumps over the whole block at 50 um in both directions, VDD and VSS in a checkerboard;
+- a pad of at least 25 um across on each, landing on the block's M9 straps, which run upright every 2.7 um,
+  VDD and VSS in turn, so that each pad covers four or five straps of its net;
+- the bump array aligned to the block, with a VDD bump 25 um east and 25 um north of the block's lower-left
+  corner (the block is placed on the chip's bump grid);
+- about 20 mA on each bump.
+
+Flip-chip assemblies at this node offer such micro-bump arrays at 40 to 55 um pitch, most often on a silicon
+interposer. A chip on a coarser array must bring the supply down to these points through a redistribution
+metal of its own, which this kit does not have. The block has no signal bumps: its signals leave at its
+edges.
+
+Sign-off takes these bumps as the top's feed points: points 2 um apart along every M9 strap of the bump's net
+under its pad, written by ``scripts/supply_feed.py`` into ``signoff/mau_top.feed.toml`` (and
+``signoff/mau_top_strip.feed.toml`` for the strip revision, whose die is lower and holds the same bump rows).
+The stage is fed only where the top joins it, at the via stacks where the top's M7 straps cross the stage's
+M6 pins: every 5.4 um along each pin for each net, the same points on every copy, in
+``signoff/mau_stage.feed.toml``. ``make check-feed`` fails when a committed list differs from the one that the
+routed layouts give.
 
 Clocks and resets
 =================
 
 ``core_clk`` (943 ps) and ``ring_clk`` (5 ns) are unrelated and enter on the north edge. In ``shift`` both run
 at 10 ns. The top's tree is balanced against the stages' own insertion delay, so that registers on both sides
-of a channel see the same edge. The insertion delays below come from the routed top (``make top-clock``).
+of a channel see the same edge. The insertion delays below come from the routed tops of run 011 (``make
+top-clock``), the base revision first and the strip revision after it.
 
 .. list-table::
    :header-rows: 1
@@ -266,17 +326,17 @@ of a channel see the same edge. The insertion delays below come from the routed 
      - TT
      - FF
    * - ``core_clk``, top registers
-     - 415 to 443 ps
-     - 311 to 334 ps
-     - 252 to 274 ps
+     - 412 to 441 ps, 409 to 441 ps
+     - 314 to 339 ps, 312 to 332 ps
+     - 259 to 281 ps, 255 to 274 ps
    * - ``core_clk``, stage registers (pin and inside)
-     - 428 to 440 ps
-     - 319 to 332 ps
-     - 259 to 272 ps
+     - 425 to 432 ps, 419 to 435 ps
+     - 320 to 327 ps, 315 to 327 ps
+     - 262 to 268 ps, 257 to 266 ps
    * - ``ring_clk``
-     - 220 to 235 ps
-     - 162 to 176 ps
-     - 129 to 143 ps
+     - 236 to 250 ps, 205 to 227 ps
+     - 179 to 186 ps, 152 to 168 ps
+     - 144 to 152 ps, 120 to 136 ps
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and synchronized inside. The chip's reset
 sequence must keep the rules under Rules for the chip.

@@ -4,36 +4,36 @@ mau_stage,bench_latency_cycles,42
 mau_stage,bench_steady_end_ns,15209
 mau_stage,bench_steady_start_ns,14077
 mau_stage,bench_vectors_per_cycle,2
-mau_stage,cell_area_um2,5620.11
+mau_stage,cell_area_um2,5545.63
 mau_stage,core_area_um2,18536.5
 mau_stage,die_area_um2,19142.4
 mau_stage,excepted_endpoints,0
 mau_stage,exceptions,2
-mau_stage,hold_slack_ns,0.009082
+mau_stage,hold_slack_ns,0.008464
 mau_stage,period_ns,0.943
-mau_stage,power_mw,75.5882
-mau_stage,setup_slack_ns,0.0347
+mau_stage,power_mw,75.7969
+mau_stage,setup_slack_ns,0.037729
 mau_stage,synth_cells,31584
 mau_stage,timed_endpoints,26400
-mau_stage,wire_length_um,333571
+mau_stage,wire_length_um,332159
 mau_top-base,bench_cycles,23215
 mau_top-base,bench_latency_cycles,42
 mau_top-base,bench_steady_end_ns,15209
 mau_top-base,bench_steady_start_ns,14077
 mau_top-base,bench_vectors_per_cycle,2
-mau_top-base,cell_area_um2,6339.18
+mau_top-base,cell_area_um2,6155.15
 mau_top-base,core_area_um2,133215
 mau_top-base,die_area_um2,135043
 mau_top-base,excepted_endpoints,1156
 mau_top-base,exceptions,12
-mau_top-base,hold_slack_ns,0.006368
+mau_top-base,hold_slack_ns,0.011593
 mau_top-base,max_delays_ns,0.943
 mau_top-base,period_ns,0.943
-mau_top-base,power_mw,356.718
-mau_top-base,setup_slack_ns,0.103239
+mau_top-base,power_mw,356.216
+mau_top-base,setup_slack_ns,0.084096
 mau_top-base,synth_cells,26568
 mau_top-base,timed_endpoints,45166
-mau_top-base,wire_length_um,483719
+mau_top-base,wire_length_um,481749
 mau_top-strip,bench_cycles,23215
 mau_top-strip,bench_latency_cycles,42
 mau_top-strip,bench_steady_end_ns,15209

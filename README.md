@@ -27,6 +27,15 @@ needs ImageMagick. The verdict lines and check outputs are in
 [runs/signoff-excerpts.rst](runs/signoff-excerpts.rst), and the run table is in
 [runs/README.rst](runs/README.rst).
 
+## Work after these figures
+
+The layouts have since been built again with a power grid for the chip's bumps, and the static drop is now
+judged against that feed (integration notes, section Supply feed; run record 011). The strip revision has a
+configuration of its own with a frozen table against the base revision and its own die goal, a pin and
+partition check (`make check-revisions`), and hand-off views of both revisions come from `make handoff`. The
+release run from a clean checkout (run record 012) signs off these layouts, and its figures replace the table
+below.
+
 ## Targets and results
 
 Sign-off's figures are at SS for setup and FF for hold, in both modes; the rest come from the project's checks
