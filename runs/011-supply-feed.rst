@@ -69,33 +69,23 @@ Layouts with grid D
 -------------------
 
 The stage and both revisions of the top were laid out again with grid D (commit 0fee977 and the make rules
-after it) and signed off whole with ``--record``.
+after it). The stage's whole sign-off passed with a drop of 0.37% on VDD and 0.41% on VSS, at lane 1's state
+bank register file. The top's first whole sign-off gave 1.61% on VDD and 1.51% on VSS, at the middle of
+stage 3, 1.98% on the worse rail with the stage's added (``make check-ir``), but failed two other checks.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 24 24 24
+- LVS found one short of VDD, VSS and two signal nets on M4 near the west edge. The top's GDS merge joins
+  cells by name, and the stage's new grid had given a via of the top's name a taller M4 enclosure. The
+  stage's view GDS now takes its via cells under the stage's name (``flow/gds_for_merge.py``).
+- DRC then found 7,803 markers of M4.W.3 over the stages' SRAMs. pdngen sizes a via's M4 to the whole height
+  of the SRAM pin it lands on, 0.096 um, an even multiple of M4's minimum width. At the stage's own level
+  sign-off draws the SRAM's LEF pins, which cover it, but at the top the kit's SRAM cells inside the stage are
+  empty and the via stood alone. Grid A had such vias too, where the stage's few M5 straps crossed the SRAMs,
+  and sign-off's DRC, which runs on a sample of windows, had not met them. The stage's grid step now draws
+  these vias with an M4 of 0.072 um inside the pin (``flow/mau_stage/after_grid.tcl``). Filling the empty
+  SRAM cells with their LEF pins instead was tried and given up: the merged stage was then no longer drawn as
+  its library, which LVS failed, and the stage's own DRC found M4 spacing faults at the pins' ends.
 
-   * - Figure
-     - ``mau_stage``
-     - ``mau_top-base``
-     - ``mau_top-strip``
-   * - Static drop, VDD / VSS
-     - 0.37 / 0.41%
-     - TOPBASE_IR
-     - TOPSTRIP_IR
-   * - Worst place
-     - lane 1's state bank register file
-     - TOPBASE_WORST
-     - TOPSTRIP_WORST
-   * - Sum of both levels (``make check-ir``)
-     -
-     - TOPBASE_SUM
-     - TOPSTRIP_SUM
-
-The first sign-off of the new top failed LVS with one short of VDD, VSS and two signal nets on M4 near the
-west edge. The top's GDS merge joins cells by name, and the stage's new grid had given a via of the top's
-name but a taller M4 enclosure. The stage's view GDS now takes its via cells under the stage's name
-(``flow/gds_cell_prefix.py``), and the second run passed.
+The figures of the final layouts, with both fixes, are those of the release run (record 012).
 
 Not checked
 -----------
