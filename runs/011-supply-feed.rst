@@ -85,7 +85,15 @@ stage 3, 1.98% on the worse rail with the stage's added (``make check-ir``), but
   SRAM cells with their LEF pins instead was tried and given up: the merged stage was then no longer drawn as
   its library, which LVS failed, and the stage's own DRC found M4 spacing faults at the pins' ends.
 
-The figures of the final layouts, with both fixes, are those of the release run (record 012).
+The stage laid out again with the shorter vias gave timing views a picosecond apart from the earlier ones,
+and the top's tree came out differently. The project's clock check then read a skew of 48.1 ps at SS against
+45: the stage reset registers of stages 1 and 2 stood alone on leaf buffers and reached their clock 418.5 and
+427.4 ps after the port, 10 ps before any other register, while the replay SRAMs' clock pins came last at
+466.6 ps. A smaller ``-max_skew`` for the tree builder (10 and 15 ps) gave the same tree. The top's step after
+the tree now puts a buffer in front of the clock pin of any register alone on a leaf; on the base revision that
+took four registers and left a skew of 30.3 ps at SS, 26.2 at FF and 27.2 at TT.
+
+The figures of the final layouts, with these fixes, are those of the release run (record 012).
 
 Not checked
 -----------

@@ -39,16 +39,16 @@ mau_top-strip,bench_latency_cycles,42
 mau_top-strip,bench_steady_end_ns,15209
 mau_top-strip,bench_steady_start_ns,14077
 mau_top-strip,bench_vectors_per_cycle,2
-mau_top-strip,cell_area_um2,6272.62
+mau_top-strip,cell_area_um2,6349.82
 mau_top-strip,core_area_um2,119688
 mau_top-strip,die_area_um2,121470
 mau_top-strip,excepted_endpoints,1156
 mau_top-strip,exceptions,12
-mau_top-strip,hold_slack_ns,0.006872
+mau_top-strip,hold_slack_ns,0.005783
 mau_top-strip,max_delays_ns,0.943
 mau_top-strip,period_ns,0.943
 mau_top-strip,power_mw,356.868
-mau_top-strip,setup_slack_ns,0.07431
+mau_top-strip,setup_slack_ns,0.084682
 mau_top-strip,synth_cells,26568
 mau_top-strip,timed_endpoints,45166
-mau_top-strip,wire_length_um,482315
+mau_top-strip,wire_length_um,554772
