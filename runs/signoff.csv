@@ -21,7 +21,7 @@ mau_top-base,bench_latency_cycles,42
 mau_top-base,bench_steady_end_ns,15209
 mau_top-base,bench_steady_start_ns,14077
 mau_top-base,bench_vectors_per_cycle,2
-mau_top-base,cell_area_um2,6155.15
+mau_top-base,cell_area_um2,6366.47
 mau_top-base,core_area_um2,133215
 mau_top-base,die_area_um2,135043
 mau_top-base,excepted_endpoints,1156
