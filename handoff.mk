@@ -34,14 +34,15 @@ handoff_sdc = rm -rf "$${HANDOFF_SDC_DIR:?}" && mkdir -p $$HANDOFF_SDC_DIR && \
   | xargs -P $(HANDOFF_THREADS) -L 1 bash -c '$(handoff_sdc_session)'
 
 # STAGE
-# The same stage goes with both revisions. Its constraints are written once, here.
+# The same stage goes with both revisions. Its constraints are written once, here. Its view GDS is the
+# signed-off GDS with the via cells renamed for the top's merge, so the top's GDS is checked against that one,
+# and the stage is handed off as signed off.
 handoff-stage-sdc: export LEVEL = mau_stage
 handoff-stage-sdc: export NETLIST = $(STAGE_SIGNOFF)/layout/final.v
 handoff-stage-sdc: export HANDOFF_PARASITICS = $(STAGE_SIGNOFF)/parasitics
 handoff-stage-sdc: export HANDOFF_SDC_DIR = $(HANDOFF_WORK)/mau_stage
 handoff-stage-sdc:
-	$(PYTHON) scripts/handoff_manifest.py inputs --report $(STAGE_SIGNOFF)/report.json \
-	  --same $(call layout_results,stage)/6_final.gds $(STAGE_VIEWS)/mau_stage.gds
+	$(PYTHON) scripts/handoff_manifest.py inputs --report $(STAGE_SIGNOFF)/report.json
 	export COMMIT="$(handoff_commit)" \
 	  LAYOUT_NAME="$(patsubst $(CURDIR)/%,%,$(call layout_results,stage))/6_final.def, signed off in $(STAGE_SIGNOFF)"; \
 	  $(handoff_sdc)
@@ -67,7 +68,7 @@ handoff-$(1): handoff-stage-sdc handoff-$(1)-sdc
 	rm -rf $(HANDOFF_BUILD)/$(1) && mkdir -p $(HANDOFF_BUILD)/$(1) $(HANDOFF_WORK)/$(1)
 
 	$(PYTHON) scripts/handoff_gds.py --top $(call handoff_results,$(1))/6_final.gds \
-	  --stage $(call layout_results,stage)/6_final.gds --def $(call handoff_results,$(1))/6_final.def \
+	  --stage $(STAGE_VIEWS)/mau_stage.gds --def $(call handoff_results,$(1))/6_final.def \
 	  --work $(HANDOFF_WORK)/$(1)/mau_top_merged.gds --output $(HANDOFF_BUILD)/$(1)/mau_top.gds
 	cp $(call layout_results,stage)/6_final.gds $(HANDOFF_BUILD)/$(1)/mau_stage.gds
 
