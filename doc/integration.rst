@@ -314,7 +314,7 @@ Clocks and resets
 
 ``core_clk`` (943 ps) and ``ring_clk`` (5 ns) are unrelated and enter on the north edge. In ``shift`` both run
 at 10 ns. The top's tree is balanced against the stages' own insertion delay, so that registers on both sides
-of a channel see the same edge. The insertion delays below come from the routed tops of run 011 (``make
+of a channel see the same edge. The insertion delays below come from the routed tops of the release run, record 012 (``make
 top-clock``), the base revision first and the strip revision after it.
 
 .. list-table::
@@ -326,17 +326,17 @@ top-clock``), the base revision first and the strip revision after it.
      - TT
      - FF
    * - ``core_clk``, top registers
-     - 412 to 441 ps, 409 to 441 ps
-     - 314 to 339 ps, 312 to 332 ps
-     - 259 to 281 ps, 255 to 274 ps
+     - 431 to 462 ps, 392 to 432 ps
+     - 323 to 350 ps, 299 to 327 ps
+     - 263 to 289 ps, 246 to 268 ps
    * - ``core_clk``, stage registers (pin and inside)
-     - 425 to 432 ps, 419 to 435 ps
-     - 320 to 327 ps, 315 to 327 ps
-     - 262 to 268 ps, 257 to 266 ps
+     - 446 to 469 ps, 411 to 419 ps
+     - 335 to 354 ps, 306 to 315 ps
+     - 274 to 290 ps, 248 to 257 ps
    * - ``ring_clk``
-     - 236 to 250 ps, 205 to 227 ps
-     - 179 to 186 ps, 152 to 168 ps
-     - 144 to 152 ps, 120 to 136 ps
+     - 220 to 233 ps, 219 to 243 ps
+     - 166 to 174 ps, 159 to 178 ps
+     - 133 to 142 ps, 125 to 143 ps
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and synchronized inside. The chip's reset
 sequence must keep the rules under Rules for the chip.

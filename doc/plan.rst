@@ -460,7 +460,8 @@ run the length of the die. The strip revision is 636.336 x 190.890 um.
 As built
 --------
 
-The first full pass left these sizes (run records 001, 003, 004 and 010). Both levels are larger than
+The first full pass left these sizes (run records 001, 003, 004 and 010), and the release layouts these
+placed cells (record 012). Both levels are larger than
 estimated in cells, while their cell area is close to the estimate, because the average cell is small.
 
 .. list-table::
@@ -478,16 +479,16 @@ estimated in cells, while their cell area is close to the estimate, because the 
      - 26,568
    * - Stage, placed cells
      -
-     - 38,626
+     - 38,113
    * - Top, placed cells
      -
-     - 40,358 (strip revision 39,657)
+     - 41,334 (strip revision 40,651)
    * - Four stages and the top, logic cells (sign-off's count)
      - about 111,000
      - 152,635
    * - Four stages and the top, placed cells
      - about 110,000 (requirements)
-     - 4 x 38,626 + 40,358 = 194,862
+     - 4 x 38,113 + 41,334 = 193,786
    * - Stage core (um)
      - 108 x 168
      - 110.376 x 167.940
@@ -496,7 +497,7 @@ estimated in cells, while their cell area is close to the estimate, because the 
      - 112.536 x 170.100
    * - Stage utilization
      - 56%
-     - 56.43%
+     - 55.89%
    * - Channel between stages (um)
      - 8
      - 8.04
@@ -516,12 +517,13 @@ at 173.348 um, below the north tenth (190.998 um).
 .. figure:: images/mau_stage.png
    :width: 40%
 
-   The routed stage of run 003 D, 112.536 x 170.100 um, with lane 0's macro column in the west, lane 1's in
+   The routed stage of the release run, 112.536 x 170.100 um, with lane 0's macro column in the west, lane 1's in
    the east and the logic between them. Wiring, fill and taps are hidden (``make pictures``).
 
 The requirements' 110,000 placed cells are four stages of 24,000 and a top of 14,000, so they count logic
 cells, as our estimate does. Sign-off counts 152,635 logic cells in the built block, 42,635 more, and the
-layouts add 42,227 cells to them (run record 010):
+layouts of run record 010 added 42,227 cells to them (the release layouts 41,151). The breakdown below is
+run record 010's:
 
 * Synthesis puts an inverter after the output of 98% of a stage's flip-flops and 65% of the top's, because
   the kit's flops have only an inverted output and synthesis keeps each register's polarity. These are 5,929

@@ -153,6 +153,38 @@ cause and the fix.
      - n/a
      - n/a
      - 152,635 logic and 194,862 placed cells in all levels
+   * - drop study on grids A to D (011)
+     - drop on the routed layouts of 003 D and 004 L, grid rebuilt
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drop 0.61 / 0.80% stage, 1.61 / 1.51% top at the chip's feed (grid D)
+   * - release, stage (012)
+     - GDS, sign-off ``--release``
+     - +28.4
+     - 0
+     - +9.2
+     - n/a
+     - 0
+     - 112.5 x 170.1 um, 38,113 cells, 5,521 um2
+   * - release, top base (012)
+     - GDS, sign-off ``--release``
+     - +87.9
+     - 0
+     - +9.5
+     - n/a
+     - 0
+     - 636.3 x 212.2 um, 41,334 cells, 6,366 um2
+   * - release, top strip (012)
+     - GDS, sign-off ``--release``
+     - +84.7
+     - 0
+     - +5.8
+     - n/a
+     - 0
+     - 636.3 x 190.9 um, 40,651 cells, 6,350 um2
 
 Records 005 (RTL freeze), 006 (mutation survivors) and 007 (project checks on bad inputs) decided no layout.
 ``signoff-excerpts.rst`` holds the verdict lines of the last whole sign-off of each level and the project
