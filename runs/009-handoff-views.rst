@@ -8,6 +8,23 @@ top's in ``build/signoff/mau_top-strip`` (run B of record 008, 47ae152). Every i
 matched the files. The hand-off scripts were not yet committed, so the manifests give commit ed73eca with the
 working tree dirty. ``make handoff-timing`` then timed both revisions from their folders alone.
 
+Release run
+-----------
+
+The release run (record 012) gathered both revisions again from the layouts of commit 4d88e1e, with the
+hand-off target's input check changed as that record says, so the manifests give 4d88e1e with the working tree
+dirty. Every input hash of the three sign-off reports matched. The top's GDS of both revisions holds the stage
+at its four instances (checked against the stage's view GDS, whose via cells carry the stage's name), the pin
+files agree with the flow's on all 1,106 top pins and 1,046 stage pins, all 18 plain constraint files gave the
+mode files' slack, and the plain OpenSTA session gave sign-off's slack in all 16 cases::
+
+    base HANDOFF TIMING func  slow setup WNS    87.887 ps, sign-off 87.887 ps, difference +0.000 ps
+    base HANDOFF TIMING func  fast hold  WNS     9.481 ps, sign-off 9.481 ps, difference -0.000 ps
+    strip HANDOFF TIMING func  slow setup WNS    84.682 ps, sign-off 84.682 ps, difference +0.000 ps
+    strip HANDOFF TIMING func  fast hold  WNS     5.783 ps, sign-off 5.783 ps, difference -0.000 ps
+
+The sections below describe the first gathering, from the layouts before the power grid of commit 0fee977.
+
 GDS and pins
 ------------
 
@@ -117,7 +134,6 @@ Not checked
   the GDS was not run through DRC or LVS again. The top's hand-off GDS is the file that sign-off checked (same
   sha256).
 * No chip-level session used the views, with the block's SDC applied under an instance path.
-* The folders hold the layouts named above, from before the power grid of commit 0fee977. A later
-  ``make handoff``, started while the stage was being laid out again with that grid, stopped at the input check
-  (``build/mau_stage/views/mau_stage_slow.lib changed since build/signoff/mau_top-base/report.json was
-  written``). The hand-off must be gathered again once both levels are signed off on the new grid.
+* A ``make handoff`` started while the stage was being laid out again with the new grid stopped at the input
+  check (``build/mau_stage/views/mau_stage_slow.lib changed since build/signoff/mau_top-base/report.json was
+  written``), as it should. The release run gathered the views again on the new layouts.

@@ -12,86 +12,92 @@ are in [doc/interface.rst](doc/interface.rst), and the chip's view of the block 
 
 ![Routed mau_top, 636 x 212 um: the issue section and replay SRAMs in the west, four stages, the egress in the east](doc/images/mau_top.png)
 
-*The routed top of run 004 L, drawn by `flow/picture.tcl` (`make top-layout`), without the supply nets.*
+*The routed base revision of the release run (record 012), drawn by `flow/picture.tcl` (`make top-layout`), without the supply nets.*
 
 ## Status
 
-Both levels are routed to GDS and signed off: `signoff run` gives **SIGNOFF PASS** for `mau_stage` and for both
-revisions of `mau_top` (`base`, and `strip`, which cedes the north tenth), in both modes, and every project
-check passes on both revisions. The RTL is frozen. The table gives the run and commit of each figure. The later
-changes to the layout scripts, for the strip revision, leave the base layouts as they were: the top's routed
-database, built again, is the same file. The strip revision's figures are in run record 008, and its picture
-is [doc/images/mau_top_strip.png](doc/images/mau_top_strip.png). The routed stage of run 003 D, with its two
-macro columns, is drawn in [doc/images/mau_stage.png](doc/images/mau_stage.png) by `make pictures`, which also
-needs ImageMagick. The verdict lines and check outputs are in
+Release 1.0 is commit 4d88e1e (tag `v1.0`). Both levels are routed to GDS and signed off: `signoff run` gives
+**SIGNOFF PASS** for `mau_stage`, for the top's base revision (`mau_top-base`) and for its strip revision
+(`mau_top-strip`, which cedes the north tenth and has a configuration of its own with a frozen table against
+the base revision and its own die goal), in both modes, and every project check passes on both revisions.
+The static drop is judged against the feed that the chip gives: the top at its power bumps and the stage where
+the top's straps join it (integration notes, section Supply feed). The RTL is frozen. The release run (record
+012) built both levels from a clean checkout with `make` and signed off every level and revision with
+`signoff run --release`. It took two steps, which the record describes: the first release run of the base
+revision failed only its record comparison, and the record was written again from the same layout. Commits
+after 4d88e1e change only documents, pictures and the hand-off target's input check.
+The table gives the run and commit of each figure. The verdict lines and check outputs are in
 [runs/signoff-excerpts.rst](runs/signoff-excerpts.rst), and the run table is in
-[runs/README.rst](runs/README.rst).
+[runs/README.rst](runs/README.rst). The routed stage is drawn in [doc/images/mau_stage.png](doc/images/mau_stage.png)
+and the strip revision in [doc/images/mau_top_strip.png](doc/images/mau_top_strip.png) (`make pictures` for the
+stage's, which also needs ImageMagick).
 
-## Work after these figures
-
-The layouts have since been built again with a power grid for the chip's bumps, and the static drop is now
-judged against that feed (integration notes, section Supply feed; run record 011). The strip revision has a
-configuration of its own with a frozen table against the base revision and its own die goal, a pin and
-partition check (`make check-revisions`), and hand-off views of both revisions come from `make handoff`. The
-release run from a clean checkout (run record 012) signs off these layouts, and its figures replace the table
-below.
+There is no `signoff/pending` file: nothing is open in sign-off.
 
 ## Targets and results
 
 Sign-off's figures are at SS for setup and FF for hold, in both modes; the rest come from the project's checks
 (`make checks`, `make layout-stage`, `make top-clock`). Runs are named by their record in `runs/`.
 
-| Target | Limit | `mau_stage` | `mau_top` | Run | Commit |
-|---|---|---|---|---|---|
-| Clock, `core_clk` | 943 ps at SS | setup +34.7 ps | setup +103.2 ps | 003 D, 004 L | 0a8fe0d, 0d60065 |
-| Hold | met at FF | +9.1 ps | +6.4 ps | 003 D, 004 L | 0a8fe0d, 0d60065 |
-| Flat timing, both netlists, both modes | met at SS and FF | setup +34.0 ps, hold +6.2 ps (worst of all four) | | checks on 003 D and 004 L | 0963393 |
-| Sustained throughput | 2.0 vectors a cycle | | 2.00 | workload run of 004 L's sign-off | 0d60065 |
-| Latency, ingress to egress | at most 48 cycles | | 42 cycles | workload run of 004 L's sign-off | 0d60065 |
-| Issue decision | one cycle | | met, +175.3 ps | checks on 004 L | 0963393 |
-| Partition utilization | 56% | 56.43% | | checks on 003 D | 0963393 |
-| Channel between stages | at most 10 um | | 8.04 um | checks on 004 L | 0963393 |
-| SLVT share | at most 35% | 4.42% | 1.39% | checks on 003 D and 004 L | 0963393 |
-| Static drop, stage and top added | at most 3% a rail | 0.81% | 1.92% (sum 2.72%) | 003 D, 004 L | 0a8fe0d, 0d60065 |
-| Clock skew (project's script) | at most 45 ps | 17.6 ps | 27.9 ps | 003 D, 004 L | 0a8fe0d, f8f73f8 |
-| Cells, synthesized | 24,000 a stage, about 14,000 top | 31,584 (over) | 26,568 (over) | sign-off of 003 D, 004 L | 0a8fe0d, 0d60065 |
-| Cells placed, without fill, decap and taps | reported | 38,626 | 40,358 | sign-off of 003 D, 004 L; 010 | 0a8fe0d, 0d60065 |
-| Cells, four stages and the top | about 110,000 placed | | 152,635 logic (over), 4 x 38,626 + 40,358 = 194,862 placed (over) | sign-off of 004 L; 010 | 0d60065 |
-| Power, workload's steady window | reported | 75.6 mW | 356.7 mW (SRAMs at 4 mW) | 003 D, 004 L | 0a8fe0d, 0d60065 |
-| Line and branch coverage | at least 90% | 100% / 100% | 99.27% / 99.29% | sign-off of 003 D, 004 L | 0a8fe0d, 0d60065 |
-| Mutants caught | sign-off's bar | 30 of 30, control 18 of 20 | 30 of 30, control 18 of 20 | sign-off of 003 D, 004 L; 006 | 0a8fe0d, 0d60065 |
-| Scan chains flushed | every chain | 4 | 16 core and 1 ring | checks on 003 D and 004 L | 0963393 |
-| Outline | plan 620 x 205 um | 112.536 x 170.100 um | 636.336 x 212.220 um | 004 L | 0d60065 |
-| Strip revision: setup, hold, outline | as above | | +74.3 ps, +6.9 ps, 636.336 x 190.890 um | 008 B | 47ae152 |
-
-The stage's layout was made at 0a8fe0d and the top's base layout at 0d60065; the commits after them change no
-input of either. The checks ran at 0963393 on those layouts.
+| Target | Limit | `mau_stage` | `mau_top`, base | `mau_top`, strip | Run | Commit |
+|---|---|---|---|---|---|---|
+| Clock, `core_clk` | 943 ps at SS | setup +28.4 ps | +87.9 ps | +84.7 ps | 012 | 4d88e1e |
+| Hold | met at FF | +9.2 ps | +9.5 ps | +5.8 ps | 012 | 4d88e1e |
+| Flat timing, both netlists, both modes | met at SS and FF | | setup +21.8 ps, hold +9.2 ps | setup +21.7 ps, hold +5.8 ps | checks of 012 | 4d88e1e |
+| Sustained throughput | 2.0 vectors a cycle | | 2.00 | 2.00 | workload run of 012 | 4d88e1e |
+| Latency, ingress to egress | at most 48 cycles | | 42 cycles | 42 cycles | workload run of 012 | 4d88e1e |
+| Issue decision | one cycle | | met, +224.9 ps | met, +182.0 ps | checks of 012 | 4d88e1e |
+| Partition utilization | 56% | 55.89% | | | checks of 012 | 4d88e1e |
+| Channel between stages | at most 10 um | | 8.04 um | 8.04 um | checks of 012 | 4d88e1e |
+| SLVT share | at most 35% | 7.82% | 1.61% | 3.87% | checks of 012 | 4d88e1e |
+| Static drop at the chip's feed | stage 1%, top 2% | 0.41% | 1.60% | 1.61% | 012 | 4d88e1e |
+| Static drop, levels added | at most 3% a rail | | 1.98% | 1.98% | checks of 012 | 4d88e1e |
+| Clock skew (project's script) | at most 45 ps | 18.9 ps | 30.3 ps | 39.9 ps | layouts of 012 | 4d88e1e |
+| Die area | goals 19,150, 135,050 and 121,540 um2 | 19,142.4 um2 | 135,043.2 um2 | 121,470.2 um2 | 012 | 4d88e1e |
+| Outline | plan 620 x 205 um; strip at most nine tenths high | 112.536 x 170.100 um | 636.336 x 212.220 um | 636.336 x 190.890 um | 012 | 4d88e1e |
+| Strip pins and partitions | as the base revision's | | | pass: 1,106 pins, 4 stage places, 11 layout inputs | checks of 012 | 4d88e1e |
+| Strip logic and pin order | frozen against the base revision | | | 0 changes | 012 | 4d88e1e |
+| Cells, synthesized | 24,000 a stage, about 14,000 top | 31,584 (over) | 26,568 (over) | 26,568 (over) | 012 | 4d88e1e |
+| Cells placed, without fill, decap and taps | reported | 38,113 | 41,334 | 40,651 | 012 | 4d88e1e |
+| Cells, four stages and the top | about 110,000 placed | | 152,635 logic, 4 x 38,113 + 41,334 = 193,786 placed (over) | 152,635 logic, 4 x 38,113 + 40,651 = 193,103 placed (over) | 012; 010 | 4d88e1e |
+| Power, workload's steady window | reported | 75.6 mW | 356.8 mW | 358.1 mW | 012 | 4d88e1e |
+| Line and branch coverage | at least 90% | 100% / 100% | 99.27% / 99.29% | 99.27% / 99.29% | 012 | 4d88e1e |
+| Mutants caught | sign-off's bar | 30 of 30, control 18 of 20 | 30 of 30, control 18 of 20 | as base | 012; 006 | 4d88e1e |
+| Scan chains flushed | every chain | 4 | 16 core and 1 ring | 16 core and 1 ring | checks of 012 | 4d88e1e |
+| Hand-off timing in plain OpenSTA | equal to sign-off's | | equal, func SS setup +87.9 ps, FF hold +9.5 ps | equal, func SS setup +84.7 ps, FF hold +5.8 ps | handoff-timing of 012 | 4d88e1e |
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the Murphi models and the reference model; the RTL at
 full size; the testbench with twelve runs; constraints for both modes at both levels; synthesis, floorplan,
-scan, clock trees, routing and GDS of both levels; hand-off views from the Makefile; whole sign-off of both
-levels, and of both revisions of the top, with SIGNOFF PASS; the project checks; coverage and mutants in CI; RTL
-freeze.
+scan, power grid for the chip's bumps, clock trees, routing and GDS of both levels; hand-off views of both
+revisions with plain constraints (`make handoff`); the strip revision's pin and partition check; whole
+sign-off of the stage and both revisions of the top with SIGNOFF PASS; the project checks; coverage and mutants
+in CI; RTL freeze; release 1.0.
 
 Open, and known weaknesses:
 
 * **Sizes over the plan.** A stage synthesizes to 31,584 cells at six action units (the least allowed) against
-  24,000, and the top to 26,568 against about 14,000. Nothing was added or cut to reach the figures; the cell
-  area is close to the estimate, because the average cell is small (run record 001).
+  24,000, and the top to 26,568 against about 14,000. The layouts place 4 x 38,113 + 41,334 = 193,786 cells
+  (base revision) against the requirements' about 110,000, of which about a quarter of the stage's are inverters beside the
+  kit's QN-only flops and about a tenth hold buffers (run record 010). Nothing was added or cut.
 * **Reset sequence.** Clearing the crossing flags when both domains are in reset races with the
   synchronizers. The RTL relies on two rules for the chip's reset sequence (specification, section Resets;
   design review R28), which the ring model checks; no RTL check enforces them.
 * **Responses on a saturated ring.** A response waits for three idle cycles of `ring_in`, so passing traffic
   without such gaps holds it back indefinitely (design review R25).
-* **SRAM views.** The SRAMs have typical timing views only, so every path through them is an estimate, and
-  their power is the 4 mW each that the specification assumes.
+* **Supply feed.** The drop figures hold for the feed that the integration notes require: power bumps at 50 um
+  in a VDD and VSS checkerboard over the whole block. A chip with a coarser array must bring the supply to
+  those points itself. Sign-off takes a hardened block's current at the middle of each of its pin shapes, and
+  the top's M7 pairs over the stages straddle those middles (run record 011).
+* **SRAM views.** The SRAMs have typical timing views only, so every path through them is an estimate. For the
+  drop each SRAM counts with its Liberty power and another 4 mW: the locked limit adds the specification's
+  4 mW to what Liberty gives, which is stricter than the specification's assumption of 4 mW in all.
 * **Not judged by the kit.** ASAP7 has no antenna rules, no metal fill rules and no LVS deck: sign-off's
   antenna check is not applicable, the rows hold filler and decap cells only, and LVS traces the GDS's metal
-  to the cells' pins without extracting devices.
-* **Static drop.** The top's drop of 1.92% is close to its 2% share, and it was computed with every M9 strap
-  as a source, since no bump map exists yet.
+  to the cells' pins without extracting devices. Sign-off's DRC runs on a sample of windows (282 of 1,408 at
+  the top), so a fault that few windows hold can pass unseen. The grid's vias on the SRAM pins, which the
+  earlier layouts had too in smaller numbers, were found so only once they were many (run record 011).
 * **Stage mutants.** The stage is tested only through the top, so two stage mutants that need the lanes to
   carry different tokens survive its mutation run (run record 006).
 
@@ -109,7 +115,7 @@ The test command, which CI runs from `.ci/run` on a clean checkout, is
 It runs the testbench, coverage and mutants at both levels through the sign-off command, the four-state reset
 simulation of the RTL, the stage through global placement with its flow check, equivalence of that netlist with
 the RTL, the early sign-off of both levels and the floorplan check of the placed stage. On a clean checkout
-it took 10 minutes on an idle 15-core machine, and 16 beside a layout run.
+it took 13 minutes beside the release run's layouts (commit d965d61), and 18 beside other sign-off runs.
 
 | Command | What it does |
 |---|---|
@@ -118,10 +124,14 @@ it took 10 minutes on an idle 15-core machine, and 16 beside a layout run.
 | `make synth` | Both levels, with cells by unit and threshold |
 | `make layout-stage` | The stage to GDS with its checks, clock measurement and views |
 | `make top-layout top-views top-clock` | The top to GDS with the stages' GDS merged, its views and clock measurement (`TOP_VARIANT=strip` for the strip revision) |
-| `make signoff` | Both levels from the RTL to GDS, sign-off of both, then `make checks` (49 minutes on a clean checkout of commit 53b5e13, with the same figures) |
-| `make signoff-strip` | The strip revision of the top on the stage that `make signoff` left, its sign-off and checks |
-| `make` | `make signoff`, then `make signoff-strip` |
-| `make checks` | The project's own checks on the signed-off layouts |
+| `make signoff` | Both levels from the RTL to GDS, sign-off of the stage and of the top's base revision, then `make checks` |
+| `make signoff-strip` | The strip revision of the top on the stage that `make signoff` left, its own sign-off configuration and the checks, with `make check-revisions` |
+| `make` | `make signoff`, then `make signoff-strip`; `SIGNOFF_FLAGS=--release` makes each sign-off run a release run (run record 012) |
+| `make checks` | The project's own checks on the signed-off layouts, with `check-feed` (the committed feed points against the layouts) |
+| `make handoff` | Each revision's hand-off views with plain constraints by mode and corner and a manifest, under `build/handoff` |
+| `make handoff-timing` | The top of each revision timed in plain OpenSTA on its hand-off views |
+| `make worst-paths` | The worst setup and hold paths of each signed-off level |
+| `make pictures` | The routed stage's picture in `doc/images` |
 
 `make` needs these tools on the machine:
 
@@ -129,6 +139,7 @@ it took 10 minutes on an idle 15-core machine, and 16 beside a layout run.
 * The synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), with
   their versions and which step each runs.
 * OpenROAD and the ORFS flow scripts (`FLOW_HOME`, default `/opt/orfs/flow`), with the ASAP7 platform.
+* KLayout, which writes the stage's GDS for the top's merge, and ImageMagick for `make pictures`.
 * Verilator, Python 3, and Rumur for `make model`.
 
 `build/` holds every result and is not committed.
