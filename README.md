@@ -115,7 +115,7 @@ The test command, which CI runs from `.ci/run` on a clean checkout, is
 It runs the testbench, coverage and mutants at both levels through the sign-off command, the four-state reset
 simulation of the RTL, the stage through global placement with its flow check, equivalence of that netlist with
 the RTL, the early sign-off of both levels and the floorplan check of the placed stage. On a clean checkout
-it took 13 minutes beside the release run's layouts (commit d965d61), and 18 beside other sign-off runs.
+it took 10 minutes on a clean checkout of commit 5589ded with an empty HOME, and 13 beside the release run.
 
 | Command | What it does |
 |---|---|
