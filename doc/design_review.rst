@@ -268,7 +268,7 @@ already in the specification or the interface specification, and every cover nam
    * - R32
      - The strip revision stitched its scan chains by location, so its netlist differed from the base
        revision's in 8,876 places although the requirements keep the partitions and the logic. The handed-off
-       constraints sourced the sign-off installation's helper, which the chip does not have.
+       constraints sourced a procedure file of the sign-off installation, which the chip does not have.
      - serious
      - The strip revision takes the base revision's chain order, and its own sign-off configuration freezes
        the logic and pin order against the base revision. The hand-off constraints are written out plain, by

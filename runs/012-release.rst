@@ -9,6 +9,13 @@ command ran once for each level and revision.
 Steps
 -----
 
+Two attempts came first. A clean clone of 8d01393 was stopped during its layouts, once the same layouts in
+the working folder had shown the clock skew miss of record 011. A clean clone of d58f789, run with
+``SIGNOFF_FLAGS="--release --record"``, laid out the stage and the base revision in 12 minutes, and every
+sign-off run then stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write
+it in a run of your own``. The strip revision's record was written beforehand instead (commit d965d61), and
+the release run started again:
+
 1. A clean clone of d965d61 with an empty ``build/``: ``make SIGNOFF_FLAGS=--release`` synthesized both levels,
    laid out the stage and the base revision of the top, and signed off the stage (SIGNOFF PASS) and the base
    revision. The base revision passed every check but ``record``: its cell area was 6,366.5 um2 against the

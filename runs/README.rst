@@ -161,6 +161,38 @@ cause and the fix.
      - n/a
      - n/a
      - drop 0.61 / 0.80% stage, 1.61 / 1.51% top at the chip's feed (grid D)
+   * - top M, first whole run on grid D (011)
+     - GDS, sign-off, failed
+     - +84.1
+     - 0
+     - +11.6
+     - n/a
+     - LVS: 1 short; then DRC: 7,803 M4.W.3
+     - 636.3 x 212.2 um, 38,613 cells, 6,155 um2
+   * - top N, shorter SRAM vias in the stage (011)
+     - GDS, project clock check failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clock skew 48.1 ps at SS against 45; 30.3 ps with the leaf fix
+   * - release attempt with ``--release --record`` (012)
+     - sign-off refused to run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``SIGNOFF ERROR``: a release compares with the record and can't write it
+   * - release, top base, first run (012)
+     - GDS, sign-off ``--release``, failed
+     - +87.9
+     - 0
+     - +9.5
+     - n/a
+     - 0
+     - ``record`` failed: cell area 6,366.5 against 6,155.1 um2 recorded
    * - release, stage (012)
      - GDS, sign-off ``--release``
      - +28.4
