@@ -28,6 +28,13 @@ top_SDC       ?= $(LAYOUT_ROOT)/constraints/mau_top.sdc $(LAYOUT_ROOT)/constrain
 layout_work    = $(LAYOUT_BUILD)/$($(1)_NAME)/layout
 layout_results = $(call layout_work,$(1))/results/asap7/$($(1)_NAME)/$($(1)_VARIANT)
 
+# The new copy replaces the flow's input, and removes the loaded database, when it differs or when
+# the first argument names a changed stamp of the level's scripts.
+define replace_if_changed
+if cmp -s $@.new $@ && [ -z "$(strip $(1))" ]; then rm -f $@.new && touch $@; \
+else mv -f $@.new $@ && rm -f $(@D)/1_synth.odb; fi
+endef
+
 # One ORFS call for level $(1) and targets $(2). The netlist and its constraints are copied in by
 # the rules below, and -o keeps ORFS from running its own synthesis on them.
 layout_orfs = mkdir -p $(call layout_work,$(1)) && cd $(call layout_work,$(1)) && \
@@ -41,19 +48,20 @@ layout_orfs = mkdir -p $(call layout_work,$(1)) && cd $(call layout_work,$(1)) &
     $(2)
 
 # NETLISTS INTO THE FLOW
-# A new netlist or SDC removes the loaded database, so every later step is redone. The stage is a
-# hardened block at the top, so the parameter override on its instances goes: the netlist reader
-# takes none on a cell.
+# A netlist or SDC whose content changed removes the loaded database, so every later step is redone.
+# A newer date alone, as after a fresh checkout, leaves the copy and the database as they are. The
+# stage is a hardened block at the top, so the parameter override on its instances goes: the
+# netlist reader takes none on a cell.
 define layout_inputs
 $(call layout_results,$(1))/1_2_yosys.v: $($(1)_NETLIST) $(2)
 	mkdir -p $$(@D)
-	sed -E 's/^( *mau_stage) #\(.*\) /\1 /' $$< > $$@
-	rm -f $$(@D)/1_synth.odb
+	sed -E 's/^( *mau_stage) #\(.*\) /\1 /' $$< > $$@.new
+	$$(call replace_if_changed,$$(filter $(2),$$?))
 
 $(call layout_results,$(1))/1_2_yosys.sdc: $($(1)_SDC)
 	mkdir -p $$(@D)
-	cat $$^ > $$@
-	rm -f $$(@D)/1_synth.odb
+	cat $$^ > $$@.new
+	$$(call replace_if_changed,)
 
 layout-$(1)-inputs: $(call layout_results,$(1))/1_2_yosys.v $(call layout_results,$(1))/1_2_yosys.sdc
 endef
