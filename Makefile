@@ -148,22 +148,22 @@ check-bench-figures:
 	$(PYTHON) scripts/bench_figures.py --log $(WORKLOAD_LOG) --report $(TOP_SIGNOFF)/report.json
 
 # SUPPLY FEED
-# Sign-off's feed points, written from the routed tops: the chip's power bumps over each revision (a VDD and
-# VSS checkerboard at 50 um with 25 um pads, the first VDD bump 25 um from the die's corner), and the crossings
-# of the top's M7 straps with the stage's M6 pins, the same on every copy. check-feed fails where a committed
-# list differs from the one that the layouts give.
-FEED_BUILD := build/feed
+# Sign-off's feed points, written from the routed top of the revision that TOP_VARIANT names: the chip's power
+# bumps over it (a VDD and VSS checkerboard at 50 um with 25 um pads, the first VDD bump 25 um from the die's
+# corner), and the crossings of its M7 straps with the stage's M6 pins, the same on every copy and in both
+# revisions. check-feed fails where a committed list differs from the one that the layout gives, and where
+# the layout can't be read.
+FEED_BUILD := build/feed/$(TOP_VARIANT)
 FEED_BUMPS := --pitch 50 --pad 25 --origin 25 25
-BASE_ROUTED_DEF ?= $(call layout_work,top)/results/asap7/mau_top/base/6_final.def
-STRIP_ROUTED_DEF ?= $(call layout_work,top)/results/asap7/mau_top/strip/6_final.def
-FEED_FILES := signoff/mau_top.feed.toml signoff/mau_top_strip.feed.toml signoff/mau_stage.feed.toml
+ROUTED_DEF ?= $(call layout_work,top)/results/asap7/mau_top/$(TOP_VARIANT)/6_final.def
+FEED_TOP_FILE := signoff/mau_top$(if $(filter strip,$(TOP_VARIANT)),_strip).feed.toml
+FEED_FILES := $(FEED_TOP_FILE) signoff/mau_stage.feed.toml
 
 feed-points:
 	mkdir -p $(FEED_BUILD)
-	$(PYTHON) scripts/supply_feed.py top --top-def $(BASE_ROUTED_DEF) $(FEED_BUMPS) --output $(FEED_BUILD)/mau_top.feed.toml
-	$(PYTHON) scripts/supply_feed.py top --top-def $(STRIP_ROUTED_DEF) $(FEED_BUMPS) \
-	  --output $(FEED_BUILD)/mau_top_strip.feed.toml
-	$(PYTHON) scripts/supply_feed.py stage --top-def $(BASE_ROUTED_DEF) --stage-lef $(CHECK_STAGE_LEF) \
+	$(PYTHON) scripts/supply_feed.py top --top-def $(ROUTED_DEF) $(FEED_BUMPS) \
+	  --output $(FEED_BUILD)/$(notdir $(FEED_TOP_FILE))
+	$(PYTHON) scripts/supply_feed.py stage --top-def $(ROUTED_DEF) --stage-lef $(CHECK_STAGE_LEF) \
 	  --instances u_stage0 u_stage1 u_stage2 u_stage3 --output $(FEED_BUILD)/mau_stage.feed.toml
 
 check-feed: feed-points
