@@ -20,8 +20,11 @@ the release run started again:
    laid out the stage and the base revision of the top, and signed off the stage (SIGNOFF PASS) and the base
    revision. The base revision passed every check but ``record``: its cell area was 6,366.5 um2 against the
    6,155.1 um2 recorded before the last two layout fixes (shorter SRAM vias in the stage, delayed leaf
-   registers in the top), 3.4% off where 2% is allowed. Make stopped there, after the checks, in 51 minutes
-   (MAKE EXIT 2), so the strip revision was not reached.
+   registers in the top), 3.4% off where 2% is allowed. The project checks that followed failed as well, in
+   ``check-feed``, which read the strip revision's routed DEF that ``make signoff`` does not build
+   (``SUPPLY FEED ERROR cannot read .../mau_top/strip/6_final.def``). Make stopped there in 51 minutes
+   (MAKE EXIT 2) for both reasons, so the strip revision was not reached. An earlier version of this record
+   gave the record comparison as the only cause.
 2. In the same folder, ``signoff run signoff/mau_top.toml --record --only placement`` wrote the base
    revision's cell area again from the same layout, and that record became commit 4d88e1e, which differs
    from d965d61 in that one line of ``runs/signoff.csv``. The folder was moved to 4d88e1e (``git pull``),
@@ -29,7 +32,8 @@ the release run started again:
 3. The strip revision laid out with ``make TOP_VARIANT=strip top-layout top-def-6_final top-views top-clock``.
    Then ``signoff run signoff/mau_top.toml --release`` on the base revision, and ``make SIGNOFF_FLAGS=--release
    signoff-strip``, which found the strip layout up to date, signed it off with its own configuration and ran
-   the checks with ``TOP_VARIANT=strip``, side by side (44 minutes). Then ``make checks TOP_VARIANT=base``, and
+   the checks with ``TOP_VARIANT=strip``, side by side (44 minutes). Then ``make checks TOP_VARIANT=base``,
+   which now found the strip revision's DEF and passed (``check-feed`` included), and
    ``make handoff handoff-timing worst-paths``. The hand-off target stopped at its input check, which still
    compared the stage's view GDS with its routed GDS byte for byte; with the view GDS's via cells renamed they
    differ by design. That check was taken out, the top's GDS is now checked against the view GDS that it merged
@@ -37,7 +41,10 @@ the release run started again:
    that the working tree was dirty.
 
 The second step breaks the rule of a single run from an empty ``build/``: the base revision's and the strip
-revision's release runs read layouts that the first step had built, of the same commit's layout inputs.
+revision's release runs read layouts that the first step had built, of the same commit's layout inputs. The
+project checks passed only in the third step, run by hand, and ``make`` as committed at 4d88e1e cannot run
+through from a clean checkout, since ``make signoff`` checks a revision that it does not build. Release
+1.0.1 (record 013) mends the rule and repeats the release in one run.
 
 Outcome
 -------
@@ -149,7 +156,8 @@ Not checked
 -----------
 
 - The release run is not one run from an empty ``build/``: the base and strip revisions' release runs and the
-  hand-off read layouts that the first step had built.
+  hand-off read layouts that the first step had built, and the project checks of the base revision passed
+  only when run by hand after the strip revision's layout existed.
 - Sign-off's DRC ran on a sample of windows at each level (282 of 1,408 at the top).
 - ``make model`` (the Murphi models) was not run again for the release; the RTL and models are unchanged since
   RTL freeze.
