@@ -30,39 +30,25 @@
     "sync": true
   },
   "bench": {
-    "top": "mau_top_tb",
+    "top": "mau_stage_tb",
     "files": [
-      "rtl/mau_synchronizer.sv",
-      "rtl/mau_reset_sync.sv",
-      "rtl/mau_sram_64x256.sv",
-      "rtl/mau_flow_hash.sv",
-      "rtl/mau_front_end.sv",
-      "rtl/mau_scoreboard.sv",
-      "rtl/mau_issue_rules.sv",
-      "rtl/mau_replay_queue.sv",
-      "rtl/mau_issue.sv",
-      "rtl/mau_egress.sv",
-      "rtl/mau_command_unit.sv",
-      "rtl/mau_ring_node.sv",
-      "rtl/mau_top.sv",
       "model/mau_ref_pkg.sv",
       "tb/mau_tb_pkg.sv",
-      "tb/mau_top_tb.sv"
+      "tb/mau_stage_tb.sv"
     ],
-    "instance": "dut.u_stage0",
     "plusargs": [
       "+test=workload",
-      "+test=conflicts",
+      "+test=traffic",
+      "+test=traffic +seed=2",
+      "+test=traffic +seed=3",
       "+test=tables",
-      "+test=backpressure",
+      "+test=tables +seed=2",
+      "+test=state",
+      "+test=state +seed=2",
+      "+test=freeze",
+      "+test=freeze +seed=2",
       "+test=core_reset",
-      "+test=ring_reset",
-      "+test=ring_frames",
-      "+test=token_replay",
-      "+test=mask_change",
-      "+test=conflicts +seed=2",
-      "+test=backpressure +seed=3",
-      "+test=tables +seed=4"
+      "+test=core_reset +seed=2"
     ],
     "inc": []
   },

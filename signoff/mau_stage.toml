@@ -52,11 +52,6 @@ model = ["model/macros/fakeram_256x64.v"]
 name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.v"]
 
-# The replay-queue SRAM of the top, which the bench simulates around the stage.
-[[macro]]
-name = "fakeram7_64x256"
-model = ["model/macros/fakeram7_64x256.v"]
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
