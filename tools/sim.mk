@@ -1,7 +1,8 @@
 # SIMULATION
 # The top-level testbench in Verilator (the sign-off bench's simulator) and in Poppy (four-state). sim runs
-# every entry of the bench's plusargs in design.json, and sim-one and sim-poppy run TEST with SEED. A run
-# passes when its last line, apart from the simulator's own report lines starting with '- ', is BENCH PASS.
+# every entry of the bench's plusargs in design.json, and sim-one and sim-poppy run TEST with SEED. sim-stage
+# runs every entry of the stage's own testbench in designs/mau_stage.json. A run passes when its last line,
+# apart from the simulator's own report lines starting with '- ', is BENCH PASS.
 
 VERILATOR ?= verilator
 POPPY ?= poppy
@@ -44,4 +45,29 @@ sim-poppy: tb/files.f $(SIM_FILES)
 	  | tee $(SIM_BUILD)/poppy/$(TEST).log
 	@[ "$$($(call bench_verdict,$(SIM_BUILD)/poppy/$(TEST).log))" = "BENCH PASS" ]
 
-.PHONY: sim sim-one sim-poppy
+# STAGE TESTBENCH
+STAGE_DESIGN := designs/mau_stage.json
+STAGE_SIM_BUILD := build/sim_stage
+STAGE_SIM_BINARY := $(STAGE_SIM_BUILD)/verilator/mau_stage_tb
+STAGE_SIM_FILES := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(STAGE_DESIGN)")); \
+  print(" ".join(d["files"] + ["model/macros/" + m + ".v" for m in d["macros"]] + d["bench"]["files"]))')
+STAGE_PLUSARGS := $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(STAGE_DESIGN)"))["bench"]["plusargs"]))'
+
+$(STAGE_SIM_BINARY): $(STAGE_DESIGN) $(STAGE_SIM_FILES)
+	mkdir -p $(@D)
+	$(VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module mau_stage_tb -j $(SIM_THREADS) \
+	  $(STAGE_SIM_FILES) --Mdir $(@D) -o $(@F) > $(STAGE_SIM_BUILD)/verilator.log 2>&1 \
+	  || { tail -30 $(STAGE_SIM_BUILD)/verilator.log; exit 1; }
+
+sim-stage: $(STAGE_SIM_BINARY)
+	@failed=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); \
+	  $(STAGE_SIM_BINARY) $$plusargs +period_ns=$(CORE_PERIOD_NS) > $(STAGE_SIM_BUILD)/$$name.log 2>&1; \
+	  verdict=$$($(call bench_verdict,$(STAGE_SIM_BUILD)/$$name.log)); \
+	  echo "$$plusargs: $$verdict"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done < <($(STAGE_PLUSARGS)); \
+	exit $$failed
+
+.PHONY: sim sim-one sim-poppy sim-stage
