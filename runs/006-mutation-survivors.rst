@@ -41,3 +41,8 @@ tokens, the stray token seen for 151 cycles in all). It is not part of the testb
 Weakness: the stage is tested only through the top, so a stage fault that needs its two lanes to carry
 different tokens, or a token to survive the sweep, cannot be seen by the testbench. The stage's own sign-off
 reports 105 and 107 for that reason.
+
+The stage has since a testbench at its own pins (record 013), which is its sign-off bench. It catches 107 by
+a core reset with tokens in flight. Mutant 105 still survives: it shows only in a token slot whose two lanes
+carry different payloads, which the interface excludes. 101 and 103 stand as argued above, since the stage's
+bench does not reach the ring node.

@@ -69,7 +69,7 @@ Sign-off's figures are at SS for setup and FF for hold, in both modes; the rest 
 ## Closed and open
 
 Closed: the specification, interface and review table; the Murphi models and the reference model; the RTL at
-full size; the testbench with twelve runs; constraints for both modes at both levels; synthesis, floorplan,
+full size; the top's testbench and the stage's own, with twelve runs each; constraints for both modes at both levels; synthesis, floorplan,
 scan, power grid for the chip's bumps, clock trees, routing and GDS of both levels; hand-off views of both
 revisions with plain constraints (`make handoff`); the strip revision's pin and partition check; whole
 sign-off of the stage and both revisions of the top with SIGNOFF PASS; the project checks; coverage and mutants
@@ -98,8 +98,10 @@ Open, and known weaknesses:
   to the cells' pins without extracting devices. Sign-off's DRC runs on a sample of windows (282 of 1,408 at
   the top), so a fault that few windows hold can pass unseen. The grid's vias on the SRAM pins, which the
   earlier layouts had too in smaller numbers, were found so only once they were many (run record 011).
-* **Stage mutants.** The stage is tested only through the top, so two stage mutants that need the lanes to
-  carry different tokens survive its mutation run (run record 006).
+* **Stage mutant 105.** The stage's own testbench (run record 013) catches the lane token register without its
+  reset, which the top's testbench could not, but lane 0's state read for a token that the stage passes still
+  survives: it shows only in a token slot whose two lanes carry different payloads, which the interface
+  excludes and gives no result for. The top's survivors 101 and 103 stand as argued in run record 006.
 
 ## RTL freeze
 
@@ -112,14 +114,16 @@ The test command, which CI runs from `.ci/run` on a clean checkout, is
 
     make ci
 
-It runs the testbench, coverage and mutants at both levels through the sign-off command, the four-state reset
-simulation of the RTL, the stage through global placement with its flow check, equivalence of that netlist with
-the RTL, the early sign-off of both levels and the floorplan check of the placed stage. On a clean checkout
-it took 10 minutes on a clean checkout of commit 5589ded with an empty HOME, and 13 beside the release run.
+It runs each level's testbench (the stage's own and the top's), coverage and mutants through the sign-off
+command, the four-state reset simulation of the RTL, the stage through global placement with its flow check,
+equivalence of that netlist with the RTL, the early sign-off of both levels and the floorplan check of the
+placed stage. It took 15 minutes on a clean checkout of commit 80d3f53 with an empty HOME, beside a whole
+sign-off run of the stage.
 
 | Command | What it does |
 |---|---|
-| `make sim` | The twelve testbench runs |
+| `make sim` | The twelve runs of the top's testbench |
+| `make sim-stage` | The twelve runs of the stage's testbench |
 | `make model` | The Murphi models of the issue pipeline and of the ring (outside CI, about 3 minutes) |
 | `make synth` | Both levels, with cells by unit and threshold |
 | `make layout-stage` | The stage to GDS with its checks, clock measurement and views |
