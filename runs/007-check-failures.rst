@@ -12,7 +12,8 @@ with the case in its place: the mode file of ``check-flat-timing`` (one session,
 ``check-issue-timing``, a level's report of ``check-ir``, the netlist of ``check-scan-stage`` and the placed DEF
 of ``check-flow``. Fifteen cases fail their check. One does not. The floorplan and clock checks, which have no
 case file, were seen to fail on an edited placed DEF and on a real layout. ``check-revisions`` was also seen to
-fail on a manifest with one changed entry.
+fail on a manifest with one changed entry. The three ``check-feed`` rows were run later, on the working build's
+routed tops of commit 590635f, once the check read the revision that ``TOP_VARIANT`` names.
 
 The three cases of ``check-revisions`` are the strip revision's DEF trimmed to its header, die area, pins and
 stage instances, with one edit each, and are written by ``scripts/revision_cases.py``. The same DEF trimmed
@@ -100,6 +101,22 @@ The exit status is the script's own. Make returns 2 over any failed recipe.
        given as ``STRIP_LAYOUT_MANIFEST`` and not kept)
      - ``MISS layout input build/mau_stage/views/mau_stage.gds differs between the revisions' layouts``,
        ``REVISIONS FAIL 2 misses`` (the other is the file on disk against that copy)
+     - 1
+     - as above
+   * - ``check-feed``
+     - the base revision's bump list with its first VDD point's x changed to 999.0 (a copy in ``/tmp``, given
+       as ``FEED_FILES`` and not kept)
+     - ``FEED /tmp/feedcase/mau_top.feed.toml differs from the layout's, see build/feed/base/mau_top.feed.toml``
+     - 1
+     - ``FEED signoff/mau_top.feed.toml as built``, ``FEED signoff/mau_stage.feed.toml as built``
+   * - ``check-feed``
+     - the base revision's bump list checked with ``TOP_VARIANT=strip``
+     - ``FEED signoff/mau_top.feed.toml differs from the layout's, see build/feed/strip/mau_top.feed.toml``
+     - 1
+     - ``FEED signoff/mau_top_strip.feed.toml as built``
+   * - ``check-feed``
+     - ``ROUTED_DEF=/nonexistent.def``
+     - ``SUPPLY FEED ERROR cannot read /nonexistent.def``
      - 1
      - as above
    * - ``check-scan-stage``
