@@ -217,6 +217,38 @@ cause and the fix.
      - n/a
      - 0
      - 636.3 x 190.9 um, 40,651 cells, 6,350 um2
+   * - stage with its own testbench (013)
+     - GDS, sign-off ``--record``
+     - +28.4
+     - 0
+     - +9.2
+     - n/a
+     - 0
+     - 112.5 x 170.1 um, 38,113 cells, 5,521 um2
+   * - release 1.0.1, stage (014)
+     - GDS, sign-off ``--release``
+     - +28.4
+     - 0
+     - +9.2
+     - n/a
+     - 0
+     - 112.5 x 170.1 um, 38,113 cells, 5,521 um2
+   * - release 1.0.1, top base (014)
+     - GDS, sign-off ``--release``
+     - +87.9
+     - 0
+     - +9.5
+     - n/a
+     - 0
+     - 636.3 x 212.2 um, 41,334 cells, 6,366 um2
+   * - release 1.0.1, top strip (014)
+     - GDS, sign-off ``--release``
+     - +84.7
+     - 0
+     - +5.8
+     - n/a
+     - 0
+     - 636.3 x 190.9 um, 40,651 cells, 6,350 um2
 
 Records 005 (RTL freeze), 006 (mutation survivors) and 007 (project checks on bad inputs) decided no layout.
 ``signoff-excerpts.rst`` holds the verdict lines of the last whole sign-off of each level and the project

@@ -12,20 +12,22 @@ are in [doc/interface.rst](doc/interface.rst), and the chip's view of the block 
 
 ![Routed mau_top, 636 x 212 um: the issue section and replay SRAMs in the west, four stages, the egress in the east](doc/images/mau_top.png)
 
-*The routed base revision of the release run (record 012), drawn by `flow/picture.tcl` (`make top-layout`), without the supply nets.*
+*The routed base revision of release 1.0 (record 012; release 1.0.1 gave the same figures), drawn by `flow/picture.tcl` (`make top-layout`), without the supply nets.*
 
 ## Status
 
-Release 1.0 is commit 4d88e1e (tag `v1.0`). Both levels are routed to GDS and signed off: `signoff run` gives
-**SIGNOFF PASS** for `mau_stage`, for the top's base revision (`mau_top-base`) and for its strip revision
-(`mau_top-strip`, which cedes the north tenth and has a configuration of its own with a frozen table against
-the base revision and its own die goal), in both modes, and every project check passes on both revisions.
-The static drop is judged against the feed that the chip gives: the top at its power bumps and the stage where
-the top's straps join it (integration notes, section Supply feed). The RTL is frozen. The release run (record
-012) built both levels from a clean checkout with `make` and signed off every level and revision with
-`signoff run --release`. It took two steps, which the record describes: the first release run of the base
-revision failed only its record comparison, and the record was written again from the same layout. Commits
-after 4d88e1e change only documents, pictures and the hand-off target's input check.
+Release 1.0.1 is commit bc9812a (tag `v1.0.1`). Both levels are routed to GDS and signed off: `signoff run
+--release` gives **SIGNOFF PASS** for `mau_stage`, for the top's base revision (`mau_top-base`) and for its
+strip revision (`mau_top-strip`, which cedes the north tenth and has a configuration of its own with a frozen
+table against the base revision and its own die goal), in both modes, and every project check passes on both
+revisions. The static drop is judged against the feed that the chip gives: the top at its power bumps and the
+stage where the top's straps join it (integration notes, section Supply feed). The RTL is frozen. The stage is
+signed off with its own testbench at its pins (record 013), and the top with the top's testbench. The release
+run (record 014) was one `make SIGNOFF_FLAGS=--release` on a clean clone of bc9812a with an empty `build/`: it
+built both levels and both revisions, signed each off with `--release` and ran every project check, and exited
+0 after 86 minutes. Release 1.0 (commit 4d88e1e, record 012) took two steps and a check run by hand, since
+`make signoff` then checked the feed of the strip revision, which it does not build; its record now says so.
+Commits after bc9812a change only documents.
 The table gives the run and commit of each figure. The verdict lines and check outputs are in
 [runs/signoff-excerpts.rst](runs/signoff-excerpts.rst), and the run table is in
 [runs/README.rst](runs/README.rst). The routed stage is drawn in [doc/images/mau_stage.png](doc/images/mau_stage.png)
@@ -41,29 +43,29 @@ Sign-off's figures are at SS for setup and FF for hold, in both modes; the rest 
 
 | Target | Limit | `mau_stage` | `mau_top`, base | `mau_top`, strip | Run | Commit |
 |---|---|---|---|---|---|---|
-| Clock, `core_clk` | 943 ps at SS | setup +28.4 ps | +87.9 ps | +84.7 ps | 012 | 4d88e1e |
-| Hold | met at FF | +9.2 ps | +9.5 ps | +5.8 ps | 012 | 4d88e1e |
-| Flat timing, both netlists, both modes | met at SS and FF | | setup +21.8 ps, hold +9.2 ps | setup +21.7 ps, hold +5.8 ps | checks of 012 | 4d88e1e |
-| Sustained throughput | 2.0 vectors a cycle | | 2.00 | 2.00 | workload run of 012 | 4d88e1e |
-| Latency, ingress to egress | at most 48 cycles | | 42 cycles | 42 cycles | workload run of 012 | 4d88e1e |
-| Issue decision | one cycle | | met, +224.9 ps | met, +182.0 ps | checks of 012 | 4d88e1e |
-| Partition utilization | 56% | 55.89% | | | checks of 012 | 4d88e1e |
-| Channel between stages | at most 10 um | | 8.04 um | 8.04 um | checks of 012 | 4d88e1e |
-| SLVT share | at most 35% | 7.82% | 1.61% | 3.87% | checks of 012 | 4d88e1e |
-| Static drop at the chip's feed | stage 1%, top 2% | 0.41% | 1.60% | 1.61% | 012 | 4d88e1e |
-| Static drop, levels added | at most 3% a rail | | 1.98% | 1.98% | checks of 012 | 4d88e1e |
-| Clock skew (project's script) | at most 45 ps | 18.9 ps | 30.3 ps | 39.9 ps | layouts of 012 | 4d88e1e |
-| Die area | goals 19,150, 135,050 and 121,540 um2 | 19,142.4 um2 | 135,043.2 um2 | 121,470.2 um2 | 012 | 4d88e1e |
-| Outline | plan 620 x 205 um; strip at most nine tenths high | 112.536 x 170.100 um | 636.336 x 212.220 um | 636.336 x 190.890 um | 012 | 4d88e1e |
-| Strip pins and partitions | as the base revision's | | | pass: 1,106 pins, 4 stage places, 11 layout inputs | checks of 012 | 4d88e1e |
-| Strip logic and pin order | frozen against the base revision | | | 0 changes | 012 | 4d88e1e |
-| Cells, synthesized | 24,000 a stage, about 14,000 top | 31,584 (over) | 26,568 (over) | 26,568 (over) | 012 | 4d88e1e |
-| Cells placed, without fill, decap and taps | reported | 38,113 | 41,334 | 40,651 | 012 | 4d88e1e |
-| Cells, four stages and the top | about 110,000 placed | | 152,635 logic, 4 x 38,113 + 41,334 = 193,786 placed (over) | 152,635 logic, 4 x 38,113 + 40,651 = 193,103 placed (over) | 012; 010 | 4d88e1e |
-| Power, workload's steady window | reported | 75.6 mW | 356.8 mW | 358.1 mW | 012 | 4d88e1e |
-| Line and branch coverage | at least 90% | 100% / 100% | 99.27% / 99.29% | 99.27% / 99.29% | 012 | 4d88e1e |
-| Mutants caught | sign-off's bar | 30 of 30, control 18 of 20 | 30 of 30, control 18 of 20 | as base | 012; 006 | 4d88e1e |
-| Scan chains flushed | every chain | 4 | 16 core and 1 ring | 16 core and 1 ring | checks of 012 | 4d88e1e |
+| Clock, `core_clk` | 943 ps at SS | setup +28.4 ps | +87.9 ps | +84.7 ps | 014 | bc9812a |
+| Hold | met at FF | +9.2 ps | +9.5 ps | +5.8 ps | 014 | bc9812a |
+| Flat timing, both netlists, both modes | met at SS and FF | | setup +21.8 ps, hold +9.2 ps | setup +21.7 ps, hold +5.8 ps | checks of 014 | bc9812a |
+| Sustained throughput | 2.0 vectors a cycle | | 2.00 | 2.00 | workload run of 014 | bc9812a |
+| Latency, ingress to egress | at most 48 cycles | | 42 cycles | 42 cycles | workload run of 014 | bc9812a |
+| Issue decision | one cycle | | met, +224.9 ps | met, +182.0 ps | checks of 014 | bc9812a |
+| Partition utilization | 56% | 55.89% | | | checks of 014 | bc9812a |
+| Channel between stages | at most 10 um | | 8.04 um | 8.04 um | checks of 014 | bc9812a |
+| SLVT share | at most 35% | 7.82% | 1.61% | 3.87% | checks of 014 | bc9812a |
+| Static drop at the chip's feed | stage 1%, top 2% | 0.36% | 1.60% | 1.61% | 014 | bc9812a |
+| Static drop, levels added | at most 3% a rail | | 1.93% | 1.94% | checks of 014 | bc9812a |
+| Clock skew (project's script) | at most 45 ps | 18.9 ps | 30.3 ps | 39.9 ps | layouts of 014 | bc9812a |
+| Die area | goals 19,150, 135,050 and 121,540 um2 | 19,142.4 um2 | 135,043.2 um2 | 121,470.2 um2 | 014 | bc9812a |
+| Outline | plan 620 x 205 um; strip at most nine tenths high | 112.536 x 170.100 um | 636.336 x 212.220 um | 636.336 x 190.890 um | 014 | bc9812a |
+| Strip pins and partitions | as the base revision's | | | pass: 1,106 pins, 4 stage places, 11 layout inputs | checks of 014 | bc9812a |
+| Strip logic and pin order | frozen against the base revision | | | 0 changes | 014 | bc9812a |
+| Cells, synthesized | 24,000 a stage, about 14,000 top | 31,584 (over) | 26,568 (over) | 26,568 (over) | 014 | bc9812a |
+| Cells placed, without fill, decap and taps | reported | 38,113 | 41,334 | 40,651 | 014 | bc9812a |
+| Cells, four stages and the top | about 110,000 placed | | 152,635 logic, 4 x 38,113 + 41,334 = 193,786 placed (over) | 152,635 logic, 4 x 38,113 + 40,651 = 193,103 placed (over) | 014; 010 | bc9812a |
+| Power, workload's steady window | reported | 75.4 mW (stage's own workload) | 356.2 mW | 357.5 mW | 014 | bc9812a |
+| Line and branch coverage | at least 90% | 100% / 100% | 99.27% / 99.29% | 99.27% / 99.29% | 014 | bc9812a |
+| Mutants caught | sign-off's bar | 30 of 30, control 19 of 20 (stage's own testbench) | 30 of 30, control 18 of 20 | as base | 014; 013; 006 | bc9812a |
+| Scan chains flushed | every chain | 4 | 16 core and 1 ring | 16 core and 1 ring | checks of 014 | bc9812a |
 | Hand-off timing in plain OpenSTA | equal to sign-off's | | equal, func SS setup +87.9 ps, FF hold +9.5 ps | equal, func SS setup +84.7 ps, FF hold +5.8 ps | handoff-timing of 012 | 4d88e1e |
 
 ## Closed and open
@@ -73,7 +75,7 @@ full size; the top's testbench and the stage's own, with twelve runs each; const
 scan, power grid for the chip's bumps, clock trees, routing and GDS of both levels; hand-off views of both
 revisions with plain constraints (`make handoff`); the strip revision's pin and partition check; whole
 sign-off of the stage and both revisions of the top with SIGNOFF PASS; the project checks; coverage and mutants
-in CI; RTL freeze; release 1.0.
+in CI; RTL freeze; release 1.0.1, made by one `make` from a clean checkout.
 
 Open, and known weaknesses:
 
@@ -130,8 +132,8 @@ sign-off run of the stage.
 | `make top-layout top-views top-clock` | The top to GDS with the stages' GDS merged, its views and clock measurement (`TOP_VARIANT=strip` for the strip revision) |
 | `make signoff` | Both levels from the RTL to GDS, sign-off of the stage and of the top's base revision, then `make checks` |
 | `make signoff-strip` | The strip revision of the top on the stage that `make signoff` left, its own sign-off configuration and the checks, with `make check-revisions` |
-| `make` | `make signoff`, then `make signoff-strip`; `SIGNOFF_FLAGS=--release` makes each sign-off run a release run (run record 012) |
-| `make checks` | The project's own checks on the signed-off layouts, with `check-feed` (the committed feed points against the layouts) |
+| `make` | `make signoff`, then `make signoff-strip`; `SIGNOFF_FLAGS=--release` makes each sign-off run a release run (release run, record 014) |
+| `make checks` | The project's own checks on the signed-off layouts, with `check-feed` (the committed feed points against the layout of the revision that `TOP_VARIANT` names) |
 | `make handoff` | Each revision's hand-off views with plain constraints by mode and corner and a manifest, under `build/handoff` |
 | `make handoff-timing` | The top of each revision timed in plain OpenSTA on its hand-off views |
 | `make worst-paths` | The worst setup and hold paths of each signed-off level |
