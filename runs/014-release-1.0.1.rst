@@ -96,6 +96,23 @@ the top's window of 1,132 ns), and the drop follows the power's new spread over 
 stage copy with the stage's run, so their power fell by 0.6 mW, and the drop sum by 0.05 points. The stage's
 control draw now catches mutant 107. Timing, sizes, areas and the other checks' figures equal release 1.0's.
 
+Hand-off
+--------
+
+``make handoff handoff-timing worst-paths`` ran next, in the same folder and on the same commit, with a clean
+working tree (each manifest names bc9812a for its 34 files). The input, GDS, pin and manifest checks passed for
+both revisions, and the tops timed in plain OpenSTA on their hand-off views equalled sign-off's slack in every
+mode and corner, for example:
+
+.. code-block:: text
+
+   base HANDOFF TIMING func  slow setup WNS    87.887 ps on 22722 endpoints, sign-off 87.887 ps, difference +0.000 ps
+   base HANDOFF TIMING func  fast hold  WNS     9.481 ps on 22432 endpoints, sign-off 9.481 ps, difference -0.000 ps
+   strip HANDOFF TIMING func  slow setup WNS    84.682 ps on 22722 endpoints, sign-off 84.682 ps, difference +0.000 ps
+   strip HANDOFF TIMING func  fast hold  WNS     5.783 ps on 22432 endpoints, sign-off 5.783 ps, difference -0.000 ps
+
+The worst paths are those of record 012, with the same slack.
+
 Not checked
 -----------
 
@@ -103,4 +120,4 @@ Not checked
 - ``make model`` (the Murphi models) was not run for this release. The RTL and models are unchanged since RTL
   freeze.
 - The hand-off views are not part of ``make``. ``make handoff handoff-timing worst-paths`` ran after the
-  release in the same folder (see below).
+  release run, in the same folder (above).

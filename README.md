@@ -66,7 +66,7 @@ Sign-off's figures are at SS for setup and FF for hold, in both modes; the rest 
 | Line and branch coverage | at least 90% | 100% / 100% | 99.27% / 99.29% | 99.27% / 99.29% | 014 | bc9812a |
 | Mutants caught | sign-off's bar | 30 of 30, control 19 of 20 (stage's own testbench) | 30 of 30, control 18 of 20 | as base | 014; 013; 006 | bc9812a |
 | Scan chains flushed | every chain | 4 | 16 core and 1 ring | 16 core and 1 ring | checks of 014 | bc9812a |
-| Hand-off timing in plain OpenSTA | equal to sign-off's | | equal, func SS setup +87.9 ps, FF hold +9.5 ps | equal, func SS setup +84.7 ps, FF hold +5.8 ps | handoff-timing of 012 | 4d88e1e |
+| Hand-off timing in plain OpenSTA | equal to sign-off's | | equal, func SS setup +87.9 ps, FF hold +9.5 ps | equal, func SS setup +84.7 ps, FF hold +5.8 ps | handoff-timing of 014 | bc9812a |
 
 ## Closed and open
 
@@ -104,6 +104,10 @@ Open, and known weaknesses:
   reset, which the top's testbench could not, but lane 0's state read for a token that the stage passes still
   survives: it shows only in a token slot whose two lanes carry different payloads, which the interface
   excludes and gives no result for. The top's survivors 101 and 103 stand as argued in run record 006.
+* **Stage testbench.** It checks an empty lane's data only for holding under freeze, never freezes a reset's
+  first cycle and was not run in the four-state simulator. An earlier version of its driver lost configuration
+  writes in some simulator builds, for a cause not found; the driver was rewritten and now fails a run on a
+  write that enters too soon behind a vector (run record 013).
 
 ## RTL freeze
 
