@@ -123,8 +123,8 @@ The test command, which CI runs from `.ci/run` on a clean checkout, is
 It runs each level's testbench (the stage's own and the top's), coverage and mutants through the sign-off
 command, the four-state reset simulation of the RTL, the stage through global placement with its flow check,
 equivalence of that netlist with the RTL, the early sign-off of both levels and the floorplan check of the
-placed stage. It took 15 minutes on a clean checkout of commit 80d3f53 with an empty HOME, beside a whole
-sign-off run of the stage.
+placed stage. It took 12 minutes on a clean checkout of commit db8ea90 with an empty HOME, and 15 on commit
+80d3f53 beside a whole sign-off run of the stage.
 
 | Command | What it does |
 |---|---|
