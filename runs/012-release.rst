@@ -44,7 +44,7 @@ The second step breaks the rule of a single run from an empty ``build/``: the ba
 revision's release runs read layouts that the first step had built, of the same commit's layout inputs. The
 project checks passed only in the third step, run by hand, and ``make`` as committed at 4d88e1e cannot run
 through from a clean checkout, since ``make signoff`` checks a revision that it does not build. Release
-1.0.1 (record 013) mends the rule and repeats the release in one run.
+1.0.1 (record 014) mends the rule and repeats the release in one run.
 
 Outcome
 -------

@@ -50,6 +50,16 @@ sees.
 
 All twelve runs take 0.97 s together in Verilator (sign-off's ``rtl_simulation_s``).
 
+Earlier runs
+------------
+
+The bench's first runs of sign-off's function checks (``--only lock,design,bench,coverage,mutants``, each into
+the same folder, so that only the last report is kept) left two survivors of the all draw besides 105 (control draw):
+mutant 5, ``u_lane0.u_key_crossbar.vector[189]`` stuck at 1, and mutant 28, ``u_lane1.u_key_crossbar.vector[29]``
+stuck at 0. Both needed a key select that takes those vector bytes with a hit behind it. ``test=tables`` now
+rotates the key select through all 32 byte offsets with hits on both lanes at each, and the next run caught
+both. Those runs' other figures were not kept.
+
 Mutants built by hand
 ---------------------
 

@@ -217,6 +217,14 @@ cause and the fix.
      - n/a
      - 0
      - 636.3 x 190.9 um, 40,651 cells, 6,350 um2
+   * - stage testbench, first function runs (013)
+     - RTL, sign-off ``--only`` function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 5 and 28 survived besides 105; the key select rotation was added
    * - stage with its own testbench (013)
      - GDS, sign-off ``--record``
      - +28.4

@@ -12,7 +12,7 @@ are in [doc/interface.rst](doc/interface.rst), and the chip's view of the block 
 
 ![Routed mau_top, 636 x 212 um: the issue section and replay SRAMs in the west, four stages, the egress in the east](doc/images/mau_top.png)
 
-*The routed base revision of release 1.0 (record 012; release 1.0.1 gave the same figures), drawn by `flow/picture.tcl` (`make top-layout`), without the supply nets.*
+*The routed base revision, drawn by `flow/picture.tcl` (`make top-layout`) without the supply nets. The release 1.0.1 run (record 014) drew both tops byte for byte as committed from release 1.0's layouts, and `make pictures` in that folder drew the stage pixel for pixel the same.*
 
 ## Status
 
