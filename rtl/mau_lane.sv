@@ -126,22 +126,29 @@ module mau_lane #(
   end
 
   // STEP 2: KEY CROSSBAR
-  logic [127:0] key;
+  // The crossbar selects from the inverted vector, which the input register gives without an inverter, and so
+  // returns the inverted key for the inverted key register.
+  logic [127:0] key_n;
+  logic [255:0] step2_data_n;   // held inverted
+  logic [127:0] step2_key_n;    // held inverted
   logic [255:0] step2_data;
   logic [127:0] step2_key;
   logic         step2_execute;
 
   mau_key_crossbar u_key_crossbar (
-    .vector     (step1_data),
+    .vector     (~step1_data),
     .key_select (key_select),
-    .key        (key)
+    .key        (key_n)
   );
 
   always_ff @(posedge step_clk[2]) begin
-    step2_data <= step1_out;
-    step2_key <= key;
+    step2_data_n <= ~step1_out;
+    step2_key_n <= key_n;
     step2_execute <= step1_execute;
   end
+
+  assign step2_data = ~step2_data_n;
+  assign step2_key = ~step2_key_n;
 
   // STEP 3: HASH, FLOW-CACHE ADDRESS
   logic [7:0]   hash_bucket;
@@ -194,6 +201,8 @@ module mau_lane #(
   );
 
   // STEP 4: TAG COMPARE
+  logic [255:0] step4_data_n;   // held inverted
+  logic [47:0]  step4_tag_n;    // held inverted
   logic [255:0] step4_data;
   logic [47:0]  step4_tag;
   logic         step4_execute;
@@ -201,10 +210,13 @@ module mau_lane #(
   logic [10:0]  lookup_pointer;
 
   always_ff @(posedge step_clk[4]) begin
-    step4_data <= step3_data;
-    step4_tag <= step3_tag;
+    step4_data_n <= ~step3_data;
+    step4_tag_n <= ~step3_tag;
     step4_execute <= step3_execute;
   end
+
+  assign step4_data = ~step4_data_n;
+  assign step4_tag = ~step4_tag_n;
 
   mau_tag_compare u_tag_compare (
     .bucket       (cache_read_data),
@@ -268,8 +280,10 @@ module mau_lane #(
   );
 
   // STEP 6: ACTION UNITS
+  logic [255:0] step6_data_n;   // held inverted
   logic [255:0] step6_data;
   logic         step6_pointer_valid;
+  logic [1:0]   step6_profile_n;   // held inverted
   logic [1:0]   step6_profile;
   logic         step6_execute;
   logic         step6_act;
@@ -277,11 +291,14 @@ module mau_lane #(
   logic [255:0] action_result;
 
   always_ff @(posedge step_clk[6]) begin
-    step6_data <= step5_data;
+    step6_data_n <= ~step5_data;
     step6_pointer_valid <= step5_pointer[10];
-    step6_profile <= step5_pointer[9:8];
+    step6_profile_n <= ~step5_pointer[9:8];
     step6_execute <= step5_execute;
   end
+
+  assign step6_data = ~step6_data_n;
+  assign step6_profile = ~step6_profile_n;
 
   assign step6_act = valid[6] && !token[6] && step6_pointer_valid;
   assign step6_action_read = token[6] && step6_execute && step6_data[OP_LSB +: 4] == OP_ACTION_READ;
@@ -326,19 +343,24 @@ module mau_lane #(
   assign state_index = token[7] ? step7_data[ADDRESS_LSB +: 7] : step7_index;
 
   // STEP 8: STATE MODIFY
+  logic [255:0] step8_data_n;   // held inverted
   logic [255:0] step8_data;
   logic         step8_pointer_valid;
   logic [2:0]   step8_operation;
+  logic [31:0]  step8_immediate_n;   // held inverted
   logic [31:0]  step8_immediate;
   logic         step8_execute;
 
   always_ff @(posedge step_clk[8]) begin
-    step8_data <= step7_data;
+    step8_data_n <= ~step7_data;
     step8_pointer_valid <= step7_pointer_valid;
     step8_operation <= step7_operation;
-    step8_immediate <= step7_immediate;
+    step8_immediate_n <= ~step7_immediate;
     step8_execute <= step7_execute;
   end
+
+  assign step8_data = ~step8_data_n;
+  assign step8_immediate = ~step8_immediate_n;
 
   logic        step8_act;
   logic        step8_state_write;
@@ -408,7 +430,7 @@ module mau_lane #(
   // STEP 9: OUTPUT REGISTER
   // A state read returns the lane 0 entry in bits 63:0 and the lane 1 entry in bits 127:64 on both lanes.
   logic [255:0] step8_out;
-  logic [255:0] step9_data;
+  logic [255:0] step9_data_n;   // held inverted
 
   always_comb begin
     step8_out = step8_data;
@@ -422,12 +444,12 @@ module mau_lane #(
   end
 
   always_ff @(posedge step_clk[9]) begin
-    step9_data <= step8_out;
+    step9_data_n <= ~step8_out;
   end
 
   assign out_valid = valid[9];
   assign out_token = token[9];
-  assign out_data = step9_data;
+  assign out_data = ~step9_data_n;
   assign release_out = release_pulse[9];
 
 endmodule

@@ -32,7 +32,7 @@ module mau_stage_config #(
   // KEY_SELECT
   for (genvar i = 0; i < 4; i++) begin : g_key_select
     logic             gated_clk;
-    logic [3:0][4:0]  value;
+    logic [3:0][4:0]  value_n;   // held inverted
 
     mau_clock_gate u_gate (
       .clk         (clk),
@@ -44,14 +44,14 @@ module mau_stage_config #(
     always_ff @(posedge gated_clk) begin
       for (int j = 0; j < 4; j++) begin
         if (reset) begin
-          value[j] <= 5'(4 * i + j);
+          value_n[j] <= ~5'(4 * i + j);
         end else begin
-          value[j] <= command_data[8*j +: 5];
+          value_n[j] <= ~command_data[8*j +: 5];
         end
       end
     end
 
-    assign key_select[4*i +: 4] = value;
+    assign key_select[4*i +: 4] = ~value_n;
   end
 
   // MISS_POINTER
@@ -76,7 +76,7 @@ module mau_stage_config #(
   for (genvar p = 0; p < 4; p++) begin : g_profile
     for (genvar u = 0; u < ACTION_UNITS; u++) begin : g_unit
       logic        gated_clk;
-      logic [12:0] value;
+      logic [12:0] value_n;   // held inverted
 
       mau_clock_gate u_gate (
         .clk         (clk),
@@ -87,13 +87,13 @@ module mau_stage_config #(
 
       always_ff @(posedge gated_clk) begin
         if (reset) begin
-          value <= '0;
+          value_n <= '1;
         end else begin
-          value <= command_data[15:3];
+          value_n <= ~command_data[15:3];
         end
       end
 
-      assign profile[p][u] = value;
+      assign profile[p][u] = ~value_n;
     end
   end
 
