@@ -151,10 +151,16 @@ module mau_egress (
     .gated_clk   (output_clk)
   );
 
+  logic [255:0] egr_data0_n;   // held inverted
+  logic [255:0] egr_data1_n;   // held inverted
+
   always_ff @(posedge output_clk) begin
-    egr_data0 <= head_data0;
-    egr_data1 <= head_data1;
+    egr_data0_n <= ~head_data0;
+    egr_data1_n <= ~head_data1;
   end
+
+  assign egr_data0 = ~egr_data0_n;
+  assign egr_data1 = ~egr_data1_n;
 
   always_ff @(posedge clk) begin
     if (reset) begin

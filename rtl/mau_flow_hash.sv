@@ -66,9 +66,13 @@ module mau_flow_hash (
     end
   end
 
+  logic [255:0] vector_out_n;   // held inverted
+
   always_ff @(posedge index_clk) begin
     flow_index <= next_index;
-    vector_out <= vector_partial;
+    vector_out_n <= ~vector_partial;
   end
+
+  assign vector_out = ~vector_out_n;
 
 endmodule

@@ -111,6 +111,8 @@ module mau_front_end (
   // SKID AND STAGE REGISTERS
   logic [255:0] skid_data0;
   logic [255:0] skid_data1;
+  logic [255:0] stage_data0_n;   // held inverted
+  logic [255:0] stage_data1_n;   // held inverted
   logic [255:0] stage_data0;
   logic [255:0] stage_data1;
 
@@ -120,9 +122,12 @@ module mau_front_end (
   end
 
   always_ff @(posedge stage_clk) begin
-    stage_data0 <= skid_full ? skid_data0 : ing_data0;
-    stage_data1 <= skid_full ? skid_data1 : ing_data1;
+    stage_data0_n <= skid_full ? ~skid_data0 : ~ing_data0;
+    stage_data1_n <= skid_full ? ~skid_data1 : ~ing_data1;
   end
+
+  assign stage_data0 = ~stage_data0_n;
+  assign stage_data1 = ~stage_data1_n;
 
   // HASH LANES
   mau_flow_hash u_hash0 (

@@ -187,9 +187,11 @@ module mau_issue (
   // ISSUE REGISTERS
   // The data select uses only the token and the due replays, never the compares. The sources are
   // one-hot, since a token goes only with no replay due, so the select is a plain AND-OR.
-  logic issue_clk0;
-  logic issue_clk1;
-  logic token_issued;
+  logic         issue_clk0;
+  logic         issue_clk1;
+  logic [255:0] issue_data0_n;   // held inverted
+  logic [255:0] issue_data1_n;   // held inverted
+  logic         token_issued;
 
   mau_clock_gate u_issue_gate0 (
     .clk         (core_clk),
@@ -210,14 +212,17 @@ module mau_issue (
   assign take_pair = ~replay_due & {2{!token_go}};
 
   always_ff @(posedge issue_clk0) begin
-    issue_data0 <= ({256{token_go}} & token_data) | ({256{replay_due[0]}} & replay_data0) |
-                   ({256{take_pair[0]}} & pair_data0);
+    issue_data0_n <= ~(({256{token_go}} & token_data) | ({256{replay_due[0]}} & replay_data0) |
+                       ({256{take_pair[0]}} & pair_data0));
   end
 
   always_ff @(posedge issue_clk1) begin
-    issue_data1 <= ({256{token_go}} & token_data) | ({256{replay_due[1]}} & replay_data1) |
-                   ({256{take_pair[1]}} & pair_data1);
+    issue_data1_n <= ~(({256{token_go}} & token_data) | ({256{replay_due[1]}} & replay_data1) |
+                       ({256{take_pair[1]}} & pair_data1));
   end
+
+  assign issue_data0 = ~issue_data0_n;
+  assign issue_data1 = ~issue_data1_n;
 
   always_ff @(posedge control_clk) begin
     if (reset) begin

@@ -89,7 +89,7 @@ set groups [dict create \
   "line entries" [pins_of {^u_issue\.u_scoreboard\.line_(real|ghost)\[\d+\]} CLK]]
 set starts [concat {*}[dict values $groups]]
 set ends [concat \
-  [pins_of {^u_issue\.issue_data[01]\[\d+\]} data] \
+  [pins_of {^u_issue\.issue_data[01]_n\[\d+\]} data] \
   [pins_of {^u_issue\.u_scoreboard\.line_(real|ghost)\[[01]\]} data] \
   [pins_of {^u_issue\.u_scoreboard\.line_index\[([0-9]|1[0-9]|2[0-3])\]} data] \
   [pins_of {^u_issue\.token_issued} data] \
