@@ -8,6 +8,7 @@ estimate_parasitics -placement
 report_wns
 report_tns
 report_worst_slack -min
+source [file join [file dirname [info script]] hold_census.tcl]
 
 # SETUP, THEN HOLD
 # Setup binds at the slow corner and hold at the fast one. Hold keeps HOLD_SLACK_MARGIN in hand
