@@ -57,13 +57,13 @@ export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/report_placed.tcl
 
 # CLOCK TREE
 # A tree of BUFx12f with its skew bounded, so the builder does not trade skew for slack.
-# Timing is repaired behind it once the constraints are read again: see the hooks. Hold keeps
-# 10 ps in hand, since flat timing of the chip reads hold inside a block 4 to 6 ps worse and
-# sign-off reads it about 1 ps under the flow.
+# Behind it the scan chains are linked again leaf by leaf, and timing is repaired once the
+# constraints are read again: see the hooks. Hold keeps 10 ps in hand, since flat timing of the
+# chip reads hold inside a block 4 to 6 ps worse and sign-off reads it about 1 ps under the flow.
 export PRE_CTS_TCL            = $(LEVEL_DIR)/clock_tree.tcl
 export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PROJECT_DIR)/flow/repair_after_tree.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/after_tree.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 

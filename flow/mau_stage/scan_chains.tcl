@@ -1,8 +1,9 @@
 # SCAN CHAINS BY LOCATION
 # Each quarter of the flops, west to east, forms one chain that runs down the west half of the
 # quarter and back up the east half, so it starts and ends near its north pins. SDFH has only
-# QN, so every link inverts: scan_chains.tsv gives the order and the polarity at each SI pin
-# and scan output for the shift simulation, with instance names as the netlist spells them.
+# QN, so every link inverts: scan_chains_placed.tsv gives the order and the polarity at each SI
+# pin and scan output, with instance names as the netlist spells them. The hook behind the clock
+# tree orders the chains again and writes the table for the shift simulation, scan_chains.tsv.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -148,7 +149,7 @@ if { [llength $lines] != $total + 2 * $chains + 1 } {
   error "scan chains: [expr { [llength $lines] - 2 * $chains - 1 }] of $total flops stitched"
 }
 
-set table [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+set table [open $::env(RESULTS_DIR)/scan_chains_placed.tsv w]
 puts $table [join $lines "\n"]
 close $table
 
