@@ -32,9 +32,20 @@ set core_edge [at_mean_arrival core_clk]
 set lane_inputs [get_ports {in_valid* in_token* in_data0* in_data1* scan_in*}]
 set lane_outputs [get_ports {out_valid* out_token* out_data0* out_data1* release_out*}]
 set_input_delay {*}$core_edge -max 465 $lane_inputs
-set_input_delay {*}$core_edge -min 0 $lane_inputs
 set_output_delay {*}$core_edge -max 465 $lane_outputs
-set_output_delay {*}$core_edge -min 0 $lane_outputs
+
+# Every lane input but scan_in comes from a register, of the stage before or of the top's issue logic, and in
+# flat timing of the chip reaches the pin at least 37 ps (data) and 78 ps (valid and token) after the stage's
+# mean clock arrival at the fast corner in both modes. The minimum input delays keep about 12 ps of that in
+# hand, for the inverter that the data outputs no longer have and for the skew between neighbouring stages;
+# flat timing at the fast corner holds them. The minimum output delays hold the stage's own outputs to most of
+# the same budget without padding them. scan_in comes from the top's ports and keeps 0.
+set_input_delay {*}$core_edge -min 25 [get_ports {in_data0* in_data1*}]
+set_input_delay {*}$core_edge -min 60 [get_ports {in_valid* in_token*}]
+set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_edge -min -15 [get_ports {out_data0* out_data1*}]
+set_output_delay {*}$core_edge -min -50 [get_ports {out_valid* out_token*}]
+set_output_delay {*}$core_edge -min 0 [get_ports release_out*]
 
 # CONTROL AND SCAN PORTS
 # freeze and core_rst_n leave registers in the top's north band and run along it to all four stages. The top keeps

@@ -14,7 +14,14 @@ source [file join [file dirname [info script]] hold_census.tcl]
 # Setup binds at the slow corner and hold at the fast one. Hold keeps HOLD_SLACK_MARGIN in hand
 # for what flat timing of the whole chip adds.
 repair_timing_helper -setup
+
+# The kit's hold buffers HB1xp67 to HB4xp67 are barred with the other fractional-drive cells,
+# which keeps them out of port buffering and slew repair. Hold repair alone takes them, since one
+# does the work of a chain of two to four BUFx2.
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
 repair_timing_helper -hold
+set_dont_use $hold_cells
 
 # LEGALIZATION
 detailed_placement

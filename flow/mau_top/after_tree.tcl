@@ -37,5 +37,6 @@ if { $delayed > 0 } {
   detailed_placement
 }
 
+source [file join [file dirname [info script]] early_capture.tcl]
 source [file join [file dirname [info script]] scan_reorder.tcl]
 source [file join [file dirname [info script]] .. repair_after_tree.tcl]

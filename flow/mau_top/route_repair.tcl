@@ -9,6 +9,8 @@ read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 report_worst_slack -max
