@@ -200,13 +200,21 @@ module mau_ring_node (
 
   for (genvar slot = 0; slot < FRAME_SLOTS; slot++) begin : g_slot
     logic slot_clk;
+    logic data_clk;
 
     mau_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      ((slot_header || slot_address_word || slot_data_word)
-                    && slot_write_pointer == 2'(slot)),
+      .enable      ((slot_header || slot_address_word) && slot_write_pointer == 2'(slot)),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
+    );
+
+    // The data words have their own gate, so that data_q needs no hold path.
+    mau_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      ((slot_header || slot_data_word) && slot_write_pointer == 2'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
     );
 
     logic [7:0]   tag_q;
@@ -218,9 +226,14 @@ module mau_ring_node (
       if (slot_header) begin
         tag_q <= in_word[7:0];
         op_q <= header_command;
-        data_q <= '0;
-      end else if (slot_address_word) begin
+      end else begin
         address_q <= in_word;
+      end
+    end
+
+    always_ff @(posedge data_clk) begin
+      if (slot_header) begin
+        data_q <= '0;
       end else begin
         data_q <= {data_q[111:0], in_word};
       end
@@ -325,6 +338,7 @@ module mau_ring_node (
   logic [7:0]   outstanding_tag;
   logic         response_pending;
   logic         command_clk;
+  logic [127:0] command_data_n;   // held inverted
 
   assign command_send = !reset && frame_count != 3'd0 && !outstanding && !response_pending
                         && !command_request && !acknowledge_seen;
@@ -339,10 +353,12 @@ module mau_ring_node (
   always_ff @(posedge command_clk) begin
     command_op <= slot_op[slot_read_pointer];
     command_address <= slot_address[slot_read_pointer];
-    command_data <= slot_data[slot_read_pointer];
+    command_data_n <= ~slot_data[slot_read_pointer];
     outstanding_op <= slot_op[slot_read_pointer];
     outstanding_tag <= slot_tag[slot_read_pointer];
   end
+
+  assign command_data = ~command_data_n;
 
   always_ff @(posedge clk) begin
     if (both_reset) begin
