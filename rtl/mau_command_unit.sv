@@ -268,12 +268,15 @@ module mau_command_unit (
     .gated_clk   (completion_clk)
   );
 
-  logic [31:0] register_word;
+  logic [31:0]  register_word;
+  logic [127:0] completion_data_n;   // held inverted
 
   assign register_word = register_read ? register_value : 32'h0000_0000;
 
   always_ff @(posedge completion_clk) begin
-    completion_data <= result_wait ? token_result : {96'h0, register_word};
+    completion_data_n <= result_wait ? ~token_result : ~{96'h0, register_word};
   end
+
+  assign completion_data = ~completion_data_n;
 
 endmodule
