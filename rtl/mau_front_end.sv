@@ -121,9 +121,11 @@ module mau_front_end (
     skid_data1 <= ing_data1;
   end
 
+  // The ingress word enters through a NOR with the skid flag, so that the skid register is read from
+  // its inverted output and needs no inverter behind it.
   always_ff @(posedge stage_clk) begin
-    stage_data0_n <= skid_full ? ~skid_data0 : ~ing_data0;
-    stage_data1_n <= skid_full ? ~skid_data1 : ~ing_data1;
+    stage_data0_n <= ({256{skid_full}} & ~skid_data0) | ~({256{skid_full}} | ing_data0);
+    stage_data1_n <= ({256{skid_full}} & ~skid_data1) | ~({256{skid_full}} | ing_data1);
   end
 
   assign stage_data0 = ~stage_data0_n;
