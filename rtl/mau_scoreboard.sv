@@ -103,9 +103,11 @@ module mau_scoreboard #(
   // that shift with the line, so the decision starts from the match bits. On an advance the compares
   // take the indices of the following pair, otherwise the held bits shift and only the entry that
   // enters the issue slot is compared anew.
+  // Neighbouring positions alternate in polarity, so a held bit shifts from the flop's inverted output.
   logic [1:0][11:0]                  new_index;
   logic [1:0][11:0]                  next_index;
-  logic [1:0][LINE_DEPTH-1:0][1:0]   match;
+  logic [1:0][LINE_DEPTH-1:0][1:0]   match;        // even positions held inverted
+  logic [1:0][LINE_DEPTH-1:0][1:0]   match_value;
   logic [1:0][LINE_DEPTH-1:0][1:0]   match_next;
 
   assign new_index[0] = new_index0;
@@ -117,15 +119,15 @@ module mau_scoreboard #(
     for (int n = 0; n < 2; n++) begin
       for (int l = 0; l < 2; l++) begin
         if (pair_taken) begin
-          match_next[n][0][l] = (slot_index[l] == next_index[n]);
+          match_next[n][0][l] = (slot_index[l] != next_index[n]);
         end else begin
-          match_next[n][0][l] = (slot_index[l] == new_index[n]);
+          match_next[n][0][l] = (slot_index[l] != new_index[n]);
         end
         for (int p = 1; p < LINE_DEPTH; p++) begin
           if (pair_taken) begin
-            match_next[n][p][l] = (line_index[p-1][l] == next_index[n]);
+            match_next[n][p][l] = (line_index[p-1][l] == next_index[n]) ^ (p % 2 == 0);
           end else begin
-            match_next[n][p][l] = match[n][p-1][l];
+            match_next[n][p][l] = ~match[n][p-1][l];
           end
         end
       end
@@ -138,8 +140,16 @@ module mau_scoreboard #(
 
   always_comb begin
     for (int n = 0; n < 2; n++) begin
-      ghost_match[n] = |(match[n] & line_ghost);
-      real_match[n] = |(match[n] & live_real);
+      for (int p = 0; p < LINE_DEPTH; p++) begin
+        match_value[n][p] = (p % 2 == 0) ? ~match[n][p] : match[n][p];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      ghost_match[n] = |(match_value[n] & line_ghost);
+      real_match[n] = |(match_value[n] & live_real);
     end
   end
 
@@ -171,7 +181,7 @@ module mau_scoreboard #(
       for (int p = 0; p < LINE_DEPTH; p++) begin
         for (int l = 0; l < 2; l++) begin
           if (new_valid[n] && (line_real[p][l] || line_ghost[p][l]) &&
-              match[n][p][l] != (line_index[p][l] == new_index[n])) begin
+              match_value[n][p][l] != (line_index[p][l] == new_index[n])) begin
             match_wrong[n] = 1'b1;
           end
         end
