@@ -200,16 +200,24 @@ module mau_ring_node (
 
   for (genvar slot = 0; slot < FRAME_SLOTS; slot++) begin : g_slot
     logic slot_clk;
+    logic address_clk;
     logic data_clk;
 
     mau_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      ((slot_header || slot_address_word) && slot_write_pointer == 2'(slot)),
+      .enable      (slot_header && slot_write_pointer == 2'(slot)),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
 
-    // The data words have their own gate, so that data_q needs no hold path.
+    mau_clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (slot_address_word && slot_write_pointer == 2'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    // Each field has its own gate, so that no slot register needs a hold path.
     mau_clock_gate u_data_gate (
       .clk         (clk),
       .enable      ((slot_header || slot_data_word) && slot_write_pointer == 2'(slot)),
@@ -223,12 +231,12 @@ module mau_ring_node (
     logic [127:0] data_q;
 
     always_ff @(posedge slot_clk) begin
-      if (slot_header) begin
-        tag_q <= in_word[7:0];
-        op_q <= header_command;
-      end else begin
-        address_q <= in_word;
-      end
+      tag_q <= in_word[7:0];
+      op_q <= header_command;
+    end
+
+    always_ff @(posedge address_clk) begin
+      address_q <= in_word;
     end
 
     always_ff @(posedge data_clk) begin
