@@ -383,7 +383,7 @@ module mau_ring_node (
   logic         completion_kept;
   logic [3:0]   response_command;
   logic [3:0]   response_remaining;
-  logic [127:0] response_shift;
+  logic [127:0] response_shift;   // even words held inverted
   logic         response_sending;
   logic         response_start;
   logic         response_clk;
@@ -428,15 +428,18 @@ module mau_ring_node (
     .gated_clk   (response_clk)
   );
 
+  // Even words are held inverted, so every word shifts from its neighbour's inverted output.
+  localparam logic [127:0] EVEN_WORDS = {4{16'h0000, 16'hFFFF}};
+
   always_ff @(posedge response_clk) begin
     if (completion_capture) begin
       case (outstanding_op)
-        CFG_READ: response_shift <= {completion_data[31:0], 96'h0};
-        AD_READ: response_shift <= {completion_data[63:0], 64'h0};
-        default: response_shift <= completion_data;
+        CFG_READ: response_shift <= {completion_data[31:0], 96'h0} ^ EVEN_WORDS;
+        AD_READ: response_shift <= {completion_data[63:0], 64'h0} ^ EVEN_WORDS;
+        default: response_shift <= completion_data ^ EVEN_WORDS;
       endcase
     end else begin
-      response_shift <= {response_shift[111:0], 16'h0000};
+      response_shift <= {~response_shift[111:0], 16'hFFFF};
     end
   end
 
