@@ -346,7 +346,9 @@ module mau_ring_node (
   logic [7:0]   outstanding_tag;
   logic         response_pending;
   logic         command_clk;
-  logic [127:0] command_data_n;   // held inverted
+  logic [3:0]   command_op_n;        // held inverted
+  logic [15:0]  command_address_n;   // held inverted
+  logic [127:0] command_data_n;      // held inverted
 
   assign command_send = !reset && frame_count != 3'd0 && !outstanding && !response_pending
                         && !command_request && !acknowledge_seen;
@@ -359,13 +361,15 @@ module mau_ring_node (
   );
 
   always_ff @(posedge command_clk) begin
-    command_op <= slot_op[slot_read_pointer];
-    command_address <= slot_address[slot_read_pointer];
+    command_op_n <= ~slot_op[slot_read_pointer];
+    command_address_n <= ~slot_address[slot_read_pointer];
     command_data_n <= ~slot_data[slot_read_pointer];
     outstanding_op <= slot_op[slot_read_pointer];
     outstanding_tag <= slot_tag[slot_read_pointer];
   end
 
+  assign command_op = ~command_op_n;
+  assign command_address = ~command_address_n;
   assign command_data = ~command_data_n;
 
   always_ff @(posedge clk) begin
