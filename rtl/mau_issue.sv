@@ -266,6 +266,7 @@ module mau_issue (
   logic [1:0]  diverted;
   logic [8:0]  count_low_sum;
   logic [7:0]  count_low;
+  logic [23:0] count_high_n;   // held inverted
   logic [23:0] count_high;
   logic [23:0] count_high_next;
   logic        count_high_clk;
@@ -290,13 +291,15 @@ module mau_issue (
 
   always_ff @(posedge count_high_clk) begin
     if (reset) begin
-      count_high <= '0;
+      count_high_n <= '1;
       count_high_next <= 24'd1;
     end else begin
-      count_high <= count_high_next;
+      count_high_n <= ~count_high_next;
       count_high_next <= count_high_next + 24'd1;
     end
   end
+
+  assign count_high = ~count_high_n;
 
   assign divert_count = {count_high, count_low};
 
