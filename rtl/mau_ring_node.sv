@@ -497,24 +497,28 @@ module mau_ring_node (
   assign bypass_pop = !response_sending && bypass_count != 5'd0
                       && !(bypass_first[bypass_read_pointer] && ring_out_valid_q);
 
+  logic [15:0] ring_out_n;   // held inverted
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      ring_out <= '0;
+      ring_out_n <= '1;
       ring_out_valid_q <= 1'b0;
     end else if (response_start) begin
-      ring_out <= {HOP_HOST, response_command, outstanding_tag};
+      ring_out_n <= ~{HOP_HOST, response_command, outstanding_tag};
       ring_out_valid_q <= 1'b1;
     end else if (response_sending) begin
-      ring_out <= response_shift[127:112];
+      ring_out_n <= ~response_shift[127:112];
       ring_out_valid_q <= 1'b1;
     end else if (bypass_pop) begin
-      ring_out <= bypass_word[bypass_read_pointer];
+      ring_out_n <= ~bypass_word[bypass_read_pointer];
       ring_out_valid_q <= 1'b1;
     end else begin
-      ring_out <= '0;
+      ring_out_n <= '1;
       ring_out_valid_q <= 1'b0;
     end
   end
+
+  assign ring_out = ~ring_out_n;
 
   assign ring_out_valid = ring_out_valid_q && !reset;
 
