@@ -203,6 +203,7 @@ module mau_ring_node (
     logic address_clk;
     logic data_clk;
 
+    // Each field has its own gate, so that no slot register needs a hold path.
     mau_clock_gate u_slot_gate (
       .clk         (clk),
       .enable      (slot_header && slot_write_pointer == 2'(slot)),
@@ -217,7 +218,6 @@ module mau_ring_node (
       .gated_clk   (address_clk)
     );
 
-    // Each field has its own gate, so that no slot register needs a hold path.
     mau_clock_gate u_data_gate (
       .clk         (clk),
       .enable      ((slot_header || slot_data_word) && slot_write_pointer == 2'(slot)),
