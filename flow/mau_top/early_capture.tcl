@@ -4,7 +4,7 @@
 # them at or after the mean. With the derates on a tree of 300 ps, the early input against the
 # late capture clock left each ingress bit 35 to 50 ps short of hold at the fast corner, four to
 # six buffers each. Each such gate therefore takes its clock from further up the tree, so that
-# its registers arrive EARLY_CAPTURE_PS before the mean, inside the skew that sign-off allows at
+# its registers arrive up to EARLY_CAPTURE_PS before the mean, inside the skew that sign-off allows at
 # port registers. Setup on the ports has the room: the ingress budget leaves 535 ps, and the
 # buffers that go gave back some 280 ps on the worst port path.
 
@@ -90,18 +90,13 @@ set tree_mean [mean_clock_arrival core_clk fast]
 dict for { gate registers } $gates {
   set register_pins [lmap name [dict keys $registers] { get_pins $name/CLK }]
   set before [::clock_arrival::mean [dict create {*}[concat {*}[lmap pin $register_pins { list $pin [rise_arrival $pin] }]]]]
-  set shift [expr { $before - ($tree_mean - $early_target) }]
   set gate_inst [$block findInst $gate]
   set gate_clock [$gate_inst findITerm CLK]
   set gate_arrival [rise_arrival [get_pins $gate/CLK]]
-  if { $shift <= 0 } {
-    puts [format "Early capture: %s registers at %.1f ps, mean %.1f ps, left as they are" $gate $before $tree_mean]
-    continue
-  }
 
   # UP THE TREE
-  # The buffers that feed the gate, nearest first; the gate moves to the output of the first one
-  # that is early enough.
+  # The buffers that feed the gate, nearest first. The gate moves to the output of the one
+  # furthest up whose time would put its registers no more than EARLY_CAPTURE_PS before the mean.
   set net [$gate_clock getNet]
   set target_net ""
   for { set depth 0 } { $depth < 32 } { incr depth } {
@@ -114,14 +109,16 @@ dict for { gate registers } $gates {
       break
     }
     set arrival [rise_arrival [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]]
-    if { $arrival <= $gate_arrival - $shift } {
-      set target_net $net
+    if { $before - ($gate_arrival - $arrival) < $tree_mean - $early_target } {
       break
     }
+    set target_net $net
     set net [[$driver_inst findITerm A] getNet]
   }
-  if { $target_net == "" } {
-    error "early capture: no buffer up the tree from $gate arrives $shift ps sooner"
+  if { $target_net == "" || $target_net == [$gate_clock getNet] } {
+    puts [format "Early capture: %s registers at %.1f ps, mean %.1f ps, no buffer up the tree fits" \
+      $gate $before $tree_mean]
+    continue
   }
 
   set old_net [$gate_clock getNet]
@@ -133,10 +130,10 @@ dict for { gate registers } $gates {
 }
 
 # EGRESS REGISTERS CLOCKED LATE
-# The registers that drive egr_data straight into the output buffers meet hold at the ports only
-# by a few picoseconds, and less once the global routes are timed. Their gate gets LATE_LAUNCH
-# buffers of the tree's own kind in front of its clock pin, some 13 ps each at the fast corner,
-# which the 425 ps output budget takes easily.
+# The registers that drive egr_data straight into the output buffers missed hold at the ports by
+# a few picoseconds once the global routes were timed, which took some 1,000 buffers. Their gate
+# gets LATE_LAUNCH_BUFFERS buffers of the tree's own kind in front of its clock pin, some 10 ps
+# each at the fast corner, which the 425 ps output budget takes easily.
 set launch_gates [dict create]
 foreach bterm [$block getBTerms] {
   if { ![regexp {^egr_data[01]\[} [$bterm getName]] || [$bterm getNet] == "NULL" } {
