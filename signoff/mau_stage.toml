@@ -82,3 +82,8 @@ reason = "the flow swaps in scan flops and stitches the four chains, which the R
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# OUTLINE OF RELEASE 1.1: 109.512 x 170.100 um, inside the locked goal
+[[goal]]
+figure = "die_area_um2"
+max = 18630

@@ -10,3 +10,8 @@ stage_layout = "build/mau_stage/layout/results/asap7/mau_stage/base"
 synth = "build/mau_top/synth/mau_top.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
+
+# OUTLINE OF RELEASE 1.1: 624.240 x 208.170 um, inside the locked goal
+[[goal]]
+figure = "die_area_um2"
+max = 129950
