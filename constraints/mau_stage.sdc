@@ -23,6 +23,13 @@ set_timing_derate -late 1.10 -cell_delay $table_macros
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# A lane output drives the next stage's input pin across the channel, and such a pin takes up to 13.3 fF
+# where the stage's input buffer stands far from it. Against 4 fF two data outputs whose buffers stood
+# 150 um from their pins met the slew limit in the stage and missed it at the top by 14 ps.
+set lane_loads [get_ports {out_valid* out_token* out_data0* out_data1*}]
+set_load 16 $lane_loads
+set_max_transition 150 $lane_loads
+
 # LANE PORTS
 # A stage's output registers drive its east pins across the 8 um channel straight into the next stage's input
 # registers. Of the 915 ps left after setup uncertainty each stage keeps 450 ps and the channel wire 15 ps, so 465 ps

@@ -44,10 +44,12 @@ input_ns = [0.060, 0.465]
 [[timing.port]]
 name = ["out_data0*", "out_data1*"]
 output_ns = [-0.015, 0.465]
+load_ff = 16.0
 
 [[timing.port]]
 name = ["out_valid*", "out_token*"]
 output_ns = [-0.050, 0.465]
+load_ff = 16.0
 
 [[timing.port]]
 name = "*"

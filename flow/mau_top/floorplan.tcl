@@ -5,12 +5,12 @@
 # Height: a third of the width, but at least enough that the stages and a north band of wires
 # stay below the north tenth, which the strip revision gives up.
 #
-# With the routed stage of 112.536 x 170.1 um:
-#   width   135 + 4 x 112.536 + 3 x 8 + 25 = 634.144 um, so 11,744 sites = 634.176 um of core
-#           and 636.336 um of die
-#   height  636.336 / 3 = 212.11 um, so 778 rows = 210.06 um of core and 212.22 um of die
-#   strip   the north tenth starts at 191.00 um and the stages end at 171.18 um, which leaves a
-#           north band of 19.8 um after the strip
+# With the routed stage of 109.512 x 170.1 um:
+#   width   135 + 4 x 109.512 + 3 x 8 + 25 = 622.048 um, so 11,520 sites = 622.080 um of core
+#           and 624.240 um of die
+#   height  624.240 / 3 = 208.08 um, so 763 rows = 206.01 um of core and 208.17 um of die
+#   strip   the north tenth starts at 187.35 um and the stages end at 171.18 um, which leaves a
+#           north band of 16.2 um after the strip
 
 set west_region $::env(TOP_WEST_REGION)
 set east_region $::env(TOP_EAST_REGION)
