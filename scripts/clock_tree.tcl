@@ -5,7 +5,7 @@ proc give_up { words } {
 
 # SETTINGS
 # CLOCK_DEF, CLOCK_SDC and CLOCK_CORNER (slow, fast or typical) are required. CLOCK_SPEF, EXTRA_LEFS,
-# EXTRA_LIBS, BLOCK_INSERTION, SKEW_LIMIT_PS and MACRO_OFFSET_LIMIT_PS are optional. The script exits 1 when the tree misses a
+# EXTRA_LIBS, BLOCK_INSERTION, SKEW_LIMIT_PS, MACRO_OFFSET_LIMIT_PS, SKEW_ON_PURPOSE and PURPOSE_OFFSET_LIMIT_PS are optional. The script exits 1 when the tree misses a
 # limit and 2 when it can't be measured.
 foreach name { CLOCK_DEF CLOCK_SDC CLOCK_CORNER } {
   if { ![info exists ::env($name)] } {
@@ -29,6 +29,19 @@ if { [info exists ::env(SKEW_LIMIT_PS)] } {
 set macro_limit 30.0
 if { [info exists ::env(MACRO_OFFSET_LIMIT_PS)] } {
   set macro_limit $::env(MACRO_OFFSET_LIMIT_PS)
+}
+
+# SKEW_ON_PURPOSE names clock gates whose registers the layout clocks early or late on purpose (the top's
+# ingress and egress registers). Their registers are left out of the tree's skew, and each gate's group is
+# held instead to PURPOSE_OFFSET_LIMIT_PS from the other flops' mean, by default sign-off's 5% of the period
+# for registers on port paths.
+set purpose_gates {}
+if { [info exists ::env(SKEW_ON_PURPOSE)] } {
+  set purpose_gates $::env(SKEW_ON_PURPOSE)
+}
+set purpose_limit 47.15
+if { [info exists ::env(PURPOSE_OFFSET_LIMIT_PS)] } {
+  set purpose_limit $::env(PURPOSE_OFFSET_LIMIT_PS)
 }
 
 # A hardened block's registers are clocked after its pin by the block's own tree. BLOCK_INSERTION gives
@@ -105,11 +118,45 @@ if { [info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) != "" } {
 # LATENCIES
 # Each rising-edge sink's latency is taken midway between its early and late arrival. Flops and clock
 # gates' own inputs aside, the macros' clock pins are sinks of their own, held to the flops' mean.
+# The clock gate that drives a register's branch of the tree, through the tree's buffers.
+proc clock_gate_of { inst } {
+  if { $inst == "NULL" || [$inst findITerm CLK] == "NULL" } {
+    return ""
+  }
+  set net [[$inst findITerm CLK] getNet]
+  for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" } {
+      return ""
+    }
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if { $input == "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 set failures 0
+foreach gate $purpose_gates {
+  if { [[ord::get_db_block] findInst $gate] == "NULL" } {
+    give_up "no clock gate $gate (SKEW_ON_PURPOSE)"
+  }
+}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set flops {}
   set macros {}
+  set purpose [dict create]
   foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
@@ -128,7 +175,12 @@ foreach clock [all_clocks] {
       }
       lappend macros [list [get_full_name $pin] [expr { $latency + $inside }] $inside]
     } else {
-      lappend flops [list [get_full_name $pin] $latency]
+      set gate [clock_gate_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
+      if { $gate in $purpose_gates } {
+        dict lappend purpose $gate $latency
+      } else {
+        lappend flops [list [get_full_name $pin] $latency]
+      }
     }
   }
   if { [llength $flops] == 0 } {
@@ -154,6 +206,20 @@ foreach clock [all_clocks] {
   if { $skew > $skew_limit } {
     puts [format "CLOCK FAIL %s skew %.1f ps at %s, over %g ps" $name $skew $corner $skew_limit]
     incr failures
+  }
+  dict for { gate latencies } $purpose {
+    set offset [expr { [tcl::mathop::+ {*}$latencies] / [llength $latencies] - $mean }]
+    set spread [expr { [tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies] }]
+    puts [format "  on purpose %-45s %4d flops, %+6.1f ps from the flops' mean, spread %.1f ps" \
+      $gate [llength $latencies] $offset $spread]
+    foreach latency $latencies {
+      if { abs($latency - $mean) > $purpose_limit } {
+        puts [format "CLOCK FAIL %s: a register %+.1f ps from the flops' mean at %s, over %g ps" \
+          $gate [expr { $latency - $mean }] $corner $purpose_limit]
+        incr failures
+        break
+      }
+    }
   }
   foreach entry [lsort -index 0 $macros] {
     lassign $entry pin latency inside
