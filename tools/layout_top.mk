@@ -90,17 +90,23 @@ top-views: top-stage-views
 
 # TOP CLOCK TREE
 # Skew and insertion delay of the routed top at each corner, on the top's extracted parasitics. A
-# stage's clock pin counts with the stage's own mean insertion delay at that corner added.
+# stage's clock pin counts with the stage's own mean insertion delay at that corner added. The gates
+# that the clock tree step moved on purpose, by its log, are held to the port skew instead.
+TOP_CTS_LOG = $(TOP_WORK)/logs/asap7/mau_top/$(TOP_VARIANT)/4_1_cts.log
+
 top-clock: top-def-6_final
+	test -f $(TOP_CTS_LOG)
+	purpose=$$(sed -n 's/^\(Early capture\|Late launch\): \([^ ]*\) ([0-9]* registers).*/\2/p' $(TOP_CTS_LOG)); \
 	status=0; for corner in slow fast typical; do \
 	  inside=$$(sed -n 's/^core_clk at '$$corner': .* mean \([0-9.]*\) ps.*/\1/p' $(call layout_work,stage)/clock_$$corner.log); \
 	  test -n "$$inside" || { echo "no stage insertion delay at $$corner"; exit 1; }; \
+	  SKEW_ON_PURPOSE="$$purpose" \
 	  BLOCK_INSERTION=mau_stage=$$inside CLOCK_DEF=$(TOP_RESULTS)/6_final.def CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef \
 	    CLOCK_SDC=constraints/mau_top.func.sdc CLOCK_CORNER=$$corner \
 	    EXTRA_LEFS=$(STAGE_VIEWS)/mau_stage.lef EXTRA_LIBS=$(STAGE_VIEWS)/mau_stage_$$corner.lib \
 	    $(OPENROAD) -exit -no_init $(LAYOUT_ROOT)/scripts/clock_tree.tcl \
 	    > $(TOP_WORK)/clock$(TOP_SUFFIX)_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(CLOCK|core_clk|ring_clk|  macro)' $(TOP_WORK)/clock$(TOP_SUFFIX)_$$corner.log; \
+	  grep -E '^(CLOCK|core_clk|ring_clk|  macro|  on purpose)' $(TOP_WORK)/clock$(TOP_SUFFIX)_$$corner.log; \
 	done; exit $$status
 
 .PHONY: top-views top-clock
