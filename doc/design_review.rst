@@ -5,7 +5,7 @@ Kalisz-MAU design review
 The plan was read against the requirements by reviewers who had no part in writing it. They worked concrete
 cases through it and recomputed its budgets, and each row below is a fault shown by a failing case. Rows R1
 to R13 come from that review. R14 to R19 come from a second reading of the plan, R20 to R26 from a reading
-of the specification with its RTL interfaces, R27 from simulation of the RTL, R28 from the Murphi models, and R29 to R32 from a reading of the signed-off layouts against the chip's supply and its hand-off. Every fix named here is
+of the specification with its RTL interfaces, R27 from simulation of the RTL, R28 from the Murphi models, R29 to R32 from a reading of the signed-off layouts against the chip's supply and its hand-off, and R33 to R37 from the measurements of release 1.1's area and power recovery (run records 015 and 016). Every fix named here is
 already in the specification or the interface specification, and every cover named here exists.
 
 .. list-table::
@@ -276,3 +276,42 @@ already in the specification or the interface specification, and every cover nam
      - * sign-off frozen check of ``mau_top-strip``, runs 008 and 012
        * ``make check-revisions``
        * ``make handoff-timing``, run 009
+   * - R33
+     - The stage's lane inputs had a minimum input delay of 0 from the stage's mean clock arrival, while in the
+       chip every one of them comes from a register. Flat timing found the earliest data 36.8 ps after that
+       arrival at the fast corner, and hold repair put 1,436 buffers on ``in_data0`` and ``in_data1``.
+     - minor
+     - The lane inputs' minimum input delays follow that arrival (25 ps for data, 60 ps for valid and token),
+       and the lane outputs carry minimum output delays of -15 ps and -50 ps, so each stage's own sign-off
+       holds the outputs that feed the next stage.
+     - * flat timing at the fast corner in both modes, ``make check-flat-timing``
+       * sign-off port budgets of ``mau_stage``
+   * - R34
+     - The stage stitched its scan chains by location, so 2,993 links joined flops under two gated branches of
+       the tree, up to 22 ps apart, and hold repair put 1,029 buffers on scan links.
+     - minor
+     - The chains are linked again behind the tree, leaf by leaf, as the top's are.
+     - * ``make layout-stage-check-final`` (chain file against the layout)
+       * ``make check-scan-stage``
+   * - R35
+     - With the registers behind ``egr_data`` holding their complement, the output ports lost the inverter in
+       front of their buffers, and hold at the ports, which had passed by a few picoseconds, failed on the
+       global routes: 2,035 buffers at the egress ports.
+     - minor
+     - The egress data registers' gate takes two buffers of the tree in front of its clock pin, inside the
+       port skew that sign-off allows.
+     - * sign-off hold at FF and port skew of ``mau_top-base`` and ``mau_top-strip``
+   * - R36
+     - With the kit's hold cells HB1xp67 to HB4xp67 free in every step, port buffering took HB1xp67 for all
+       1,102 port buffers, and the repair on the global routes spent 3,395 buffers on 246 ends.
+     - minor
+     - The hold cells stay barred with the other fractional-drive cells and are freed only for the hold repair
+       behind the tree and on the routed top.
+     - run record 016, run A
+   * - R37
+     - Moving the ingress registers' gate to the first tree buffer early enough put them 29.6 ps before the
+       mean at the fast corner, which is some 47 ps at the slow corner, the limit of sign-off's port skew.
+     - minor
+     - The move is bounded at 25 ps at the fast corner; a gate that no buffer up the tree fits stays.
+     - * sign-off port skew of ``mau_top-base`` and ``mau_top-strip`` at SS, TT and FF
+       * ``Early capture`` lines of the clock tree step's log

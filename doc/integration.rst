@@ -103,29 +103,38 @@ Outline and placement
      - Size or origin (um)
      - Orientation
    * - ``mau_top`` die
-     - 636.336 x 212.220
+     - 624.240 x 208.170
      -
    * - ``mau_top`` core
-     - (1.080, 1.080) to (635.256, 211.140)
+     - (1.080, 1.080) to (623.160, 207.090)
      -
    * - ``mau_stage`` die
-     - 112.536 x 170.100
+     - 109.512 x 170.100
      -
    * - ``u_stage0``
      - (136.080, 1.088)
      - N
    * - ``u_stage1``
-     - (256.656, 1.088)
+     - (253.632, 1.088)
      - N
    * - ``u_stage2``
-     - (377.184, 1.088)
+     - (371.136, 1.088)
      - N
    * - ``u_stage3``
-     - (497.712, 1.088)
+     - (488.640, 1.088)
      - N
 
-The stages end 171.188 um above the south edge and keep a 2.16 um halo above that, below 190.998 um, the
+The stages end 171.188 um above the south edge and keep a 2.16 um halo above that, below 187.353 um, the
 north tenth of the outline. The channels between stages are 8.04 um wide.
+
+Release 1.1 refitted this outline. Its stages synthesize to fewer cells (registers that hold their
+complement, run record 016) and need far fewer hold buffers, so the stage's floorplan, which sizes the stage
+for 56% utilization from its netlist, made it 3.024 um narrower, and the top's outline followed: 12.096 um
+narrower and, at a third of its width, 4.050 um lower. The stage keeps its height, its macro columns and its
+pins' order and edges; the top keeps its regions, its channels, the stages' order and every pin's order and
+edge. West and east pins keep their coordinates. North pins left of the first stage keep theirs, and each
+stage's scan pins move west with the stage. Releases 1.0 and 1.0.1 had a stage of 112.536 x 170.100 um and a
+top of 636.336 x 212.220 um (strip 636.336 x 190.890 um).
 
 Pins
 ====
@@ -149,18 +158,18 @@ with the edge. Its hand-off folder is ``build/handoff/strip``.
      - Size or origin (um)
      - Orientation
    * - ``mau_top`` die
-     - 636.336 x 190.890
+     - 624.240 x 187.110
      -
    * - ``mau_top`` core
-     - (1.080, 1.080) to (635.256, 189.810)
+     - (1.080, 1.080) to (623.160, 186.030)
      -
    * - ``u_stage0`` to ``u_stage3``
      - as in the base revision
      - N
 
 The pins by group, from the routed DEF (``make handoff`` prints the same summary). West and east pins are
-given by their centre's y, at x = 0.048 um on the west edge and x = 636.288 um on the east edge. North pins
-are given by their centre's x, at y = 190.842 um, where the base revision has them at y = 212.172 um.
+given by their centre's y, at x = 0.048 um on the west edge and x = 624.192 um on the east edge. North pins
+are given by their centre's x, at y = 187.062 um, where the base revision has them at y = 208.122 um.
 
 .. list-table::
    :header-rows: 1
@@ -225,22 +234,22 @@ are given by their centre's x, at y = 190.842 um, where the base revision has th
      - north
      - M5
      - 8
-     - x = 176.220 to 189.996, 194.700 to 208.908
+     - x = 174.684 to 188.556, 193.116 to 206.556
    * - ``scan_in[7:4]``, then ``scan_out[7:4]``
      - north
      - M5
      - 8
-     - x = 296.364 to 310.572, 314.940 to 329.196
+     - x = 292.236 to 306.108, 310.668 to 324.108
    * - ``scan_in[11:8]``, then ``scan_out[11:8]``
      - north
      - M5
      - 8
-     - x = 416.892 to 431.052, 435.852 to 449.628
+     - x = 409.788 to 423.804, 428.028 to 441.996
    * - ``scan_in[15:12]``, then ``scan_out[15:12]``
      - north
      - M5
      - 8
-     - x = 537.804 to 551.580, 556.380 to 570.540
+     - x = 527.628 to 541.068, 545.724 to 559.548
 
 Power
 =====
@@ -254,8 +263,8 @@ points of its pins. Each SRAM counts with its Liberty power and another 4 mW.
 Supply feed
 -----------
 
-The block draws 357 mW in the workload's steady window (sign-off of the top, run 004 L), which is 0.51 A on
-each rail at 0.7 V over its 0.135 mm2, or 2.6 W/mm2 and 3.8 A/mm2. Of the 3% static drop per rail, the top
+The block draws 355 mW in the workload's steady window (sign-off of the base revision, release 1.1, run
+record 016), which is 0.51 A on each rail at 0.7 V over its 0.130 mm2, or 2.7 W/mm2 and 3.9 A/mm2. Of the 3% static drop per rail, the top
 holds 2% and each stage 1%. The chip's own drop, in the package, the bumps and anything above the block's
 M9, comes on top of these and is the chip's to budget.
 

@@ -257,7 +257,33 @@ cause and the fix.
      - n/a
      - 0
      - 636.3 x 190.9 um, 40,651 cells, 6,350 um2
+   * - area recovery, stage (016)
+     - GDS, sign-off ``--record``
+     - +16.2
+     - 0
+     - +7.4
+     - n/a
+     - 0
+     - 109.5 x 170.1 um, 32,770 cells, 5,269 um2
+   * - area recovery, top base (016)
+     - GDS, sign-off ``--record``
+     - +77.2
+     - 0
+     - +3.0
+     - n/a
+     - 0
+     - 624.2 x 208.2 um, 33,136 cells, 5,791 um2
+   * - area recovery, top strip (016)
+     - GDS, sign-off ``--record``
+     - +81.3
+     - 0
+     - +10.5
+     - n/a
+     - 0
+     - 624.2 x 187.1 um, 34,504 cells, 5,958 um2
 
-Records 005 (RTL freeze), 006 (mutation survivors) and 007 (project checks on bad inputs) decided no layout.
+Records 005 (RTL freeze), 006 (mutation survivors), 007 (project checks on bad inputs) and 015 (hold buffers,
+inverters and power of release 1.0.1 by kind) decided no layout; record 016 also holds the layouts that
+tried each idea, with their hold buffers.
 ``signoff-excerpts.rst`` holds the verdict lines of the last whole sign-off of each level and the project
 checks' summary lines, and ``signoff.csv`` the figures that sign-off recorded.

@@ -10,31 +10,48 @@ ring node, with four replay SRAMs. The specification is [doc/plan.rst](doc/plan.
 are in [doc/interface.rst](doc/interface.rst), and the chip's view of the block is in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed mau_top, 636 x 212 um: the issue section and replay SRAMs in the west, four stages, the egress in the east](doc/images/mau_top.png)
+![Routed mau_top, 624 x 208 um: the issue section and replay SRAMs in the west, four stages, the egress in the east](doc/images/mau_top.png)
 
-*The routed base revision, drawn by `flow/picture.tcl` (`make top-layout`) without the supply nets. The release 1.0.1 run (record 014) drew both tops byte for byte as committed from release 1.0's layouts, and `make pictures` in that folder drew the stage pixel for pixel the same.*
+*The routed base revision of release 1.1, drawn by `flow/picture.tcl` (`make top-layout`) without the supply nets.*
 
 ## Status
 
-Release 1.0.1 is commit bc9812a (tag `v1.0.1`). Both levels are routed to GDS and signed off: `signoff run
+Release 1.1 is commit 91d3f99 (tag `v1.1`). Both levels are routed to GDS and signed off: `signoff run
 --release` gives **SIGNOFF PASS** for `mau_stage`, for the top's base revision (`mau_top-base`) and for its
 strip revision (`mau_top-strip`, which cedes the north tenth and has a configuration of its own with a frozen
 table against the base revision and its own die goal), in both modes, and every project check passes on both
-revisions. The static drop is judged against the feed that the chip gives: the top at its power bumps and the
-stage where the top's straps join it (integration notes, section Supply feed). The RTL is frozen. The stage is
-signed off with its own testbench at its pins (record 013), and the top with the top's testbench. The release
-run (record 014) was one `make SIGNOFF_FLAGS=--release` on a clean clone of bc9812a with an empty `build/`: it
-built both levels and both revisions, signed each off with `--release` and ran every project check, and exited
-0 after 86 minutes. Release 1.0 (commit 4d88e1e, record 012) took two steps and a check run by hand, since
-`make signoff` then checked the feed of the strip revision, which it does not build; its record now says so.
-Commits after bc9812a change only documents.
-The table gives the run and commit of each figure. The verdict lines and check outputs are in
-[runs/signoff-excerpts.rst](runs/signoff-excerpts.rst), and the run table is in
+revisions. The release run (record 017) was one `make SIGNOFF_FLAGS=--release` on a clean clone of 91d3f99
+with an empty `build/`. Release 1.1 takes out most of the inverters that followed the kit's QN-only flops and
+a good part of the hold buffers at their causes (records 015 and 016), and refits the stage to 56% and the top
+around it. Releases 1.0 (commit 4d88e1e, record 012) and 1.0.1 (commit bc9812a, record 014) stay buildable
+from their commits. The table gives the run and commit of each figure. The verdict lines and check outputs are
+in [runs/signoff-excerpts.rst](runs/signoff-excerpts.rst), and the run table is in
 [runs/README.rst](runs/README.rst). The routed stage is drawn in [doc/images/mau_stage.png](doc/images/mau_stage.png)
-and the strip revision in [doc/images/mau_top_strip.png](doc/images/mau_top_strip.png) (`make pictures` for the
-stage's, which also needs ImageMagick).
+and the strip revision in [doc/images/mau_top_strip.png](doc/images/mau_top_strip.png).
 
 There is no `signoff/pending` file: nothing is open in sign-off.
+
+## Release 1.0 and 1.1
+
+Cells are the routed layout's without fill, decap and taps; hold buffers and inverters after flops are counted
+by `scripts/cell_census.py` on sign-off's final netlist, and power is sign-off's, in the workload's steady
+window (the level's own cells in brackets, without the 4 mW that sign-off adds for each SRAM and, at the top,
+without the stages). Release 1.0.1 has the layouts of release 1.0.
+
+| Level | Release | Placed cells | Hold buffers | Inverters after flops | Power | Run | Commit |
+|---|---|---|---|---|---|---|---|
+| `mau_stage` | 1.0.1 | 38,113 | 3,208 (8.4%) | 5,975 for 6,018 flops | 75.4 mW (51.4) | 014, 015 | bc9812a |
+| `mau_stage` | 1.1 | 32,770 | 1,579 (4.8%) | 1,172 (one for 5.1 flops) | 75.7 mW (51.7) | 017 | 91d3f99 |
+| `mau_top`, base | 1.0.1 | 41,334 | 9,031 (21.8%) | 6,168 for 9,427 flops | 356.2 mW (38.5) | 014, 015 | bc9812a |
+| `mau_top`, base | 1.1 | 33,136 | 5,059 (15.3%) | 2,142 (one for 4.4 flops) | 354.8 mW (36.0) | 017 | 91d3f99 |
+| `mau_top`, strip | 1.0.1 | 40,651 | 7,401 (18.2%) | 6,168 for 9,427 flops | 357.5 mW (39.8) | 014, 015 | bc9812a |
+| `mau_top`, strip | 1.1 | 34,504 | 5,438 (15.8%) | 2,142 (one for 4.4 flops) | 357.6 mW (38.7) | 017 | 91d3f99 |
+
+The four stages and the top place 4 x 32,770 + 33,136 = 164,216 cells in release 1.1, against 193,786 in
+release 1.0. The stage meets both of its targets (hold buffers at most 5% of its cells, at most one inverter
+after a flop for every four flops). The top meets the inverter target and misses the hold target: see below.
+Power fell by 1.4 mW at the base revision and not at all in the stage, whose lane outputs now carry the next
+stage's input load (16 fF) in sign-off, 2.6 mW more in its output buffers than the 4 fF before.
 
 ## Targets and results
 
@@ -43,46 +60,67 @@ Sign-off's figures are at SS for setup and FF for hold, in both modes; the rest 
 
 | Target | Limit | `mau_stage` | `mau_top`, base | `mau_top`, strip | Run | Commit |
 |---|---|---|---|---|---|---|
-| Clock, `core_clk` | 943 ps at SS | setup +28.4 ps | +87.9 ps | +84.7 ps | 014 | bc9812a |
-| Hold | met at FF | +9.2 ps | +9.5 ps | +5.8 ps | 014 | bc9812a |
-| Flat timing, both netlists, both modes | met at SS and FF | | setup +21.8 ps, hold +9.2 ps | setup +21.7 ps, hold +5.8 ps | checks of 014 | bc9812a |
-| Sustained throughput | 2.0 vectors a cycle | | 2.00 | 2.00 | workload run of 014 | bc9812a |
-| Latency, ingress to egress | at most 48 cycles | | 42 cycles | 42 cycles | workload run of 014 | bc9812a |
-| Issue decision | one cycle | | met, +224.9 ps | met, +182.0 ps | checks of 014 | bc9812a |
-| Partition utilization | 56% | 55.89% | | | checks of 014 | bc9812a |
-| Channel between stages | at most 10 um | | 8.04 um | 8.04 um | checks of 014 | bc9812a |
-| SLVT share | at most 35% | 7.82% | 1.61% | 3.87% | checks of 014 | bc9812a |
-| Static drop at the chip's feed | stage 1%, top 2% | 0.36% | 1.60% | 1.61% | 014 | bc9812a |
-| Static drop, levels added | at most 3% a rail | | 1.93% | 1.94% | checks of 014 | bc9812a |
-| Clock skew (project's script) | at most 45 ps | 18.9 ps | 30.3 ps | 39.9 ps | layouts of 014 | bc9812a |
-| Die area | goals 19,150, 135,050 and 121,540 um2 | 19,142.4 um2 | 135,043.2 um2 | 121,470.2 um2 | 014 | bc9812a |
-| Outline | plan 620 x 205 um; strip at most nine tenths high | 112.536 x 170.100 um | 636.336 x 212.220 um | 636.336 x 190.890 um | 014 | bc9812a |
-| Strip pins and partitions | as the base revision's | | | pass: 1,106 pins, 4 stage places, 11 layout inputs | checks of 014 | bc9812a |
-| Strip logic and pin order | frozen against the base revision | | | 0 changes | 014 | bc9812a |
-| Cells, synthesized | 24,000 a stage, about 14,000 top | 31,584 (over) | 26,568 (over) | 26,568 (over) | 014 | bc9812a |
-| Cells placed, without fill, decap and taps | reported | 38,113 | 41,334 | 40,651 | 014 | bc9812a |
-| Cells, four stages and the top | about 110,000 placed | | 152,635 logic, 4 x 38,113 + 41,334 = 193,786 placed (over) | 152,635 logic, 4 x 38,113 + 40,651 = 193,103 placed (over) | 014; 010 | bc9812a |
-| Power, workload's steady window | reported | 75.4 mW (stage's own workload) | 356.2 mW | 357.5 mW | 014 | bc9812a |
-| Line and branch coverage | at least 90% | 100% / 100% | 99.27% / 99.29% | 99.27% / 99.29% | 014 | bc9812a |
-| Mutants caught | sign-off's bar | 30 of 30, control 19 of 20 (stage's own testbench) | 30 of 30, control 18 of 20 | as base | 014; 013; 006 | bc9812a |
-| Scan chains flushed | every chain | 4 | 16 core and 1 ring | 16 core and 1 ring | checks of 014 | bc9812a |
-| Hand-off timing in plain OpenSTA | equal to sign-off's | | equal, func SS setup +87.9 ps, FF hold +9.5 ps | equal, func SS setup +84.7 ps, FF hold +5.8 ps | handoff-timing of 014 | bc9812a |
+| Clock, `core_clk` | 943 ps at SS | setup +16.2 ps | +77.2 ps | +81.3 ps | 017 | 91d3f99 |
+| Hold | met at FF | +7.4 ps | +3.0 ps | +10.5 ps | 017 | 91d3f99 |
+| Flat timing, both netlists, both modes | met at SS and FF | | setup +20.0 ps, hold +7.2 ps | see record 017 | checks of 017 | 91d3f99 |
+| Sustained throughput | 2.0 vectors a cycle | | 2.00 | 2.00 | workload run of 017 | 91d3f99 |
+| Latency, ingress to egress | at most 48 cycles | | 42 cycles | 42 cycles | workload run of 017 | 91d3f99 |
+| Issue decision | one cycle | | met, +147.9 ps | see record 017 | checks of 017 | 91d3f99 |
+| Partition utilization | 56% | 56.03% | | | checks of 017 | 91d3f99 |
+| Channel between stages | at most 10 um | | 8.04 um | 8.04 um | checks of 017 | 91d3f99 |
+| SLVT share | at most 35% | 5.21% | 1.08% | see record 017 | checks of 017 | 91d3f99 |
+| Static drop at the chip's feed | stage 1%, top 2% | 0.42% | 1.60% | 1.60% | 017 | 91d3f99 |
+| Static drop, levels added | at most 3% a rail | | 1.96% | see record 017 | checks of 017 | 91d3f99 |
+| Clock skew (project's script), registers moved on purpose aside | at most 45 ps | 18.0 ps | 37.0 ps | see record 017 | layouts of 017 | 91d3f99 |
+| Registers clocked early or late on purpose (project's script) | within 47 ps of the mean | | -23.0 to +25.8 ps | see record 017 | layouts of 017 | 91d3f99 |
+| Die area | locked goals 19,150 and 135,050 um2; release goals 18,630, 129,950 and 116,810 um2 | 18,628.0 um2 | 129,948.0 um2 | 116,801.5 um2 | 017 | 91d3f99 |
+| Outline | plan 620 x 205 um; strip at most nine tenths high | 109.512 x 170.100 um | 624.240 x 208.170 um | 624.240 x 187.110 um | 017 | 91d3f99 |
+| Strip pins and partitions | as the base revision's | | | see record 017 | checks of 017 | 91d3f99 |
+| Strip logic and pin order | frozen against the base revision | | | 0 changes | 017 | 91d3f99 |
+| Hold buffers | at most 5% of placed cells | 4.8% | 15.3% (open) | 15.8% (open) | 017 | 91d3f99 |
+| Inverters after flops | at most one for four flops | one for 5.1 | one for 4.4 | one for 4.4 | 017 | 91d3f99 |
+| Cells, synthesized | 24,000 a stage, about 14,000 top | 26,436 (over) | 22,747 (over) | 22,747 (over) | 017 | 91d3f99 |
+| Cells, four stages and the top | about 110,000 placed | | 128,218 logic, 164,216 placed (over) | 128,218 logic, 165,584 placed (over) | 017 | 91d3f99 |
+| Power, workload's steady window | reported | 75.7 mW (stage's own workload) | 354.8 mW | 357.6 mW | 017 | 91d3f99 |
+| Line and branch coverage | at least 90% | 100% / 100% | 99.27% / 99.28% | 99.27% / 99.28% | 017 | 91d3f99 |
+| Mutants caught | sign-off's bar | 30 of 30, control 19 of 20 (stage's own testbench) | 30 of 30, control 20 of 20 | as base | 017 | 91d3f99 |
+| Scan chains flushed | every chain | 4 | 16 core and 1 ring | 16 core and 1 ring | checks of 017 | 91d3f99 |
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the Murphi models and the reference model; the RTL at
-full size; the top's testbench and the stage's own, with twelve runs each; constraints for both modes at both levels; synthesis, floorplan,
-scan, power grid for the chip's bumps, clock trees, routing and GDS of both levels; hand-off views of both
-revisions with plain constraints (`make handoff`); the strip revision's pin and partition check; whole
-sign-off of the stage and both revisions of the top with SIGNOFF PASS; the project checks; coverage and mutants
-in CI; RTL freeze; release 1.0.1, made by one `make` from a clean checkout.
+full size; the top's testbench and the stage's own, with twelve runs each; constraints for both modes at both
+levels; synthesis, floorplan, scan, power grid for the chip's bumps, clock trees, routing and GDS of both
+levels; hand-off views of both revisions with plain constraints (`make handoff`); the strip revision's pin and
+partition check; whole sign-off of the stage and both revisions of the top with SIGNOFF PASS; the project
+checks; coverage and mutants in CI; release 1.1, made by one `make` from a clean checkout, with the stage at
+56% and under its hold and inverter targets and the top under its inverter target.
 
 Open, and known weaknesses:
 
-* **Sizes over the plan.** A stage synthesizes to 31,584 cells at six action units (the least allowed) against
-  24,000, and the top to 26,568 against about 14,000. The layouts place 4 x 38,113 + 41,334 = 193,786 cells
-  (base revision) against the requirements' about 110,000, of which about a quarter of the stage's are inverters beside the
-  kit's QN-only flops and about a tenth hold buffers (run record 010). Nothing was added or cut.
+* **Hold buffers at the top.** The base revision holds 5,059 hold buffers, 15.3% of its cells, against a target
+  of 5%, after seven layouts that tried the causes that record 015 found (record 016, runs A to G). What limits
+  it: the top's tree is about 300 ps deep at the fast corner, since it is balanced against the stages' own
+  insertion delay, so the 5% derates open some 30 ps between any two registers whose branches part near the
+  root, and the port budgets count from the mean clock arrival with no credit for a common path. The ingress
+  registers can move only 25 ps early inside sign-off's port skew at the slow corner, the front end's pipeline
+  copies then carry the difference to the next register, and the SRAM write paths take twice the derate. The
+  repair on the global routes puts in about as many buffers as the repair behind the tree. A shallower top tree,
+  or stages with less insertion delay, is the next step.
+* **Setup below release 1.0 less 10 ps.** The stage's setup slack is +16.2 ps against +28.4 ps in release 1.0, on
+  its state unit's read-add-write path from the state register file (record 016); the base revision's is
+  +77.2 ps against +87.9 ps, on `egr_ready` into the egress occupancy counter, since the ingress path that
+  bound release 1.0 lost its hold buffers. Both meet the clock.
+* **Power.** The block's power hardly moved: the SRAMs are 42% of a stage's own power and 31% of the top's,
+  and the inverters and hold buffers that went were 9% and 11%. The stage's own figure rose by 0.3 mW, because
+  its lane outputs now carry the next stage's input load in sign-off.
+* **Sizes over the plan.** A stage synthesizes to 26,436 cells at six action units (the least allowed) against
+  24,000, and the top to 22,747 against about 14,000. The layouts place 4 x 32,770 + 33,136 = 164,216 cells
+  (base revision) against the requirements' about 110,000. Nothing was added or cut.
+* **RTL after the freeze.** Release 1.1 changed where registers hold their value (their complement in place of
+  it) and gave the ring node's slot registers clock gates of their own; both testbenches, coverage and mutants
+  ran again in sign-off, and equivalence is proved from the new RTL to the netlists, but not between the old
+  RTL and the new (record 016).
 * **Reset sequence.** Clearing the crossing flags when both domains are in reset races with the
   synchronizers. The RTL relies on two rules for the chip's reset sequence (specification, section Resets;
   design review R28), which the ring model checks; no RTL check enforces them.
@@ -97,22 +135,23 @@ Open, and known weaknesses:
   4 mW to what Liberty gives, which is stricter than the specification's assumption of 4 mW in all.
 * **Not judged by the kit.** ASAP7 has no antenna rules, no metal fill rules and no LVS deck: sign-off's
   antenna check is not applicable, the rows hold filler and decap cells only, and LVS traces the GDS's metal
-  to the cells' pins without extracting devices. Sign-off's DRC runs on a sample of windows (282 of 1,408 at
-  the top), so a fault that few windows hold can pass unseen. The grid's vias on the SRAM pins, which the
-  earlier layouts had too in smaller numbers, were found so only once they were many (run record 011).
+  to the cells' pins without extracting devices. Sign-off's DRC runs on a sample of windows, so a fault that
+  few windows hold can pass unseen.
 * **Stage mutant 105.** The stage's own testbench (run record 013) catches the lane token register without its
-  reset, which the top's testbench could not, but lane 0's state read for a token that the stage passes still
-  survives: it shows only in a token slot whose two lanes carry different payloads, which the interface
-  excludes and gives no result for. The top's survivors 101 and 103 stand as argued in run record 006.
+  reset, but lane 0's state read for a token that the stage passes still survives: it shows only in a token
+  slot whose two lanes carry different payloads, which the interface excludes and gives no result for.
 * **Stage testbench.** It checks an empty lane's data only for holding under freeze, never freezes a reset's
   first cycle and was not run in the four-state simulator. An earlier version of its driver lost configuration
-  writes in some simulator builds, for a cause not found; the driver was rewritten and now fails a run on a
-  write that enters too soon behind a vector (run record 013).
+  writes in some simulator builds, for a cause not found (run record 013).
+* **Hand-off views of release 1.1.** `make handoff` and `make handoff-timing` were not run on release 1.1.
 
 ## RTL freeze
 
-The RTL is frozen at the tree of `rtl/` in commit f53d1cf (record in [runs/005-rtl-freeze.rst](runs/005-rtl-freeze.rst)).
+The RTL was frozen at the tree of `rtl/` in commit f53d1cf (record in [runs/005-rtl-freeze.rst](runs/005-rtl-freeze.rst)).
 A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
+Release 1.1 changed it once, for the inverters after flops that run record 010 counted: registers hold their
+complement where their readers then take the flop's inverted output, and the ring node's slot registers got
+clock gates of their own (commits `Stage RTL` and `Top RTL`, run record 016).
 
 ## Building and testing
 
@@ -123,8 +162,8 @@ The test command, which CI runs from `.ci/run` on a clean checkout, is
 It runs each level's testbench (the stage's own and the top's), coverage and mutants through the sign-off
 command, the four-state reset simulation of the RTL, the stage through global placement with its flow check,
 equivalence of that netlist with the RTL, the early sign-off of both levels and the floorplan check of the
-placed stage. It took 12 minutes on a clean checkout of commit db8ea90 with an empty HOME, and 15 on commit
-80d3f53 beside a whole sign-off run of the stage.
+placed stage. It took 7 minutes on a clean checkout of commit 1d01541 with an empty HOME, beside a whole
+sign-off run of the stage.
 
 | Command | What it does |
 |---|---|
@@ -136,7 +175,7 @@ placed stage. It took 12 minutes on a clean checkout of commit db8ea90 with an e
 | `make top-layout top-views top-clock` | The top to GDS with the stages' GDS merged, its views and clock measurement (`TOP_VARIANT=strip` for the strip revision) |
 | `make signoff` | Both levels from the RTL to GDS, sign-off of the stage and of the top's base revision, then `make checks` |
 | `make signoff-strip` | The strip revision of the top on the stage that `make signoff` left, its own sign-off configuration and the checks, with `make check-revisions` |
-| `make` | `make signoff`, then `make signoff-strip`; `SIGNOFF_FLAGS=--release` makes each sign-off run a release run (release run, record 014) |
+| `make` | `make signoff`, then `make signoff-strip`; `SIGNOFF_FLAGS=--release` makes each sign-off run a release run (release run, record 017) |
 | `make checks` | The project's own checks on the signed-off layouts, with `check-feed` (the committed feed points against the layout of the revision that `TOP_VARIANT` names) |
 | `make handoff` | Each revision's hand-off views with plain constraints by mode and corner and a manifest, under `build/handoff` |
 | `make handoff-timing` | The top of each revision timed in plain OpenSTA on its hand-off views |
