@@ -18,14 +18,14 @@ need no new ``[[retimed]]`` entry. This is an RTL change after the freeze, and i
 tag, operation and address registers get clock gates of their own in place of enable flops, whose hold
 multiplexers each needed an inverter.
 
-===========================  ================  ==============  ==============
-Synthesized netlist          Release 1.0.1     First pass      Release 1.1
-===========================  ================  ==============  ==============
-Stage, inverters after flops 5,929 of 6,018    889             889
-Stage, cells                 31,584            26,441          26,441
-Top, inverters after flops   6,162 of 9,421    3,610           2,136
-Top, cells                   26,568            24,534          22,747
-===========================  ================  ==============  ==============
+==============================  ================  ==============  ==============
+Synthesized netlist             Release 1.0.1     First pass      Release 1.1
+==============================  ================  ==============  ==============
+Stage, inverters after flops    5,929 of 6,018    889             889
+Stage, cells                    31,584            26,441          26,436
+Top, inverters after flops      6,162 of 9,421    3,610           2,136
+Top, cells                      26,568            24,534          22,747
+==============================  ================  ==============  ==============
 
 What was tried and left: the scoreboard's ``line_index`` in alternating polarity, also with the compares written
 as XOR (no change, since each compare takes both polarities of every bit); ``held_data`` and ``buffer_data`` held

@@ -281,6 +281,30 @@ cause and the fix.
      - n/a
      - 0
      - 624.2 x 187.1 um, 34,504 cells, 5,958 um2
+   * - release 1.1, stage (017)
+     - GDS, sign-off ``--release``
+     - +16.2
+     - 0
+     - +7.4
+     - n/a
+     - 0
+     - 109.5 x 170.1 um, 32,770 cells, 5,269 um2
+   * - release 1.1, top base (017)
+     - GDS, sign-off ``--release``
+     - +77.2
+     - 0
+     - +3.0
+     - n/a
+     - 0
+     - 624.2 x 208.2 um, 33,136 cells, 5,791 um2
+   * - release 1.1, top strip (017)
+     - GDS, sign-off ``--release``
+     - +81.3
+     - 0
+     - +10.5
+     - n/a
+     - 0
+     - 624.2 x 187.1 um, 34,504 cells, 5,958 um2
 
 Records 005 (RTL freeze), 006 (mutation survivors), 007 (project checks on bad inputs) and 015 (hold buffers,
 inverters and power of release 1.0.1 by kind) decided no layout; record 016 also holds the layouts that

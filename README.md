@@ -12,22 +12,24 @@ are in [doc/interface.rst](doc/interface.rst), and the chip's view of the block 
 
 ![Routed mau_top, 624 x 208 um: the issue section and replay SRAMs in the west, four stages, the egress in the east](doc/images/mau_top.png)
 
-*The routed base revision of release 1.1, drawn by `flow/picture.tcl` (`make top-layout`) without the supply nets.*
+*The routed base revision of release 1.1, drawn by `flow/picture.tcl` (`make top-layout`) without the supply nets. The release run (record 017) drew both tops byte for byte as committed; the stage's picture is `make pictures` on the record run's routed stage, whose DEF equals the release run's.*
 
 ## Status
 
-Release 1.1 is commit 91d3f99 (tag `v1.1`). Both levels are routed to GDS and signed off: `signoff run
---release` gives **SIGNOFF PASS** for `mau_stage`, for the top's base revision (`mau_top-base`) and for its
-strip revision (`mau_top-strip`, which cedes the north tenth and has a configuration of its own with a frozen
-table against the base revision and its own die goal), in both modes, and every project check passes on both
-revisions. The release run (record 017) was one `make SIGNOFF_FLAGS=--release` on a clean clone of 91d3f99
-with an empty `build/`. Release 1.1 takes out most of the inverters that followed the kit's QN-only flops and
-a good part of the hold buffers at their causes (records 015 and 016), and refits the stage to 56% and the top
-around it. Releases 1.0 (commit 4d88e1e, record 012) and 1.0.1 (commit bc9812a, record 014) stay buildable
-from their commits. The table gives the run and commit of each figure. The verdict lines and check outputs are
-in [runs/signoff-excerpts.rst](runs/signoff-excerpts.rst), and the run table is in
-[runs/README.rst](runs/README.rst). The routed stage is drawn in [doc/images/mau_stage.png](doc/images/mau_stage.png)
-and the strip revision in [doc/images/mau_top_strip.png](doc/images/mau_top_strip.png).
+Release 1.1 is commit 91d3f99 (tag `v1.1`). Both levels are routed to GDS and signed off: `signoff run --release`
+gives **SIGNOFF PASS** for `mau_stage`, for the top's base revision (`mau_top-base`) and for its strip revision
+(`mau_top-strip`, which cedes the north tenth and has a configuration of its own with a frozen table against the
+base revision and its own die goal), in both modes, and every project check passes on both revisions but one: the
+project's clock check finds the strip revision's tree 47.2 ps wide at the slow corner, over its 45 ps limit. The
+release run (record 017), one `make SIGNOFF_FLAGS=--release` on a clean clone of 91d3f99 with an empty `build/`,
+therefore ended with exit 2 after every sign-off and every other check had passed. Release 1.1 takes out most of
+the inverters that followed the kit's QN-only flops and a good part of the hold buffers at their causes (records
+015 and 016), and refits the stage to 56% and the top around it. Releases 1.0 (commit 4d88e1e, record 012) and
+1.0.1 (commit bc9812a, record 014) keep their commits and tags; they were not built again for this release. The
+table gives the run and commit of each figure. The verdict lines and check outputs are in [runs/signoff-
+excerpts.rst](runs/signoff-excerpts.rst), and the run table is in [runs/README.rst](runs/README.rst). The routed
+stage is drawn in [doc/images/mau_stage.png](doc/images/mau_stage.png) and the strip revision in
+[doc/images/mau_top_strip.png](doc/images/mau_top_strip.png).
 
 There is no `signoff/pending` file: nothing is open in sign-off.
 
@@ -62,20 +64,20 @@ Sign-off's figures are at SS for setup and FF for hold, in both modes; the rest 
 |---|---|---|---|---|---|---|
 | Clock, `core_clk` | 943 ps at SS | setup +16.2 ps | +77.2 ps | +81.3 ps | 017 | 91d3f99 |
 | Hold | met at FF | +7.4 ps | +3.0 ps | +10.5 ps | 017 | 91d3f99 |
-| Flat timing, both netlists, both modes | met at SS and FF | | setup +20.0 ps, hold +7.2 ps | see record 017 | checks of 017 | 91d3f99 |
+| Flat timing, both netlists, both modes | met at SS and FF | | setup +20.0 ps, hold +7.2 ps | setup +3.5 ps, hold +7.7 ps | checks of 017 | 91d3f99 |
 | Sustained throughput | 2.0 vectors a cycle | | 2.00 | 2.00 | workload run of 017 | 91d3f99 |
 | Latency, ingress to egress | at most 48 cycles | | 42 cycles | 42 cycles | workload run of 017 | 91d3f99 |
-| Issue decision | one cycle | | met, +147.9 ps | see record 017 | checks of 017 | 91d3f99 |
+| Issue decision | one cycle | | met, +147.9 ps | met, +182.8 ps | checks of 017 | 91d3f99 |
 | Partition utilization | 56% | 56.03% | | | checks of 017 | 91d3f99 |
 | Channel between stages | at most 10 um | | 8.04 um | 8.04 um | checks of 017 | 91d3f99 |
-| SLVT share | at most 35% | 5.21% | 1.08% | see record 017 | checks of 017 | 91d3f99 |
+| SLVT share | at most 35% | 5.21% | 1.08% | 2.51% | checks of 017 | 91d3f99 |
 | Static drop at the chip's feed | stage 1%, top 2% | 0.42% | 1.60% | 1.60% | 017 | 91d3f99 |
-| Static drop, levels added | at most 3% a rail | | 1.96% | see record 017 | checks of 017 | 91d3f99 |
-| Clock skew (project's script), registers moved on purpose aside | at most 45 ps | 18.0 ps | 37.0 ps | see record 017 | layouts of 017 | 91d3f99 |
-| Registers clocked early or late on purpose (project's script) | within 47 ps of the mean | | -23.0 to +25.8 ps | see record 017 | layouts of 017 | 91d3f99 |
+| Static drop, levels added | at most 3% a rail | | 1.96% | 1.97% | checks of 017 | 91d3f99 |
+| Clock skew (project's script), registers moved on purpose aside | at most 45 ps | 18.0 ps | 37.0 ps | **47.2 ps at SS (missed)** | layouts of 017 | 91d3f99 |
+| Registers clocked early or late on purpose (project's script) | within 47 ps of the mean | | -23.0 to +25.8 ps | -20.0 to +22.8 ps | layouts of 017 | 91d3f99 |
 | Die area | locked goals 19,150 and 135,050 um2; release goals 18,630, 129,950 and 116,810 um2 | 18,628.0 um2 | 129,948.0 um2 | 116,801.5 um2 | 017 | 91d3f99 |
 | Outline | plan 620 x 205 um; strip at most nine tenths high | 109.512 x 170.100 um | 624.240 x 208.170 um | 624.240 x 187.110 um | 017 | 91d3f99 |
-| Strip pins and partitions | as the base revision's | | | see record 017 | checks of 017 | 91d3f99 |
+| Strip pins and partitions | as the base revision's | | | pass: 1,106 pins, 4 stage places, 11 layout inputs | checks of 017 | 91d3f99 |
 | Strip logic and pin order | frozen against the base revision | | | 0 changes | 017 | 91d3f99 |
 | Hold buffers | at most 5% of placed cells | 4.8% | 15.3% (open) | 15.8% (open) | 017 | 91d3f99 |
 | Inverters after flops | at most one for four flops | one for 5.1 | one for 4.4 | one for 4.4 | 017 | 91d3f99 |
@@ -85,6 +87,7 @@ Sign-off's figures are at SS for setup and FF for hold, in both modes; the rest 
 | Line and branch coverage | at least 90% | 100% / 100% | 99.27% / 99.28% | 99.27% / 99.28% | 017 | 91d3f99 |
 | Mutants caught | sign-off's bar | 30 of 30, control 19 of 20 (stage's own testbench) | 30 of 30, control 20 of 20 | as base | 017 | 91d3f99 |
 | Scan chains flushed | every chain | 4 | 16 core and 1 ring | 16 core and 1 ring | checks of 017 | 91d3f99 |
+| Hand-off timing in plain OpenSTA | equal to sign-off's | | equal, func SS setup +77.2 ps, FF hold +3.0 ps | equal, func SS setup +81.3 ps, FF hold +10.5 ps | handoff-timing of 017 | 91d3f99 |
 
 ## Closed and open
 
@@ -93,8 +96,9 @@ full size; the top's testbench and the stage's own, with twelve runs each; const
 levels; synthesis, floorplan, scan, power grid for the chip's bumps, clock trees, routing and GDS of both
 levels; hand-off views of both revisions with plain constraints (`make handoff`); the strip revision's pin and
 partition check; whole sign-off of the stage and both revisions of the top with SIGNOFF PASS; the project
-checks; coverage and mutants in CI; release 1.1, made by one `make` from a clean checkout, with the stage at
-56% and under its hold and inverter targets and the top under its inverter target.
+checks but the strip revision's clock skew; coverage and mutants in CI; release 1.1, made by one `make` from a
+clean checkout, with the stage at 56% and under its hold and inverter targets and the top under its inverter
+target.
 
 Open, and known weaknesses:
 
@@ -143,7 +147,10 @@ Open, and known weaknesses:
 * **Stage testbench.** It checks an empty lane's data only for holding under freeze, never freezes a reset's
   first cycle and was not run in the four-state simulator. An earlier version of its driver lost configuration
   writes in some simulator builds, for a cause not found (run record 013).
-* **Hand-off views of release 1.1.** `make handoff` and `make handoff-timing` were not run on release 1.1.
+* **Strip revision's clock tree.** Its tree spreads 47.2 ps at the slow corner against the project's 45 ps
+  (release 1.0.1: 39.9 ps), from `u_egress.pending[0]` to `u_egress.token_result[28]`, with the registers moved
+  on purpose left out; sign-off's clock check passed. `make` therefore ends with exit 2 on release 1.1 (record
+  017). The tree is to be rebalanced after the gates are moved.
 
 ## RTL freeze
 
@@ -162,8 +169,8 @@ The test command, which CI runs from `.ci/run` on a clean checkout, is
 It runs each level's testbench (the stage's own and the top's), coverage and mutants through the sign-off
 command, the four-state reset simulation of the RTL, the stage through global placement with its flow check,
 equivalence of that netlist with the RTL, the early sign-off of both levels and the floorplan check of the
-placed stage. It took 7 minutes on a clean checkout of commit 1d01541 with an empty HOME, beside a whole
-sign-off run of the stage.
+placed stage. It took 14 minutes on a clean checkout of commit 6b5d3bd with an empty HOME, beside the
+release run's sign-off of the top, and 7 minutes on commit 1d01541 beside a sign-off of the stage.
 
 | Command | What it does |
 |---|---|
