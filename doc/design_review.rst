@@ -5,7 +5,7 @@ Kalisz-MAU design review
 The plan was read against the requirements by reviewers who had no part in writing it. They worked concrete
 cases through it and recomputed its budgets, and each row below is a fault shown by a failing case. Rows R1
 to R13 come from that review. R14 to R19 come from a second reading of the plan, R20 to R26 from a reading
-of the specification with its RTL interfaces, R27 from simulation of the RTL, R28 from the Murphi models, R29 to R32 from a reading of the signed-off layouts against the chip's supply and its hand-off, and R33 to R37 from the measurements of release 1.1's area and power recovery (run records 015 and 016). Every fix named here is
+of the specification with its RTL interfaces, R27 from simulation of the RTL, R28 from the Murphi models, R29 to R32 from a reading of the signed-off layouts against the chip's supply and its hand-off, and R33 to R39 from the measurements and layouts of release 1.1's area and power recovery (run records 015 to 017). Every fix named here is
 already in the specification or the interface specification, and every cover named here exists.
 
 .. list-table::
@@ -315,3 +315,17 @@ already in the specification or the interface specification, and every cover nam
      - The move is bounded at 25 ps at the fast corner; a gate that no buffer up the tree fits stays.
      - * sign-off port skew of ``mau_top-base`` and ``mau_top-strip`` at SS, TT and FF
        * ``Early capture`` lines of the clock tree step's log
+   * - R38
+     - Two lane outputs of the stage had their output buffers 150 um from their pins. Against the 4 fF of the
+       stage's constraints their slew passed, but at the top, driving the next stage's input pin of up to
+       13.3 fF, it reached 332 ps against the 318 ps limit at 12 pins.
+     - serious
+     - The stage's lane outputs carry a load of 16 fF and a slew limit of 150 ps in its constraints, so the
+       stage's repair and its own sign-off see the load that the top gives them.
+     - sign-off electrical checks of ``mau_stage``, ``mau_top-base`` and ``mau_top-strip``, run 016
+   * - R39
+     - The strip revision's clock tree spreads 47.2 ps at the slow corner with the registers moved on purpose
+       left out, over the project's 45 ps (release 1.0.1: 39.9 ps).
+     - minor
+     - None yet: open. Sign-off's clock check passes. The tree is to be rebalanced after the gates are moved.
+     - ``make top-clock TOP_VARIANT=strip``, run 017
