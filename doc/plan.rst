@@ -540,7 +540,7 @@ all levels. Nothing was added or cut to reach them.
 
 Release 1.1 took out most of the inverters and a good part of the hold buffers at their causes (run records 015
 and 016), with the function unchanged. Registers that their readers took through an inverter hold their
-complement, so a stage synthesizes to 26,441 cells and the top to 22,747. The stage's floorplan sized the
+complement, so a stage synthesizes to 26,436 cells and the top to 22,747. The stage's floorplan sized the
 stage from the smaller netlist at 56% utilization, 109.512 x 170.100 um, and the top followed it: 624.240 x
 208.170 um, and 624.240 x 187.110 um for the strip revision. The stages end at 171.188 um and their halo at
 173.348 um, below the north tenth (187.353 um). Placed cells are given in the README for each release.

@@ -141,6 +141,12 @@ The exit status is the script's own. Make returns 2 over any failed recipe.
      - ``CLOCK FAIL core_clk skew 46.1 ps at slow, over 45 ps``
      - 1
      - ``CLOCK PASS slow`` on run L (skew 27.9 ps)
+   * - ``top-clock``, registers moved on purpose (release 1.1)
+     - the routed base revision of release 1.1 with ``PURPOSE_OFFSET_LIMIT_PS=15`` (a real layout, not a case)
+     - ``CLOCK FAIL u_egress.u_output_gate.u_icg: a register +28.0 ps from the flops' mean at slow, over 15 ps``,
+       and the same for both ingress gates at every corner
+     - 1
+     - ``CLOCK PASS slow`` at the default 47.15 ps (groups at -23.0, -21.2 and +25.8 ps)
    * - ``check-utilization``
      - ``utilization_sparse.def`` (four inverters in 20 rows)
      - ``UTILIZATION FAIL 0.60% (target 56%, within 1 points)``

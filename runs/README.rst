@@ -257,6 +257,126 @@ cause and the fix.
      - n/a
      - 0
      - 636.3 x 190.9 um, 40,651 cells, 6,350 um2
+   * - census of release 1.0.1, stage and top (015)
+     - clock tree, hold census only
+     - n/a
+     - n/a
+     - -27.9, -48.9 before repair (flow)
+     - n/a
+     - n/a
+     - 1,319 and 1,805 ends under the margin
+   * - recovery trial, top base, run A (016)
+     - GDS
+     - +57.4 (flow)
+     - 0
+     - +10.4 (flow)
+     - n/a
+     - 0
+     - 39,059 cells, 6,602 hold buffers
+   * - recovery trial, top base, run B (016)
+     - GDS
+     - +82.6 (flow)
+     - 0
+     - +5.8 (flow)
+     - n/a
+     - 0
+     - 36,231 cells, 5,951 hold buffers
+   * - recovery trial, top base, run C (016)
+     - GDS
+     - +96.4 (flow)
+     - 0
+     - +8.8 (flow)
+     - n/a
+     - 0
+     - 35,269 cells, 4,972 hold buffers
+   * - recovery trial, top base, run D (016)
+     - GDS
+     - +87.2 (flow)
+     - 0
+     - +7.1 (flow)
+     - n/a
+     - 0
+     - 33,842 cells, 5,408 hold buffers
+   * - recovery trial, top base, run E (016)
+     - GDS
+     - +86.6 (flow)
+     - 0
+     - +9.1 (flow)
+     - n/a
+     - 0
+     - 34,104 cells, 5,678 hold buffers
+   * - recovery trial, top base, run F (016)
+     - GDS
+     - +93.2 (flow)
+     - 0
+     - +5.5 (flow)
+     - n/a
+     - 0
+     - 34,587 cells, 6,191 hold buffers
+   * - recovery trial, top base, run G (016)
+     - GDS
+     - +75.0 (flow)
+     - 0
+     - +11.5 (flow)
+     - n/a
+     - 0
+     - 34,637 cells, 6,222 hold buffers
+   * - recovery trial, stage, run a (016)
+     - GDS
+     - +17.4 (flow)
+     - 0
+     - +11.5 (flow)
+     - n/a
+     - 0
+     - 2,441 hold buffers
+   * - recovery trial, stage, run b (016)
+     - GDS
+     - +16.7 (flow)
+     - 0
+     - +8.9 (flow)
+     - n/a
+     - 0
+     - 32,689 cells, 1,718 hold buffers
+   * - recovery trial, stage, run d (016)
+     - GDS
+     - +14.6 (flow)
+     - 0
+     - +10.1 (flow)
+     - n/a
+     - 0
+     - 32,723 cells, 1,804 hold buffers
+   * - recovery trial, stage, run e (016)
+     - GDS
+     - +14.7 (flow)
+     - 0
+     - +12.0 (flow)
+     - n/a
+     - 0
+     - 32,501 cells, 1,577 hold buffers
+   * - recovery trial, stage, run c (016), tree skew bound 15 ps
+     - clock tree, dropped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tree latency up 30 ps, 741 ends under the margin
+   * - first sign-off of the refitted top base (016), failed
+     - GDS, sign-off ``--record``: SIGNOFF FAIL (electrical)
+     - +132.4
+     - 0
+     - +10.8
+     - n/a
+     - 0
+     - 12 stage pins at 332 ps slew against 318 ps
+   * - strip route repair with the two marker nets rerouted (016), failed
+     - GDS, sign-off ``--only routing``: FAIL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3
+     - Lef58EolKeepOut and SpacingEndOfLine on M4
    * - area recovery, stage (016)
      - GDS, sign-off ``--record``
      - +16.2
@@ -298,7 +418,7 @@ cause and the fix.
      - 0
      - 624.2 x 208.2 um, 33,136 cells, 5,791 um2
    * - release 1.1, top strip (017)
-     - GDS, sign-off ``--release``
+     - GDS, sign-off ``--release``; project clock check FAIL (47.2 ps at SS), make exit 2
      - +81.3
      - 0
      - +10.5

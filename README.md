@@ -96,9 +96,9 @@ full size; the top's testbench and the stage's own, with twelve runs each; const
 levels; synthesis, floorplan, scan, power grid for the chip's bumps, clock trees, routing and GDS of both
 levels; hand-off views of both revisions with plain constraints (`make handoff`); the strip revision's pin and
 partition check; whole sign-off of the stage and both revisions of the top with SIGNOFF PASS; the project
-checks but the strip revision's clock skew; coverage and mutants in CI; release 1.1, made by one `make` from a
-clean checkout, with the stage at 56% and under its hold and inverter targets and the top under its inverter
-target.
+checks but the strip revision's clock skew; coverage and mutants in CI; release 1.1 from one `make` on a clean
+checkout, which signed off every level and revision but ended with exit 2 on that clock check, with the stage
+at 56% and under its hold and inverter targets and the top under its inverter target.
 
 Open, and known weaknesses:
 
