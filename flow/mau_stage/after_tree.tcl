@@ -181,4 +181,5 @@ set handle [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $handle [join $lines "\n"]
 close $handle
 
+source [file join [file dirname [info script]] state_bank_clock.tcl]
 source [file join [file dirname [info script]] .. repair_after_tree.tcl]

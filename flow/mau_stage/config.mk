@@ -66,7 +66,10 @@ export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LEVEL_DIR)/after_tree.tcl
 export HOLD_SLACK_MARGIN      = 7
-export SETUP_SLACK_MARGIN     = 0
+# The register files' gates take their clock from further up the tree, up to this much before
+# the flops' mean at the slow corner, inside the 30 ps that the clock check allows a macro.
+export STATE_BANK_EARLY_PS    = 24
+export SETUP_SLACK_MARGIN     = 8
 
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
