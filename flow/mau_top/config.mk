@@ -73,11 +73,14 @@ export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/report_placed.tcl
 export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -max_skew 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LEVEL_DIR)/after_tree.tcl
-# The front end's ingress registers take their clock up to this much before the mean arrival at
-# the fast corner, and the egress data registers take it two tree buffers later (see the hook).
-# Both stay inside the 47 ps that sign-off allows at port registers, also at the slow corner,
-# where the tree's delays are 1.6 times as long.
+# The front end's ingress registers take their clock up to EARLY_CAPTURE_PS before the mean
+# arrival at the fast corner, and none of them more than EARLY_CAPTURE_SLOW_PS before it at the
+# slow corner, where the tree spreads 1.6 to 1.8 times as wide. The egress data registers take
+# it two tree buffers later (see the hook). Both stay inside the 47 ps that sign-off allows at
+# port registers, the slow limit with 11 ps to spare, since routing took one group's lead from
+# 39.5 ps after the tree to 45.0 ps.
 export EARLY_CAPTURE_PS       = 25
+export EARLY_CAPTURE_SLOW_PS  = 36
 export LATE_LAUNCH_BUFFERS    = 2
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0

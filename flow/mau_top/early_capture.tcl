@@ -15,9 +15,10 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set early_target $::env(EARLY_CAPTURE_PS)
 
-# Midway between the early and late arrival of a rising clock edge at a pin, fast corner.
-proc rise_arrival { pin } {
-  with_output_to_variable text { report_arrival -scene fast -digits 3 $pin }
+# Midway between the early and late arrival of a rising clock edge at a pin, fast corner unless
+# another is named.
+proc rise_arrival { pin { scene fast } } {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
   if { ![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
     error "early capture: no rising core_clk arrival at [get_full_name $pin]"
   }
@@ -87,46 +88,66 @@ if { [dict size $gates] == 0 } {
 }
 
 set tree_mean [mean_clock_arrival core_clk fast]
+
+proc tree_kept { reference } {
+  return [expr { abs([mean_clock_arrival core_clk fast] - $reference) < 4.0 }]
+}
+
+# At the slow corner the tree spreads 1.6 to 1.8 times as wide as at the fast one, so each
+# group's earliest register is also held to EARLY_CAPTURE_SLOW_PS before the mean there.
+proc slow_lead { pins } {
+  set earliest [tcl::mathfunc::min {*}[lmap pin $pins { rise_arrival $pin slow }]]
+  return [expr { [mean_clock_arrival core_clk slow] - $earliest }]
+}
+
+proc slow_kept { pins } {
+  return [expr { [slow_lead $pins] <= $::env(EARLY_CAPTURE_SLOW_PS) }]
+}
+
 dict for { gate registers } $gates {
   set register_pins [lmap name [dict keys $registers] { get_pins $name/CLK }]
   set before [::clock_arrival::mean [dict create {*}[concat {*}[lmap pin $register_pins { list $pin [rise_arrival $pin] }]]]]
   set gate_inst [$block findInst $gate]
   set gate_clock [$gate_inst findITerm CLK]
-  set gate_arrival [rise_arrival [get_pins $gate/CLK]]
 
   # UP THE TREE
-  # The buffers that feed the gate, nearest first. The gate moves to the output of the one
-  # furthest up whose time would put its registers no more than EARLY_CAPTURE_PS before the mean.
-  set net [$gate_clock getNet]
-  set target_net ""
+  # The gate takes its clock one tree buffer further up at a time, for as long as its registers
+  # come earlier and stay within EARLY_CAPTURE_PS before the mean, and the mean of all registers
+  # moves by less than 4 ps (the two ingress groups alone move it by about 2). Each step is
+  # timed: a gate high up the tree hangs a long wire on a net that feeds thousands of registers,
+  # which in one trial put the gate's own registers 20 ps later and the tree 60 ps wider.
+  set start_net [$gate_clock getNet]
+  set target_net $start_net
+  set target_after $before
   for { set depth 0 } { $depth < 32 } { incr depth } {
-    set driver [output_iterm $net]
-    if { $driver == "" } {
+    set driver [output_iterm $target_net]
+    if { $driver == "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
       break
     }
-    set driver_inst [$driver getInst]
-    if { ![string match BUF* [[$driver_inst getMaster] getName]] } {
+    set up_net [[[$driver getInst] findITerm A] getNet]
+    $gate_clock disconnect
+    $gate_clock connect $up_net
+    estimate_parasitics -placement
+    set after [::clock_arrival::mean [dict create {*}[concat {*}[lmap pin $register_pins { list $pin [rise_arrival $pin] }]]]]
+    if { $after < $tree_mean - $early_target || $after >= $target_after || ![tree_kept $tree_mean]
+         || ![slow_kept $register_pins] } {
+      $gate_clock disconnect
+      $gate_clock connect $target_net
+      estimate_parasitics -placement
       break
     }
-    set arrival [rise_arrival [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]]]
-    if { $before - ($gate_arrival - $arrival) < $tree_mean - $early_target } {
-      break
-    }
-    set target_net $net
-    set net [[$driver_inst findITerm A] getNet]
+    set target_net $up_net
+    set target_after $after
   }
-  if { $target_net == "" || $target_net == [$gate_clock getNet] } {
-    puts [format "Early capture: %s registers at %.1f ps, mean %.1f ps, no buffer up the tree fits" \
-      $gate $before $tree_mean]
+  if { $target_net != $start_net } {
+    puts [format "Early capture: %s (%d registers) moved from %s to %s, registers %.1f to %.1f ps, mean %.1f ps, earliest %.1f ps before the mean at slow" \
+      $gate [llength $register_pins] [$start_net getName] [$target_net getName] $before $target_after $tree_mean \
+      [slow_lead $register_pins]]
     continue
   }
 
-  set old_net [$gate_clock getNet]
-  $gate_clock disconnect
-  $gate_clock connect $target_net
-  set after [::clock_arrival::mean [dict create {*}[concat {*}[lmap pin $register_pins { list $pin [rise_arrival $pin] }]]]]
-  puts [format "Early capture: %s (%d registers) moved from %s to %s, registers %.1f to %.1f ps, mean %.1f ps" \
-    $gate [llength $register_pins] [$old_net getName] [$target_net getName] $before $after $tree_mean]
+  puts [format "Early capture: %s registers at %.1f ps, mean %.1f ps, no buffer up the tree fits" \
+    $gate $before $tree_mean]
 }
 
 # EGRESS REGISTERS CLOCKED LATE
