@@ -100,3 +100,143 @@ build/mau_stage/eqcheck/placed/pass: $(STAGE_PLACED_NETLIST) $(STAGE_SYNTH)/mau_
 equivalence-placed: build/mau_stage/eqcheck/placed/pass
 
 .PHONY: equivalence-placed
+
+# RELEASE RTL AGAINST THE FROZEN RTL
+# The RTL of the freeze commit, taken from the history, is the reference. The working tree's RTL is written as
+# generic gates with every register under its own name and polarity, so that eqcheck pairs the registers one to
+# one and finds those that the release holds inverted. A pass proves every output and the next state of every
+# register equal from any two states that agree on the pairs, the reset state among them.
+FROZEN_RTL_COMMIT := f53d1cf
+FROZEN_BUILD := build/polarity_proof
+FROZEN_RTL_DIR := $(FROZEN_BUILD)/rtl_$(FROZEN_RTL_COMMIT)
+FROZEN_BUDGET_S ?= 900
+frozen_files = $(addprefix $(FROZEN_RTL_DIR)/,$(1))
+
+$(FROZEN_RTL_DIR)/extracted:
+	git cat-file -e $(FROZEN_RTL_COMMIT)^{commit} \
+	  || { echo "commit $(FROZEN_RTL_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(@D) && mkdir -p $(@D)
+	git archive $(FROZEN_RTL_COMMIT) rtl | tar -x -C $(@D)
+	touch $@
+
+# $(call frozen_reference,TOP,RTL,MACRO_LIBS,OPTIONS): in/ref.v of the job folder $(@D).
+define frozen_reference
+rm -rf $(@D)/in && mkdir -p $(@D)/in
+$(GATESYN) ref --top $(1) $(addprefix --lib ,$(EQ_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(3)) $(4) \
+  -o $(@D)/in/ref.v --findings $(@D)/in/ref.findings $(addprefix -v ,$(2)) syn/mau_clock_gate.v \
+  > $(@D)/ref.log 2>&1 || { cat $(@D)/ref.log; exit 1; }
+endef
+
+# $(call release_gates,TOP,RTL,MACRO_LIBS,BOXES): in/net.v of the job folder $(@D). gatesyn picks the form of a
+# dump by its suffix, so the file is renamed after it is written.
+define release_gates
+$(GATESYN) tools/rtl_gates.tcl $(1) $(@D)/in/net.gates.v '$(or $(strip $(3)),-)' '$(or $(strip $(4)),-)' $(2) \
+  > $(@D)/gates.log 2>&1 || { cat $(@D)/gates.log; exit 1; }
+mv $(@D)/in/net.gates.v $(@D)/in/net.v
+endef
+
+# $(call frozen_job,TOP,CLOCKS,MACRO_LIBS,POLARITY,EXTRA_KEYS): runs the job in $(@D) and writes its exit status
+# to $(@D)/status. The outer time-out only catches a job that overruns its own budget.
+define frozen_job
+sed -e "s|@TOP@|$(1)|" -e "s|@CLOCKS@|$(call quoted_list,$(2))|" -e "s|@POLARITY@|$(4)|" \
+  -e "s|@BUDGET@|$(FROZEN_BUDGET_S)|" -e "s|@LIBERTY@|$(call quoted_list,$(EQ_CELL_LIBS) $(3))|" \
+  tools/eqcheck_frozen.yaml > $(@D)/job.yaml
+printf '%s\n' $(5) >> $(@D)/job.yaml
+cd $$(realpath $(@D)) && { timeout $$(($(FROZEN_BUDGET_S) + 300)) $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+  echo $$? > status; }
+grep -h 'Verdict' $(@D)/eqcheck.log | cut -c1-600; echo "exit $$(cat $(@D)/status)"
+endef
+
+# $(call frozen_passed,INVERTED): a pass of the job in $(@D) counts only with exactly INVERTED register bits held
+# inverted, the number that the release's RTL gives, so that the pairs that eqcheck found are those of the text.
+define frozen_passed
+test "$$(cat $(@D)/status)" = 0
+$(PYTHON) -c 'import json, sys; count = json.load(open(sys.argv[1]))["registers"]["turned_count"]; \
+  print(f"{count} register bits inverted, {sys.argv[2]} expected"); sys.exit(count != int(sys.argv[2]))' \
+  $(@D)/report.json $(1)
+touch $@
+endef
+
+# STAGE
+$(FROZEN_BUILD)/mau_stage/pass: $(FROZEN_RTL_DIR)/extracted $(STAGE_RTL) tools/rtl_gates.tcl tools/eqcheck_frozen.yaml
+	$(call frozen_reference,mau_stage,$(call frozen_files,$(STAGE_RTL)),$(EQ_STAGE_MACROS))
+	$(call release_gates,mau_stage,$(STAGE_RTL),$(EQ_STAGE_MACROS))
+	$(call frozen_job,mau_stage,core_clk,$(EQ_STAGE_MACROS),either)
+	$(call frozen_passed,3372)
+
+# TOP, UNIT BY UNIT
+# Jobs on the whole top ran out of budget before they had paired the registers, so the top is proved unit by
+# unit. Its own text and every module outside the four units stay as frozen, which same_text holds, and each unit
+# is proved with its inputs free, so the proofs compose into one for the top.
+FROZEN_TOP_UNITS := mau_issue mau_egress mau_command_unit mau_ring_node
+FROZEN_UNIT_FILES := rtl/mau_issue.sv rtl/mau_front_end.sv rtl/mau_flow_hash.sv rtl/mau_scoreboard.sv \
+  rtl/mau_egress.sv rtl/mau_command_unit.sv rtl/mau_ring_node.sv
+FROZEN_PROVED_FILES := $(filter-out rtl/mau_clock_gate.sv,$(STAGE_RTL)) $(FROZEN_UNIT_FILES)
+FROZEN_INVERTED_mau_issue := 1640
+FROZEN_INVERTED_mau_egress := 512
+FROZEN_INVERTED_mau_command_unit := 128
+
+$(FROZEN_BUILD)/mau_top/same_text: $(FROZEN_RTL_DIR)/extracted $(TOP_RTL)
+	mkdir -p $(@D)
+	status=0; \
+	for file in $(filter-out $(FROZEN_PROVED_FILES),$(TOP_RTL)); do \
+	  cmp -s $$file $(FROZEN_RTL_DIR)/$$file || { echo "$$file differs from the frozen RTL"; status=1; }; \
+	done; \
+	exit $$status
+	touch $@
+
+$(FROZEN_BUILD)/mau_top/%/pass: $(FROZEN_RTL_DIR)/extracted $(TOP_RTL) tools/rtl_gates.tcl tools/eqcheck_frozen.yaml
+	$(call frozen_reference,$*,$(call frozen_files,$(TOP_RTL)),$(EQ_TOP_MACROS))
+	$(call release_gates,$*,$(TOP_RTL),$(EQ_TOP_MACROS))
+	$(call frozen_job,$*,$(if $(filter mau_issue,$*),core_clk,clk),$(EQ_TOP_MACROS),either)
+	$(call frozen_passed,$(FROZEN_INVERTED_$*))
+
+# The frozen ring node gates all fields of a slot with one clock gate, the release each field with its own.
+# eqcheck takes a clock gate of the netlist for an enable, but not one of the reference, so the reference is the
+# frozen ring node with its slot gate written as an enable, and a job of its own proves that rewrite. scan_en is
+# held low because with it high every gate passes the clock: the frozen slot registers then still load one field
+# by the word while the release loads them all, where the netlist shifts its scan chains instead.
+FROZEN_RING_ENABLES := $(FROZEN_BUILD)/ring_node_enables/mau_ring_node.sv
+frozen_ring_files = $(patsubst $(FROZEN_RTL_DIR)/rtl/mau_ring_node.sv,$(FROZEN_RING_ENABLES),$(call frozen_files,$(TOP_RTL)))
+
+$(FROZEN_RING_ENABLES): $(FROZEN_RTL_DIR)/extracted tools/clock_gate_to_enable.py
+	mkdir -p $(@D)
+	$(PYTHON) tools/clock_gate_to_enable.py $(FROZEN_RTL_DIR)/rtl/mau_ring_node.sv $@ u_slot_gate
+
+$(FROZEN_BUILD)/mau_top/mau_ring_node/pass: $(FROZEN_RING_ENABLES) $(TOP_RTL) tools/rtl_gates.tcl \
+  tools/eqcheck_frozen.yaml
+	$(call frozen_reference,mau_ring_node,$(frozen_ring_files))
+	$(call release_gates,mau_ring_node,$(TOP_RTL))
+	$(call frozen_job,mau_ring_node,clk,,either,"clock_gates: as_enables" "constants: {scan_en: 0}")
+	$(call frozen_passed,228)
+
+$(FROZEN_BUILD)/ring_node_rewrite/pass: $(FROZEN_RING_ENABLES) tools/rtl_gates.tcl tools/eqcheck_frozen.yaml
+	$(call frozen_reference,mau_ring_node,$(frozen_ring_files))
+	$(call release_gates,mau_ring_node,$(call frozen_files,$(TOP_RTL)))
+	$(call frozen_job,mau_ring_node,clk,,same,"clock_gates: as_enables")
+	$(call frozen_passed,0)
+
+$(FROZEN_BUILD)/mau_top/pass: $(FROZEN_BUILD)/mau_top/same_text $(FROZEN_BUILD)/ring_node_rewrite/pass \
+  $(foreach unit,$(FROZEN_TOP_UNITS),$(FROZEN_BUILD)/mau_top/$(unit)/pass)
+	touch $@
+
+# FAILING CASES
+# Copies of the release's stage RTL with one edit each, which the stage's job has to find not equivalent: a
+# register whose complement its reader no longer undoes, and one bit of a register flipped.
+FROZEN_CASE_complement := s/assign out_data = ~step9_data_n;/assign out_data = step9_data_n;/
+FROZEN_CASE_bit := s/step8_immediate_n <= ~step7_immediate;/step8_immediate_n <= ~step7_immediate ^ 1;/
+
+$(FROZEN_BUILD)/case_%/fails: $(FROZEN_RTL_DIR)/extracted $(STAGE_RTL) tools/rtl_gates.tcl tools/eqcheck_frozen.yaml
+	$(call frozen_reference,mau_stage,$(call frozen_files,$(STAGE_RTL)),$(EQ_STAGE_MACROS))
+	rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl
+	cp $(STAGE_RTL) $(@D)/rtl/
+	sed -i -e '$(FROZEN_CASE_$*)' $(@D)/rtl/mau_lane.sv
+	! cmp -s rtl/mau_lane.sv $(@D)/rtl/mau_lane.sv || { echo "case $*: the edit did not apply"; exit 1; }
+	$(call release_gates,mau_stage,$(addprefix $(@D)/,$(STAGE_RTL)),$(EQ_STAGE_MACROS))
+	$(call frozen_job,mau_stage,core_clk,$(EQ_STAGE_MACROS),either)
+	test "$$(cat $(@D)/status)" = 1 && grep -q 'Verdict: NOT-EQUIVALENT' $(@D)/eqcheck.log && touch $@
+
+polarity-proof: $(FROZEN_BUILD)/mau_stage/pass $(FROZEN_BUILD)/mau_top/pass $(FROZEN_BUILD)/case_complement/fails \
+  $(FROZEN_BUILD)/case_bit/fails
+
+.PHONY: polarity-proof
