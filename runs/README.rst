@@ -426,8 +426,8 @@ cause and the fix.
      - 0
      - 624.2 x 187.1 um, 34,504 cells, 5,958 um2
 
-Records 005 (RTL freeze), 006 (mutation survivors), 007 (project checks on bad inputs) and 015 (hold buffers,
-inverters and power of release 1.0.1 by kind) decided no layout; record 016 also holds the layouts that
-tried each idea, with their hold buffers.
+Records 005 (RTL freeze), 006 (mutation survivors), 007 (project checks on bad inputs), 015 (hold buffers,
+inverters and power of release 1.0.1 by kind) and 018 (release RTL against the frozen RTL) decided no layout;
+record 016 also holds the layouts that tried each idea, with their hold buffers.
 ``signoff-excerpts.rst`` holds the verdict lines of the last whole sign-off of each level and the project
 checks' summary lines, and ``signoff.csv`` the figures that sign-off recorded.

@@ -123,8 +123,10 @@ Open, and known weaknesses:
   (base revision) against the requirements' about 110,000. Nothing was added or cut.
 * **RTL after the freeze.** Release 1.1 changed where registers hold their value (their complement in place of
   it) and gave the ring node's slot registers clock gates of their own; both testbenches, coverage and mutants
-  ran again in sign-off, and equivalence is proved from the new RTL to the netlists, but not between the old
-  RTL and the new (record 016).
+  ran again in sign-off, and equivalence is proved from the new RTL to the netlists (record 016). The new RTL
+  is proved equal to the frozen RTL register by register (`make polarity-proof`, record 018): the stage in one
+  job, the top by its four changed units and a check that the rest of its RTL is unchanged, since no job on
+  the whole top paired its registers within its budget.
 * **Reset sequence.** Clearing the crossing flags when both domains are in reset races with the
   synchronizers. The RTL relies on two rules for the chip's reset sequence (specification, section Resets;
   design review R28), which the ring model checks; no RTL check enforces them.
@@ -178,6 +180,7 @@ release run's sign-off of the top, and 7 minutes on commit 1d01541 beside a sign
 | `make sim-stage` | The twelve runs of the stage's testbench |
 | `make model` | The Murphi models of the issue pipeline and of the ring (outside CI, about 3 minutes) |
 | `make synth` | Both levels, with cells by unit and threshold |
+| `make polarity-proof` | The RTL proved equal to the RTL frozen at commit f53d1cf, with its two failing cases (about 2 minutes) |
 | `make layout-stage` | The stage to GDS with its checks, clock measurement and views |
 | `make top-layout top-views top-clock` | The top to GDS with the stages' GDS merged, its views and clock measurement (`TOP_VARIANT=strip` for the strip revision) |
 | `make signoff` | Both levels from the RTL to GDS, sign-off of the stage and of the top's base revision, then `make checks` |
