@@ -120,7 +120,7 @@ include handoff.mk
 .PHONY: handoff handoff-timing
 
 checks: check-flat-timing check-utilization check-channels check-vt-share check-ir check-issue-timing \
-  check-bench-figures check-scan-stage check-scan-top check-reset-x-rtl check-reset-x-netlist check-feed \
+  check-bench-figures check-scan-stage check-scan-top check-reset-x-rtl check-reset-x-netlist check-feed polarity-proof \
   $(if $(filter strip,$(TOP_VARIANT)),check-revisions)
 
 # Cell models for the netlist simulations, from the kit's Liberty.
