@@ -5,7 +5,7 @@ Kalisz-MAU design review
 The plan was read against the requirements by reviewers who had no part in writing it. They worked concrete
 cases through it and recomputed its budgets, and each row below is a fault shown by a failing case. Rows R1
 to R13 come from that review. R14 to R19 come from a second reading of the plan, R20 to R26 from a reading
-of the specification with its RTL interfaces, R27 from simulation of the RTL, R28 from the Murphi models, R29 to R32 from a reading of the signed-off layouts against the chip's supply and its hand-off, and R33 to R39 from the measurements and layouts of release 1.1's area and power recovery (run records 015 to 017). Every fix named here is
+of the specification with its RTL interfaces, R27 from simulation of the RTL, R28 from the Murphi models, R29 to R32 from a reading of the signed-off layouts against the chip's supply and its hand-off, R33 to R39 from the measurements and layouts of release 1.1's area and power recovery (run records 015 to 017), and R40 and R41 from the clock trees of release 1.1.1 (run record 019). Every fix named here is
 already in the specification or the interface specification, and every cover named here exists.
 
 .. list-table::
@@ -325,7 +325,27 @@ already in the specification or the interface specification, and every cover nam
      - sign-off electrical checks of ``mau_stage``, ``mau_top-base`` and ``mau_top-strip``, run 016
    * - R39
      - The strip revision's clock tree spreads 47.2 ps at the slow corner with the registers moved on purpose
-       left out, over the project's 45 ps (release 1.0.1: 39.9 ps).
+       left out, over the project's 45 ps (release 1.0.1: 39.9 ps). Its latest register stood alone on a deep
+       leaf, and the step for lone registers put a delay buffer in front of it, 29 ps after the mean.
      - minor
-     - None yet: open. Sign-off's clock check passes. The tree is to be rebalanced after the gates are moved.
-     - ``make top-clock TOP_VARIANT=strip``, run 017
+     - A lone register gets its delay buffer only where that brings it nearer its clock's mean at the fast
+       corner. The strip revision's tree is 28.0 ps wide at the slow corner, the base revision's 42.3 ps.
+     - ``make top-clock`` on both revisions, runs 019 and 020
+   * - R40
+     - The ingress registers' gate moved up the tree by a predicted shift found no buffer that fitted in the
+       strip revision (release 1.1) and, with new stage views, in the base revision too, where 512 ingress
+       bits then took some 750 more hold buffers. Moved by timed steps without further bounds, the gate
+       climbed to a net that feeds most of the tree, which widened the tree to 76 ps.
+     - minor
+     - The gate moves one buffer at a time, timed, while its registers come earlier, stay within 25 ps of the
+       mean at the fast corner and 36 ps at the slow one, and the mean of all registers moves by less than 4 ps.
+     - * ``Early capture`` lines of the clock tree step's log
+       * ``make top-clock`` and sign-off port skew on both revisions, runs 019 and 020
+   * - R41
+     - The stage's state unit reads its register file, adds and writes back in one cycle. The bank's gate took
+       its clock two tree buffers below the capture register's gate, so the read launched 31.7 ps after the
+       capture at the slow corner, and the stage's setup slack fell to +16.2 ps against release 1.0's +28.4 ps.
+     - minor
+     - The register files' gates take their clock one buffer up, within 24 ps before the flops' mean, and the
+       stage's setup is repaired to an 8 ps margin, which the bank move alone did not turn into slack.
+     - sign-off setup of ``mau_stage`` at SS, runs 019 and 020

@@ -425,6 +425,86 @@ cause and the fix.
      - n/a
      - 0
      - 624.2 x 187.1 um, 34,504 cells, 5,958 um2
+   * - stage, bank gates moved (019)
+     - GDS, sign-off ``--only slack,electrical``
+     - +17.3
+     - 0
+     - +9.3
+     - n/a
+     - not run
+     - 1,537 hold buffers, skew 19.4 ps at SS
+   * - stage, and setup margin 8 ps (019)
+     - GDS, sign-off ``--only slack,electrical``
+     - +26.1
+     - 0
+     - +9.0
+     - n/a
+     - not run
+     - 1,550 hold buffers, skew 18.7 ps at SS
+   * - top base, lone registers timed, ingress gates as in 1.1 (019)
+     - GDS, clock check
+     - not read
+     - not read
+     - not read
+     - n/a
+     - not run
+     - 6,305 hold buffers, skew 43.3 ps at SS, skid gate not moved
+   * - top base, ingress gates by timed steps (019)
+     - GDS, clock check
+     - not read
+     - not read
+     - not read
+     - n/a
+     - not run
+     - 5,548 hold buffers, skew 42.3 ps at SS
+   * - top strip, ingress gates by timed steps, no bound (019), failed
+     - GDS, clock check FAIL
+     - not read
+     - not read
+     - not read
+     - n/a
+     - not run
+     - 4,278 hold buffers, skew 76.4 ps at SS
+   * - top strip, bound of 40 ps at SS (019)
+     - GDS, clock check
+     - not read
+     - not read
+     - not read
+     - n/a
+     - not run
+     - 4,278 hold buffers, skew 33.9 ps at SS, skid group 45.0 ps early
+   * - top base and strip, bound of 36 ps at SS (019)
+     - GDS, sign-off ``--only clocks,slack,electrical``
+     - +64.7, +58.9
+     - 0
+     - +10.5, +9.3
+     - n/a
+     - not run
+     - 5,548 and 5,222 hold buffers, skew 42.3 and 28.0 ps at SS
+   * - clock fixes, stage (019)
+     - GDS, sign-off ``--record``
+     - +26.1
+     - 0
+     - +9.0
+     - n/a
+     - 0
+     - 109.5 x 170.1 um, 32,804 cells, 5,267 um2
+   * - clock fixes, top base (019)
+     - GDS, sign-off ``--record``
+     - +64.7
+     - 0
+     - +10.5
+     - n/a
+     - 0
+     - 624.2 x 208.2 um, 33,743 cells, 5,871 um2
+   * - clock fixes, top strip (019)
+     - GDS, sign-off ``--record``
+     - +58.9
+     - 0
+     - +9.3
+     - n/a
+     - 0
+     - 624.2 x 187.1 um, 34,110 cells, 5,884 um2
 
 Records 005 (RTL freeze), 006 (mutation survivors), 007 (project checks on bad inputs), 015 (hold buffers,
 inverters and power of release 1.0.1 by kind) and 018 (release RTL against the frozen RTL) decided no layout;
