@@ -1,0 +1,20 @@
+# ECO RTL
+# The frozen RTL in a copy under build/eco, with each ECO's patch applied in order. rtl/ itself is never
+# patched, so that make still rebuilds the frozen database from it. A patch that does not apply exactly
+# fails the target.
+ECO_BUILD := build/eco
+ECO_PATCHES := eco/r28.patch
+ECO_RTL := $(ECO_BUILD)/rtl
+
+eco-rtl: $(ECO_BUILD)/rtl.done
+
+$(ECO_BUILD)/rtl.done: $(wildcard rtl/*.sv) $(ECO_PATCHES) eco/eco.mk
+	rm -rf $(ECO_RTL) $@
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl $(ECO_RTL)
+	for patch in $(ECO_PATCHES); do \
+	  patch --forward --batch --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_BUILD) < $$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: eco-rtl
