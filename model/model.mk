@@ -6,21 +6,46 @@
 RUMUR ?= rumur
 MODEL_THREADS ?= 2
 MODEL_BUILD := build/model
-MODELS := issue_pipeline ring_crossing
+MODELS := issue_pipeline ring_crossing ring_crossing_eco
 
-$(MODEL_BUILD)/%.c: model/%.m
+# The ring model without the two rules on the reset sequence, with the core's synchronizer bound, once as the
+# frozen RTL, which must fail, and once with the reset ECO, which must pass.
+FAILING_MODELS := ring_crossing_free
+
+$(MODEL_BUILD)/ring_crossing_free.m: model/ring_crossing.m
+	mkdir -p $(@D)
+	sed -e 's/^  RESET_RULES: true;/  RESET_RULES: false;/' -e 's/^  CORE_SYNC_BOUND: false;/  CORE_SYNC_BOUND: true;/' \
+	  $< > $@
+	grep -q '^  RESET_RULES: false;' $@ && grep -q '^  CORE_SYNC_BOUND: true;' $@ || { rm -f $@; exit 1; }
+
+$(MODEL_BUILD)/ring_crossing_eco.m: $(MODEL_BUILD)/ring_crossing_free.m
+	sed 's/^  R28_FIX: false;/  R28_FIX: true;/' $< > $@
+	grep -q '^  R28_FIX: true;' $@ || { rm -f $@; exit 1; }
+
+$(addprefix $(MODEL_BUILD)/,issue_pipeline.c ring_crossing.c): $(MODEL_BUILD)/%.c: model/%.m
 	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) is not installed (Debian package rumur)"; exit 1; }
 	mkdir -p $(@D)
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
+
+$(addprefix $(MODEL_BUILD)/,ring_crossing_free.c ring_crossing_eco.c): $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) is not installed (Debian package rumur)"; exit 1; }
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
 
 $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
 
-model: $(addprefix $(MODEL_BUILD)/,$(MODELS))
+# A failing model passes here only when its verifier stops on an error and prints the trace.
+model: $(addprefix $(MODEL_BUILD)/,$(MODELS) $(FAILING_MODELS))
 	@failed=0; \
 	for name in $(MODELS); do \
 	  if $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; then verdict=pass; else verdict=FAIL; failed=1; fi; \
 	  echo "$$name: $$verdict, $$(grep -o '[0-9]* states, [0-9]* rules fired in [0-9]*s' $(MODEL_BUILD)/$$name.log)"; \
 	  [ $$verdict = pass ] || grep -A3 'error trace for\|not hit\|violated' $(MODEL_BUILD)/$$name.log | head -20; \
+	done; \
+	for name in $(FAILING_MODELS); do \
+	  if $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; then verdict='FAIL (no error found)'; failed=1; \
+	  elif grep -q 'error trace for' $(MODEL_BUILD)/$$name.log; then verdict='error found as expected'; \
+	  else verdict='FAIL (no trace)'; failed=1; fi; \
+	  echo "$$name: $$verdict, $$(grep -A2 'error trace for' $(MODEL_BUILD)/$$name.log | tail -1 | sed 's/^[[:space:]]*//')"; \
 	done; \
 	exit $$failed

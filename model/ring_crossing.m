@@ -7,11 +7,21 @@
 --   modeled, and hop counts are reduced to "for this node" and "passing".
 -- * A synchronizer is a receiver's view of a level that follows the level after any
 --   delay, and the two clocks step in any order.
--- * Two reset assertions per run, of either domain, at any time, with two limits on
---   their timing: reset edges are further apart than a synchronizer delay, and when
---   both domains are in reset, neither reset ends before the crossing flags of both
---   sides are clear. Without the limit on reset counts a reset would always be a way
---   out of a stuck state, and the deadlock check would prove nothing.
+-- * Two reset assertions per run, of either domain, at any time. Each lasts at least
+--   one cycle of its own clock. With RESET_RULES, two limits on their timing: reset
+--   edges are further apart than a synchronizer delay, and when both domains are in
+--   reset, neither reset ends before the crossing flags of both sides are clear.
+--   Without the limit on reset counts a reset would always be a way out of a stuck
+--   state, and the deadlock check would prove nothing.
+-- * With CORE_SYNC_BOUND, the core's synchronizers show every change of a ring
+--   signal, and the core has clocked on it, before the next ring edge (four core
+--   periods, 3.8 ns, are shorter than one ring period). Changes made at the same ring
+--   edge may still be seen in either order. The ring's synchronizers keep any delay.
+-- * R28_FIX models the crossing after the reset ECO: a ring reset alone clears the
+--   ring's flags and raises a request without a command, the core sees the ring reset
+--   until one ring edge after it ends, acknowledges a request that it sees then without
+--   copying it, keeps its acknowledge high until its completion handshake has ended,
+--   and the node starts no command while it sees a completion request.
 -- * The core executes a command as a token that completes after any delay or is
 --   dropped by a core reset. The pipeline itself is left out.
 
@@ -20,6 +30,9 @@ const
   FRAME_FIFO_DEPTH: 2;
   BYPASS_DEPTH: 4;
   RESET_LIMIT: 2;                             -- reset assertions per run, both domains
+  RESET_RULES: true;
+  CORE_SYNC_BOUND: false;
+  R28_FIX: false;
 
 type
   RequestId: 0..REQUEST_COUNT - 1;
@@ -65,6 +78,8 @@ var
 
   -- ring domain
   ring_reset: boolean;
+  ring_reset_sent: boolean;                   -- the ring reset as the core samples it
+  ring_reset_clocked: boolean;                -- ring clocked since its reset started
   receive: Receive;
   receive_request: RequestId;
   frame_fifo: array[FrameFifoIndex] of RequestId;
@@ -81,6 +96,8 @@ var
 
   -- core domain
   core_reset: boolean;
+  core_reset_clocked: boolean;                -- core clocked since its reset started
+  core_clocked_on_views: boolean;             -- core clocked since a view of a ring signal changed
   command_ack: boolean;                       -- kept through a core reset
   accepted: boolean;                          -- kept through a core reset
   accepted_request: RequestId;
@@ -201,15 +218,25 @@ begin
   core_settled := false;
 end;
 
+-- A ring edge comes only after the core's synchronizers show the ring's last changes. The
+-- reset register's edges are left free, so that they can fall on the last clock's edge.
+function core_caught_up(): boolean;
+begin
+  return core_sees_command_request = command_request & core_sees_completion_ack = completion_ack
+    & core_sees_ring_reset = ring_reset_sent & core_clocked_on_views;
+end;
+
 rule "ring reset"
-  !ring_reset & resets_settled() & resets_left > 0
+  !ring_reset & (RESET_RULES -> resets_settled()) & resets_left > 0
 ==>
 begin
   reset_event();
   resets_left := resets_left - 1;
   ring_reset := true;
+  ring_reset_sent := true;
+  ring_reset_clocked := false;
   clear_ring_domain();
-  if outstanding then
+  if outstanding & !R28_FIX then
     discard := true;
   end;
   for r: RequestId do
@@ -220,26 +247,30 @@ begin
 end;
 
 rule "ring reset ends"
-  ring_reset & resets_settled() & (!core_reset | overlap_done())
+  ring_reset & ring_reset_clocked & (RESET_RULES -> resets_settled() & (!core_reset | overlap_done()))
 ==>
 begin
   reset_event();
   ring_reset := false;
+  if !R28_FIX then
+    ring_reset_sent := false;
+  end;
   host_first_cycle := true;
 end;
 
 rule "core reset"
-  !core_reset & resets_settled() & resets_left > 0
+  !core_reset & (RESET_RULES -> resets_settled()) & resets_left > 0
 ==>
 begin
   reset_event();
   resets_left := resets_left - 1;
   core_reset := true;
+  core_reset_clocked := false;
   token_running := false;
 end;
 
 rule "core reset ends"
-  core_reset & resets_settled() & (!ring_reset | overlap_done())
+  core_reset & core_reset_clocked & (RESET_RULES -> resets_settled() & (!ring_reset | overlap_done()))
 ==>
 begin
   reset_event();
@@ -253,6 +284,7 @@ rule "sync command request"
 ==>
 begin
   core_sees_command_request := command_request;
+  core_clocked_on_views := false;
 end;
 
 rule "sync command ack"
@@ -274,6 +306,7 @@ rule "sync completion ack"
 ==>
 begin
   core_sees_completion_ack := completion_ack;
+  core_clocked_on_views := false;
 end;
 
 rule "sync core reset"
@@ -285,10 +318,11 @@ begin
 end;
 
 rule "sync ring reset"
-  core_sees_ring_reset != ring_reset
+  core_sees_ring_reset != ring_reset_sent
 ==>
 begin
-  core_sees_ring_reset := ring_reset;
+  core_sees_ring_reset := ring_reset_sent;
+  core_clocked_on_views := false;
   core_settled := false;
 end;
 
@@ -300,6 +334,8 @@ ruleset token_done: boolean do
   ==>
   begin
     core_settled := true;
+    core_reset_clocked := true;
+    core_clocked_on_views := true;
 
     -- HANDSHAKES, kept through a core reset
     if completion_request & core_sees_completion_ack then
@@ -307,22 +343,29 @@ ruleset token_done: boolean do
       undefine completion_status;
       undefine completion_data;
     end;
-    if command_ack & !core_sees_command_request then
+    if command_ack & !core_sees_command_request
+       & (R28_FIX -> !accepted & !completion_request) then
       command_ack := false;
     end;
 
     if core_reset then
       if core_sees_ring_reset then
-        command_ack := false;
+        if !R28_FIX then
+          command_ack := false;
+        end;
         accepted := false;
         undefine accepted_request;
         completion_request := false;
         undefine completion_status;
         undefine completion_data;
       end;
-    else
+    end;
+    if R28_FIX & core_sees_ring_reset & core_sees_command_request then
+      command_ack := true;
+    end;
+    if !core_reset then
       -- command capture
-      if core_sees_command_request & !command_ack then
+      if core_sees_command_request & !command_ack & (R28_FIX -> !core_sees_ring_reset) then
         assert !isundefined(command) "command held while requested";
         assert !accepted & !token_running "one command in the core";
         command_ack := true;
@@ -357,7 +400,8 @@ end;
 -- A host choice that does not apply in this cycle is taken in one form only.
 ruleset start: HostFrame; operation: Operation; stop: boolean do
   rule "ring clock"
-    (start = REQUEST_FRAME | operation = READ)
+    (CORE_SYNC_BOUND -> core_caught_up())
+    & (start = REQUEST_FRAME | operation = READ)
     & (start = REQUEST_FRAME -> sent < REQUEST_COUNT)
     & (host_phase != HOST_FREE -> start = NO_FRAME)
     & (host_phase != HOST_BODY & host_phase != HOST_TAIL -> !stop)
@@ -368,18 +412,27 @@ ruleset start: HostFrame; operation: Operation; stop: boolean do
     frame: HostFrame;
     request: RequestId;
     head: BypassWord;
+    captured: boolean;
+    waiting: boolean;
   begin
     ring_settled := true;
+    ring_reset_clocked := true;
 
     -- COMPLETION CAPTURE
+    -- The sender decides on the flags as they were before this edge.
+    waiting := outstanding | discard;
+    captured := false;
     if completion_ack & !ring_sees_completion_request then
       completion_ack := false;
     end;
     if !ring_reset then
       if ring_sees_completion_request & !completion_ack then
+        captured := true;
         completion_ack := true;
-        assert outstanding "completion with no command outstanding";
-        if discard then
+        assert outstanding | R28_FIX "completion with no command outstanding";
+        if !outstanding then
+          -- after a ring reset, discarded
+        elsif discard then
           discard := false;
         else
           assert frame_count > 0 & frame_fifo[0] = completion_data "completion of the head request";
@@ -404,18 +457,26 @@ ruleset start: HostFrame; operation: Operation; stop: boolean do
       command_request := false;
       undefine command;
     end;
-    if ring_reset & ring_sees_core_reset then
+    if ring_reset & R28_FIX then
+      -- a request without a command, which the core acknowledges without copying
+      outstanding := false;
+      command_request := true;
+      undefine command;
+      completion_ack := false;
+    elsif ring_reset & ring_sees_core_reset then
       outstanding := false;
       discard := false;
       command_request := false;
       undefine command;
       completion_ack := false;
     end;
-    if !ring_reset & !outstanding & !discard & frame_count > 0
-       & !command_request & !ring_sees_command_ack & !response.valid then
+    if !ring_reset & !waiting & frame_count > 0
+       & !command_request & !ring_sees_command_ack & !response.valid
+       & (R28_FIX -> !ring_sees_completion_request) then
       command_request := true;
       command := frame_fifo[0];
-      outstanding := true;
+      -- a capture in the same cycle clears the flag that the new command sets
+      outstanding := !captured;
     end;
 
     -- HOST DRIVES RING_IN
@@ -582,6 +643,11 @@ ruleset start: HostFrame; operation: Operation; stop: boolean do
       end;
 
     end;
+
+    -- the core's copy of the ring reset falls one edge after the reset
+    if R28_FIX then
+      ring_reset_sent := ring_reset;
+    end;
   end;
 end;
 
@@ -600,6 +666,8 @@ begin
   end;
 
   ring_reset := false;
+  ring_reset_sent := false;
+  ring_reset_clocked := true;
   clear_ring_domain();
   receive := RX_IDLE;
   completion_ack := false;
@@ -609,6 +677,8 @@ begin
   discard := false;
 
   core_reset := false;
+  core_reset_clocked := true;
+  core_clocked_on_views := true;
   command_ack := false;
   accepted := false;
   undefine accepted_request;
@@ -646,7 +716,7 @@ cover "dropped command answered REFUSED"
   response.valid & response.kind = RESPONSE_REFUSED;
 
 cover "completion discarded after a ring reset"
-  discard & ring_sees_completion_request & !ring_reset;
+  (discard | R28_FIX & !outstanding) & ring_sees_completion_request & !completion_ack & !ring_reset;
 
 cover "refusal between passing words"
   exists i: BypassIndex do exists j: BypassIndex do
@@ -658,3 +728,9 @@ cover "both domains in reset with a command outstanding"
 
 cover "data response on ring_out"
   output = OUT_RESPONSE;
+
+cover "core reset while the core still sees an ended ring reset"
+  RESET_RULES | core_reset & core_sees_ring_reset & !ring_reset & !ring_reset_sent;
+
+cover "both domains in reset, neither side seeing the other"
+  RESET_RULES | ring_reset & core_reset & !ring_sees_core_reset & !core_sees_ring_reset;
