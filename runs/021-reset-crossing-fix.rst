@@ -92,7 +92,7 @@ command's flag), which raised the frozen model's states from 13,359,380 to 15,07
 Testbenches
 -----------
 
-``tb/mau_reset_crossing_tb.sv`` runs in Poppy (four-state). Each of its 139 scenarios sends a register read or
+``tb/mau_reset_crossing_tb.sv`` runs in the four-state simulator. Each of its 139 scenarios sends a register read or
 a state read, starts the resets a number of core cycles after the node raises its request, sends a register
 read in the first cycles after the resets, and after the table sweep sends one more read that must be answered
 with its data. The scenarios cover a ring reset that ends while the core still sees it with the core reset
