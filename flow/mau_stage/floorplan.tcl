@@ -42,6 +42,19 @@ foreach inst [$block getInsts] {
   set cell_area [expr { $cell_area + [master_area $master $dbu] }]
 }
 
+# SPARE CLUSTERS
+# One cluster a tile of about SPARE_PITCH over the core and the units' own, which the core must
+# hold at the target utilization too. Spares are placed as they are, so they do not grow.
+set cluster_area 0.0
+if { $::env(SPARE_CELLS) } {
+  foreach entry [concat $::env(SPARE_CLUSTER) TIEHIx1:1 TIELOx1:1] {
+    lassign [split $entry :] kind count
+    set spare_master [[ord::get_db] findMaster $kind$::env(SPARE_CELL_SUFFIX)]
+    set cluster_area [expr { $cluster_area + $count * [master_area $spare_master $dbu] }]
+  }
+}
+set unit_clusters [expr { [llength [regexp -all -inline {\S+} $::env(SPARE_UNITS)]] * $::env(SPARE_UNIT_CLUSTERS) }]
+
 # HEIGHT
 # Macros stacked with two row halos between them, then the band, in whole rows.
 set macro_gap [expr { 2 * $::env(MACRO_ROWS_HALO_Y) }]
@@ -66,7 +79,10 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
   set inner_width [expr { $core_width - 2 * $column_width }]
   set taps [expr { $column_rows * (2 + $inner_width / 50.0) +
     ($rows - $column_rows) * (2 + $core_width / 50.0) }]
-  set used_area [expr { $grown_area + $macro_area + $taps * $tap_area }]
+  set clusters [expr { max(1, round($core_width / $::env(SPARE_PITCH))) *
+    max(1, round($core_height / $::env(SPARE_PITCH))) + $unit_clusters }]
+  set spare_area [expr { $clusters * $cluster_area }]
+  set used_area [expr { $grown_area + $spare_area + $macro_area + $taps * $tap_area }]
   set sites [expr { int(ceil($used_area / ($utilization * $core_height) / $site_width)) }]
   set core_width [expr { $sites * $site_width }]
 }
@@ -98,7 +114,7 @@ set ::env(DIE_AREA) [list 0 0 \
   [expr { 2 * $margin + $core_width }] [expr { 2 * $margin + $core_height }]]
 unset ::env(CORE_UTILIZATION)
 
-puts [format "Stage outline: cells %.1f um2 (%.1f um2 grown), macros %.1f um2, taps %.1f um2" \
-  $cell_area $grown_area $macro_area [expr { $taps * $tap_area }]]
+puts [format "Stage outline: cells %.1f um2 (%.1f um2 grown), spares %.1f um2, macros %.1f um2, taps %.1f um2" \
+  $cell_area $grown_area $spare_area $macro_area [expr { $taps * $tap_area }]]
 puts [format "Stage outline: column %.2f um, core %.3f x %.3f um (%d rows), die %s" \
   $column_height $core_width $core_height $rows $::env(DIE_AREA)]

@@ -5,6 +5,11 @@
 # pin and scan output, with instance names as the netlist spells them. The hook behind the clock
 # tree orders the chains again and writes the table for the shift simulation, scan_chains.tsv.
 
+# Spare clusters come first, so that their flops are stitched with the others.
+if { $::env(SPARE_CELLS) } {
+  source [file join [file dirname [info script]] .. spare_cells.tcl]
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains 4

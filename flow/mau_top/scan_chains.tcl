@@ -12,6 +12,11 @@
 # order and the polarity at each pin go to scan_chains_placed.tsv in the results, from which
 # the order is made again behind the clock tree.
 
+# Spare clusters come first, so that their flops are stitched with the others.
+if { $::env(SPARE_CELLS) } {
+  source [file join [file dirname [info script]] .. spare_cells.tcl]
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
