@@ -200,7 +200,7 @@ set found 1
 while { $found } {
   set found 0
   foreach inst [$block getInsts] {
-    if { ![string match BUF* [[$inst getMaster] getName]] } {
+    if { ![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch] } {
       continue
     }
     set net [[$inst findITerm Y] getNet]
