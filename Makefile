@@ -122,7 +122,7 @@ include handoff.mk
 
 checks: check-flat-timing check-utilization check-channels check-vt-share check-ir check-issue-timing \
   check-bench-figures check-scan-stage check-scan-top check-reset-x-rtl check-reset-x-netlist check-feed polarity-proof \
-  $(if $(filter strip,$(TOP_VARIANT)),check-revisions)
+  $(if $(filter strip,$(TOP_VARIANT)),check-revisions) $(if $(filter 1,$(SPARE_CELLS)),check-spare-cells)
 
 # Cell models for the netlist simulations, from the kit's Liberty.
 $(CHECK_CELL_MODELS): scripts/cell_models.py
@@ -147,6 +147,17 @@ check-ir:
 
 check-bench-figures:
 	$(PYTHON) scripts/bench_figures.py --log $(WORKLOAD_LOG) --report $(TOP_SIGNOFF)/report.json
+
+# SPARE CELLS
+# Spares by kind and level, their share of the placed cells, and the farthest logic cell from a full cluster, on
+# the final layouts. The cluster is the one that the layout settings of both levels give (SPARE_CLUSTER), and
+# checks runs this only when the layouts are made with SPARE_CELLS=1.
+SPARE_CLUSTER ?= INVx1:2 BUFx2:1 BUFx4:1 NAND2x1:2 NOR2x1:2 AND2x2:1 AOI21x1:1 OAI21x1:1 AO22x1:1 XOR2x2:1 SDFHx1:2
+SPARE_DISTANCE_UM ?= 30
+
+check-spare-cells:
+	$(PYTHON) scripts/spare_cells.py --def mau_stage=$(STAGE_FINAL_DEF) --def mau_top-$(TOP_VARIANT)=$(TOP_FINAL_DEF) \
+	  --cluster '$(SPARE_CLUSTER)' --max-distance $(SPARE_DISTANCE_UM)
 
 # SUPPLY FEED
 # Sign-off's feed points, written from the routed top of the revision that TOP_VARIANT names: the chip's power
@@ -215,7 +226,7 @@ check-flow: $(STAGE_PLACED_DEF)
 	grep -h -E '^(MISS|FLOW CHECK)' $(CHECKS_BUILD)/flow/*.log; \
 	exit $$status
 
-.PHONY: checks check-utilization check-channels check-vt-share check-ir check-bench-figures check-flow
+.PHONY: checks check-utilization check-channels check-vt-share check-ir check-bench-figures check-spare-cells check-flow
 
 # SIGN-OFF
 # Both levels to GDS with their hand-off views and clock measurements, the stage's sign-off first since the

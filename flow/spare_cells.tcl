@@ -1,12 +1,12 @@
 # SPARE CELLS
 # Clusters of unused gates and scan flops for metal-only fixes, created after global placement
 # and before the scan chains are stitched, so that the spare flops join the chains. One cluster
-# stands in each tile of a grid of about SPARE_PITCH over the core, at the mean place of the
-# tile's logic, and SPARE_UNIT_CLUSTERS more beside each unit that SPARE_UNITS names by a
-# pattern on its cells' names. Every cluster is placed legal and FIXED. Gates and tie cells are
-# dont_touch. The flops are left free, because the clock tree builder stops on a dont_touch
-# sink, and repair passes them by since their D is tied. SPARE_TABLE, when set, gives the
-# clusters of an earlier revision, which are made again with the same names and clocks.
+# stands in each tile of a grid of about SPARE_PITCH over the core that holds rows, and
+# SPARE_UNIT_CLUSTERS more beside each unit that SPARE_UNITS names by a pattern on its cells'
+# names. Every cluster is placed legal and FIXED. Gates and tie cells are dont_touch. The flops
+# are left free, because the clock tree builder stops on a dont_touch sink, and repair passes
+# them by since their D is tied. SPARE_TABLE, when set, gives the clusters of an earlier
+# revision, which are made again with the same names, clocks and tiles.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -32,6 +32,27 @@ set tie_low [$db findMaster TIELOx1$suffix]
 proc center { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Middle of the box of a list of {x y} points, the place nearest the farthest of them.
+proc box_middle { points } {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [list [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }] \
+    [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]]
+}
+
+# The point of a list nearest a place.
+proc nearest_point { points place } {
+  lassign $place x y
+  set best {}
+  foreach point $points {
+    set distance [expr { abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) }]
+    if { $best == {} || $distance < [lindex $best 0] } {
+      set best [list $distance $point]
+    }
+  }
+  return [lindex $best 1]
 }
 
 # Mean place of a list of {x y} points.
@@ -86,11 +107,14 @@ proc clock_port { inst } {
   return ""
 }
 
-# The clock that most of the twelve flops nearest a place take.
-proc nearest_clock { flops x y } {
+# The clock that most of the twelve flops nearest a place take, of all flops or of a unit's.
+proc nearest_clock { flops x y { pattern "" } } {
   set by_distance {}
   foreach entry $flops {
     lassign $entry fx fy inst
+    if { $pattern != "" && ![regexp -- $pattern [$inst getName]] } {
+      continue
+    }
     lappend by_distance [list [expr { abs($fx - $x) + abs($fy - $y) }] $inst]
   }
   set votes [dict create]
@@ -113,7 +137,6 @@ proc nearest_clock { flops x y } {
 }
 
 # TILES
-# Logic cells by tile, and the rows that each tile holds, for tiles without logic.
 proc tile_of { x y core columns rows } {
   set column [expr { min($columns - 1, max(0, int(($x - [$core xMin]) * $columns / [$core dx]))) }]
   set row [expr { min($rows - 1, max(0, int(($y - [$core yMin]) * $rows / [$core dy]))) }]
@@ -136,14 +159,8 @@ if { $::env(SPARE_TABLE) != "" } {
   set rows [expr { max(1, round(double([$core dy]) / $pitch)) }]
 }
 
-set tile_logic [dict create]
-foreach entry $logic {
-  lassign $entry x y
-  dict lappend tile_logic [tile_of $x $y $core $columns $rows] [list $x $y]
-}
-
-# Row area by tile, in pieces of about one micron, for a tile that holds rows but no logic yet
-# (a channel between macros).
+# Rows by tile, in pieces of about one micron. A cluster stands in the middle of the box of its
+# tile's rows, which is where the cells that repair and the tree add later can stand too.
 set tile_rows [dict create]
 set step $dbu
 foreach row_object [$block getRows] {
@@ -154,16 +171,12 @@ foreach row_object [$block getRows] {
   }
 }
 
-# Fewer logic cells than this leave a tile to its row area.
-set least_logic 8
-set least_row_points [expr { round(0.02 * $pitch * $pitch / $dbu / $dbu) }]
+# A tile with less row area than this, a sliver beside a macro, is left to its neighbours.
+set least_row_points [expr { round(0.05 * $pitch * $pitch / $dbu / $dbu) }]
 
-proc tile_target { tile_logic tile_rows tile least_logic least_row_points } {
-  if { [dict exists $tile_logic $tile] && [llength [dict get $tile_logic $tile]] >= $least_logic } {
-    return [mean_place [dict get $tile_logic $tile]]
-  }
+proc tile_target { tile_rows tile least_row_points } {
   if { [dict exists $tile_rows $tile] && [llength [dict get $tile_rows $tile]] >= $least_row_points } {
-    return [mean_place [dict get $tile_rows $tile]]
+    return [box_middle [dict get $tile_rows $tile]]
   }
   return {}
 }
@@ -202,7 +215,7 @@ if { [llength $clusters] == 0 } {
   set number 0
   for { set row 0 } { $row < $rows } { incr row } {
     for { set column 0 } { $column < $columns } { incr column } {
-      set target [tile_target $tile_logic $tile_rows [list $column $row] $least_logic $least_row_points]
+      set target [tile_target $tile_rows [list $column $row] $least_row_points]
       if { $target == {} } {
         continue
       }
@@ -231,9 +244,11 @@ if { [llength $clusters] == 0 } {
     set role [dict get $cluster role]
     if { $role == "grid" } {
       set tile [list [dict get $cluster column] [dict get $cluster row]]
-      set target [tile_target $tile_logic $tile_rows $tile $least_logic $least_row_points]
+      set target [tile_target $tile_rows $tile $least_row_points]
       if { $target == {} } {
-        set target [mean_place [concat {*}[dict values $tile_rows]]]
+        set middle [list [expr { [$core xMin] + ([dict get $cluster column] + 0.5) * [$core dx] / $columns }] \
+          [expr { [$core yMin] + ([dict get $cluster row] + 0.5) * [$core dy] / $rows }]]
+        set target [nearest_point [concat {*}[dict values $tile_rows]] $middle]
       }
     } else {
       set places [dict get $unit_places $role]
@@ -331,8 +346,10 @@ foreach cluster $clusters {
   set target [dict get $cluster target]
   if { [dict exists $cluster clock] } {
     set clock [dict get $cluster clock]
-  } else {
+  } elseif { [dict get $cluster role] == "grid" } {
     set clock [nearest_clock $flops {*}$target]
+  } else {
+    set clock [nearest_clock $flops {*}$target [dict get $cluster role]]
   }
   set clock_net [[$block findBTerm $clock] getNet]
 

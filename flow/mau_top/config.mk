@@ -76,7 +76,7 @@ export SPARE_CELLS         ?= 0
 export SPARE_CELL_SUFFIX    = _ASAP7_75t_R
 export SPARE_CLUSTER        = INVx1:2 BUFx2:1 BUFx4:1 NAND2x1:2 NOR2x1:2 AND2x2:1 AOI21x1:1 OAI21x1:1 \
                               AO22x1:1 XOR2x2:1 SDFHx1:2
-export SPARE_PITCH          = 44
+export SPARE_PITCH          = 42
 export SPARE_UNITS          = ^u_ring_node\. ^u_command_unit\. ^u_core_reset_sync\. ^u_ring_reset_sync\.
 export SPARE_UNIT_CLUSTERS  = 2
 export SPARE_TABLE         ?= $(if $(filter strip,$(FLOW_VARIANT)),$(WORK_HOME)/results/asap7/mau_top/base/spare_cells.tsv)
