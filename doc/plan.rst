@@ -863,6 +863,107 @@ RTL, and one ring chain from ``scan_ring_in`` to
 stage and about 512 of the top), the ring chain 1,281, so one load takes about 20 us at 100 MHz. In
 ``shift`` every clock gate opens through ``scan_en`` and the reset synchronizers pass their ports.
 
+Spare cells
+===========
+
+Release 1.2 is the base for tapeout, so a late fix must cost metal masks only. Each level therefore carries
+clusters of unused cells in its base layers, of the kinds that its netlist uses most. The first fix planned
+is at the top, around the ring node, the command unit and the reset synchronizers, so those units get clusters
+of their own beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Per cluster
+     - Use and connection
+   * - ``INVx1``
+     - 2
+     - Input low
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - Input low, also for a longer wire
+   * - ``NAND2x1``, ``AND2x2``
+     - 2, 1
+     - Inputs high. An ``AND2x2`` ahead of a spare flop gives a register with synchronous reset.
+   * - ``NOR2x1``
+     - 2
+     - Inputs low
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - Inputs low
+   * - ``AO22x1``
+     - 1
+     - Inputs low. The kit has no two-input mux, and synthesis builds one from ``AO22`` and an inverter.
+   * - ``XOR2x2``
+     - 1
+     - Inputs low
+   * - ``SDFHx1``
+     - 2
+     - D low, ``SE`` on ``scan_en``, clock on the root of the nearby flops' clock, in a scan chain
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - Drive the cluster's high and low inputs
+
+A cluster is 17 cells, 2.04 um2 and 7.56 um of row. Outputs stay open, except that each spare flop's ``QN``
+feeds the next scan input of its chain. The design's registers are ``SDFH`` flops with synchronous resets,
+and the kit has no scan flop with a reset pin, so a spare register with reset is an ``SDFHx1`` behind the
+cluster's ``AND2x2``. A flop without scan would fail the scan check, which holds every flop to a scan flop.
+
+Each spare flop is stitched into a chain like any other flop, so a fix that takes one changes only its ``D``
+net and the loads of its ``QN``, and the chain order and polarity stay as they are. Its clock comes from the
+tree's root net of the domain that most of the twelve nearest flops belong to (``core_clk``, or ``ring_clk``
+at the ring node and the ring reset synchronizer), so the tree balances it with the rest. A register that
+needs a gated clock moves its clock pin onto a gate's output, which is a metal change too.
+
+Placement
+---------
+
+The clusters are created after global placement, before the chains are stitched. The core is cut into tiles
+of about ``SPARE_PITCH``, and every tile that holds logic gets one cluster in the middle of the box of its
+logic cells. A tile with rows but no logic yet gets one in the middle of its rows. Each unit that
+``SPARE_UNITS`` names by a pattern on its cells' names gets ``SPARE_UNIT_CLUSTERS`` more, at the mean places
+of as many groups of its cells. The cells of a cluster take the free sites nearest its place, clear of taps,
+macros and their halos, and are fixed there, so legalization, repair and the tree move around them.
+
+Gates, tie cells and tie nets are ``dont_touch``, so repair neither sizes, buffers nor removes them. The
+flops are left free, because the tree builder stops on a ``dont_touch`` sink. Repair has no reason to touch
+them, since their ``D`` is constant and their only path is the scan link, and the project check below counts
+them on the final layout by kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Level
+     - Pitch, units
+     - Units with their own clusters
+   * - Stage
+     - 24 um, 1 cluster each
+     - Lane control of each lane (the lane's own registers and clock gates), the table sweep, each lane's
+       state unit
+   * - Top
+     - 42 um, 2 clusters each
+     - Ring node, command unit, core and ring reset synchronizers
+
+A stage is about 108 um wide and 168 um high, so its grid has 5 by 7 tiles, every one of which holds logic
+in the north band at least. With the 5 unit clusters that makes 40 clusters, 680 cells, about 2% of the
+stage's 32,800 placed cells. At the top, only the tiles over the west and east regions, the north band and
+the channels hold rows. A tile of 42 um leaves no logic cell more than 30 um from the middle of its tile.
+The strip revision makes the base revision's clusters again with the same names, clocks and tiles, the grid
+stretched over its own core and the unit clusters placed by its own units' cells, so that both revisions keep
+one netlist and one chain order.
+
+The stage's outline counts the clusters at the target utilization, with one cluster for every tile of its
+grid and every unit cluster. Spares are placed as they are, so they are not grown by ``STAGE_CELL_GROWTH``.
+
+The rule that verification holds each level to: every logic cell lies within 30 um of a full cluster, as the
+straight distance from its origin to the mean origin of the cluster's cells, and spares are 1.5% to 3% of the
+placed cells. ``make check-spare-cells`` measures both on the final layouts. The switch ``SPARE_CELLS`` in
+each level's layout settings is off until a release takes the spares, and the trial layouts are described in
+run record 022.
+
 Model checking
 ==============
 
