@@ -913,19 +913,20 @@ cluster's ``AND2x2``. A flop without scan would fail the scan check, which holds
 
 Each spare flop is stitched into a chain like any other flop, so a fix that takes one changes only its ``D``
 net and the loads of its ``QN``, and the chain order and polarity stay as they are. Its clock comes from the
-tree's root net of the domain that most of the twelve nearest flops belong to (``core_clk``, or ``ring_clk``
-at the ring node and the ring reset synchronizer), so the tree balances it with the rest. A register that
-needs a gated clock moves its clock pin onto a gate's output, which is a metal change too.
+tree's root net of the domain that most of the twelve nearest flops belong to, or of the unit's own flops for
+a unit's cluster (``ring_clk`` at the ring node and the ring reset synchronizer), so the tree balances it with
+the rest. A register that needs a gated clock moves its clock pin onto a gate's output, which is a metal
+change too.
 
 Placement
 ---------
 
-The clusters are created after global placement, before the chains are stitched. The core is cut into tiles
-of about ``SPARE_PITCH``, and every tile that holds logic gets one cluster in the middle of the box of its
-logic cells. A tile with rows but no logic yet gets one in the middle of its rows. Each unit that
-``SPARE_UNITS`` names by a pattern on its cells' names gets ``SPARE_UNIT_CLUSTERS`` more, at the mean places
-of as many groups of its cells. The cells of a cluster take the free sites nearest its place, clear of taps,
-macros and their halos, and are fixed there, so legalization, repair and the tree move around them.
+The clusters are created after global placement, before the chains are stitched. The core is cut into tiles of
+about ``SPARE_PITCH``, and every tile that holds rows gets one cluster in the middle of the box of its rows,
+where the cells that repair and the tree add later can stand too. Each unit that ``SPARE_UNITS`` names by a
+pattern on its cells' names gets ``SPARE_UNIT_CLUSTERS`` more, at the mean places of as many groups of its
+cells. The cells of a cluster take the free sites nearest its place, clear of taps, macros and their halos,
+and are fixed there, so legalization, repair and the tree move around them.
 
 Gates, tie cells and tie nets are ``dont_touch``, so repair neither sizes, buffers nor removes them. The
 flops are left free, because the tree builder stops on a ``dont_touch`` sink. Repair has no reason to touch
@@ -947,10 +948,12 @@ them on the final layout by kind.
      - 42 um, 2 clusters each
      - Ring node, command unit, core and ring reset synchronizers
 
-A stage is about 108 um wide and 168 um high, so its grid has 5 by 7 tiles, every one of which holds logic
-in the north band at least. With the 5 unit clusters that makes 40 clusters, 680 cells, about 2% of the
-stage's 32,800 placed cells. At the top, only the tiles over the west and east regions, the north band and
-the channels hold rows. A tile of 42 um leaves no logic cell more than 30 um from the middle of its tile.
+A stage is about 108 um wide and 168 um high, so its grid has 5 by 7 tiles, every one of which holds rows in
+the north band at least. With the 5 unit clusters that makes 40 clusters, 680 cells, about 2% of the stage's
+32,800 placed cells. The top's grid has 15 by 5 tiles, of which only those over the west and east regions and
+the north band hold rows, 35 in all. With 8 unit clusters that makes 43 clusters, 731 cells, about 2% of its
+placed cells. A tile of 42 um leaves no cell more than 30 um from the middle of its tile.
+
 The strip revision makes the base revision's clusters again with the same names, clocks and tiles, the grid
 stretched over its own core and the unit clusters placed by its own units' cells, so that both revisions keep
 one netlist and one chain order.
