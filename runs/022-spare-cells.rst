@@ -174,8 +174,11 @@ nothing fails, so none was added. The proofs compare in functional mode with ``s
 flops hold their tied ``D``, and the scan outputs are not compared.
 
 The project's floorplan check of the routed stage passed (6,098 flops, all scan flops on four balanced chains
-of 1,524 and 1,525) and so did the stage's scan flush (``make check-scan-stage`` on sign-off's final netlist,
-4 chains, 518 scan output bits). ``scripts/spare_cells.py`` failed on ``tests/cases/spare_cells_far.def``
+of 1,524 and 1,525), and of the routed base revision too (9,513 flops on 17 chains). On the strip revision it
+fails only the north-tenth items, as it does on release 1.1.1's strip revision, since those hold the base
+revision's outline. The scan flush passed on sign-off's final netlists of the stage (``make check-scan-stage``,
+4 chains, 518 scan output bits) and of the base revision with the stage (``make check-scan-top``, 17 chains,
+33,905 scan flops, 2,985 scan output bits). ``scripts/spare_cells.py`` failed on ``tests/cases/spare_cells_far.def``
 (one full cluster and a row of logic cells up to 65 um from it), run with ``--share 0 100`` so that the
 distance alone fails it:
 
@@ -192,8 +195,8 @@ Open
   met. The goals were not run, and they must move with the switch.
 * The base revision's tree misses the project's 45 ps by 0.3 ps at SS.
 * Not run on the trial layouts: the whole sign-off (routing, antennas, DRC, LVS, power, IR drop, clocks, gate
-  simulation, record), the top's ``rtl``, flat timing, the top's scan flush and the supply feed points, which
-  follow the outline and must be written again (``make feed-points``) when the switch goes on.
+  simulation, record), the top's ``rtl``, flat timing, the strip revision's scan flush and the supply feed
+  points, which follow the outline and must be written again (``make feed-points``) when the switch goes on.
 * The spare flops' clocks come from the root of their domain's tree, ungated. A fix that needs a gated register
   moves the clock pin to a gate's output net, and a fix on the other clock of the north band has to use a
   cluster of that clock.
