@@ -18,9 +18,10 @@ The trial layouts ran in a build of their own (``LAYOUT_BUILD``) from the releas
    make LAYOUT_BUILD=... LAYOUT_THREADS=4 TOP_LAYOUT_THREADS=4 SPARE_CELLS=1 TOP_VARIANT=base top-layout
    make LAYOUT_BUILD=... LAYOUT_THREADS=4 TOP_LAYOUT_THREADS=4 SPARE_CELLS=1 TOP_VARIANT=strip top-layout
 
-The stage was also laid out with ``SPARE_CELLS=0`` in a third build, at commit 9b59aa7. It gave the release
-1.1.1 stage exactly (outline, slack and 1,550 hold buffers), so the release layouts stand for the layouts
-without spares below. The stage took 2 minutes and each top revision about 3.
+With ``SPARE_CELLS=0`` the stage (commit 9b59aa7) and then the base revision (commit ce99a38, with the scan
+reorder's change below) were laid out again in a third build. Both gave release 1.1.1's layouts exactly
+(outline, flow slack, and 1,550 and 5,548 hold buffers), so the committed settings leave the release layouts as
+they are, and the release layouts stand for the layouts without spares below. The stage took 2 minutes and each top revision about 3.
 
 The spares were counted by ``scripts/spare_cells.py`` on each final DEF, the utilization by
 ``scripts/utilization.tcl``, the clock trees by ``make layout-stage-clock`` and ``make top-clock``. Sign-off ran
