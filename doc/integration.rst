@@ -263,8 +263,8 @@ points of its pins. Each SRAM counts with its Liberty power and another 4 mW.
 Supply feed
 -----------
 
-The block draws 355 mW in the workload's steady window (sign-off of the base revision, release 1.1, run
-record 016), which is 0.51 A on each rail at 0.7 V over its 0.130 mm2, or 2.7 W/mm2 and 3.9 A/mm2. Of the 3% static drop per rail, the top
+The block draws 356 mW in the workload's steady window (sign-off of the base revision, release 1.1.1, run
+record 019), which is 0.51 A on each rail at 0.7 V over its 0.130 mm2, or 2.7 W/mm2 and 3.9 A/mm2. Of the 3% static drop per rail, the top
 holds 2% and each stage 1%. The chip's own drop, in the package, the bumps and anything above the block's
 M9, comes on top of these and is the chip's to budget.
 
@@ -323,8 +323,10 @@ Clocks and resets
 
 ``core_clk`` (943 ps) and ``ring_clk`` (5 ns) are unrelated and enter on the north edge. In ``shift`` both run
 at 10 ns. The top's tree is balanced against the stages' own insertion delay, so that registers on both sides
-of a channel see the same edge. The insertion delays below come from the routed tops of the release run, record 012 (``make
-top-clock``), the base revision first and the strip revision after it.
+of a channel see the same edge. The insertion delays below come from the routed tops of release 1.1.1's record
+runs, record 019 (``make top-clock``), the base revision first and the strip revision after it. The top's
+registers that the layout clocks early or late on purpose (the ingress skid and stage registers, the egress
+output registers) are left out of the first row; their groups lie within 30 ps of the mean at SS.
 
 .. list-table::
    :header-rows: 1
@@ -335,17 +337,17 @@ top-clock``), the base revision first and the strip revision after it.
      - TT
      - FF
    * - ``core_clk``, top registers
-     - 431 to 462 ps, 392 to 432 ps
-     - 323 to 350 ps, 299 to 327 ps
-     - 263 to 289 ps, 246 to 268 ps
+     - 414 to 456 ps, 407 to 435 ps
+     - 313 to 347 ps, 312 to 333 ps
+     - 257 to 286 ps, 258 to 276 ps
    * - ``core_clk``, stage registers (pin and inside)
-     - 446 to 469 ps, 411 to 419 ps
-     - 335 to 354 ps, 306 to 315 ps
-     - 274 to 290 ps, 248 to 257 ps
+     - 430 to 441 ps, 428 to 439 ps
+     - 322 to 332 ps, 323 to 333 ps
+     - 262 to 271 ps, 263 to 274 ps
    * - ``ring_clk``
-     - 220 to 233 ps, 219 to 243 ps
-     - 166 to 174 ps, 159 to 178 ps
-     - 133 to 142 ps, 125 to 143 ps
+     - 215 to 230 ps, 209 to 224 ps
+     - 161 to 172 ps, 157 to 167 ps
+     - 130 to 142 ps, 125 to 135 ps
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and synchronized inside. The chip's reset
 sequence must keep the rules under Rules for the chip.

@@ -505,9 +505,34 @@ cause and the fix.
      - n/a
      - 0
      - 624.2 x 187.1 um, 34,110 cells, 5,884 um2
+   * - release 1.1.1, stage (020)
+     - GDS, sign-off ``--release``
+     - +26.1
+     - 0
+     - +9.0
+     - n/a
+     - 0
+     - 109.5 x 170.1 um, 32,804 cells, 5,267 um2
+   * - release 1.1.1, top base (020)
+     - GDS, sign-off ``--release``
+     - +64.7
+     - 0
+     - +10.5
+     - n/a
+     - 0
+     - 624.2 x 208.2 um, 33,743 cells, 5,871 um2
+   * - release 1.1.1, top strip (020)
+     - GDS, sign-off ``--release``; make exit 0
+     - +58.9
+     - 0
+     - +9.3
+     - n/a
+     - 0
+     - 624.2 x 187.1 um, 34,110 cells, 5,884 um2
 
 Records 005 (RTL freeze), 006 (mutation survivors), 007 (project checks on bad inputs), 015 (hold buffers,
-inverters and power of release 1.0.1 by kind) and 018 (release RTL against the frozen RTL) decided no layout;
+inverters and power of release 1.0.1 by kind), 018 (release RTL against the frozen RTL) and 021 (reset crossing
+fix as an RTL patch) decided no layout; record 022 holds trial layouts with spare cells, which no release has;
 record 016 also holds the layouts that tried each idea, with their hold buffers.
 ``signoff-excerpts.rst`` holds the verdict lines of the last whole sign-off of each level and the project
 checks' summary lines, and ``signoff.csv`` the figures that sign-off recorded.

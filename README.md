@@ -12,48 +12,59 @@ are in [doc/interface.rst](doc/interface.rst), and the chip's view of the block 
 
 ![Routed mau_top, 624 x 208 um: the issue section and replay SRAMs in the west, four stages, the egress in the east](doc/images/mau_top.png)
 
-*The routed base revision of release 1.1, drawn by `flow/picture.tcl` (`make top-layout`) without the supply nets. The release run (record 017) drew both tops byte for byte as committed; the stage's picture is `make pictures` on the record run's routed stage, whose DEF equals the release run's.*
+*The routed base revision of release 1.1.1, drawn by `flow/picture.tcl` (`make top-layout`) without the supply nets, from the layout of the `--record` run of record 019. The stage's picture is `make pictures` on that run's routed stage.*
 
 ## Status
 
-Release 1.1 is commit 91d3f99 (tag `v1.1`). Both levels are routed to GDS and signed off: `signoff run --release`
-gives **SIGNOFF PASS** for `mau_stage`, for the top's base revision (`mau_top-base`) and for its strip revision
-(`mau_top-strip`, which cedes the north tenth and has a configuration of its own with a frozen table against the
-base revision and its own die goal), in both modes, and every project check passes on both revisions but one: the
-project's clock check finds the strip revision's tree 47.2 ps wide at the slow corner, over its 45 ps limit. The
-release run (record 017), one `make SIGNOFF_FLAGS=--release` on a clean clone of 91d3f99 with an empty `build/`,
-therefore ended with exit 2 after every sign-off and every other check had passed. Release 1.1 takes out most of
-the inverters that followed the kit's QN-only flops and a good part of the hold buffers at their causes (records
-015 and 016), and refits the stage to 56% and the top around it. Releases 1.0 (commit 4d88e1e, record 012) and
-1.0.1 (commit bc9812a, record 014) keep their commits and tags; they were not built again for this release. The
-table gives the run and commit of each figure. The verdict lines and check outputs are in [runs/signoff-
-excerpts.rst](runs/signoff-excerpts.rst), and the run table is in [runs/README.rst](runs/README.rst). The routed
-stage is drawn in [doc/images/mau_stage.png](doc/images/mau_stage.png) and the strip revision in
+Release 1.1.1 is commit f632f86 (tag `v1.1.1`). Both levels are routed to GDS and signed off: `signoff run
+--record` and `signoff run --release` gave **SIGNOFF PASS** for `mau_stage`, for the top's base revision (`mau_top-base`) and for its strip
+revision (`mau_top-strip`, which cedes the north tenth and has a configuration of its own with a frozen table
+against the base revision and its own die goal), in both modes, and every project check passed on both
+revisions (record 019). The release run (record 020), one `make SIGNOFF_FLAGS=--release` on a clean clone of
+f632f86 with an empty `build/` and an empty HOME, gave SIGNOFF PASS at every level and revision, passed every
+project check and ended with exit 0 after 79 minutes; its final DEFs are byte for byte those of the record runs. Release 1.1.1 closes the two misses of release 1.1 at their causes in the clock trees: the
+strip revision's tree is 28.0 ps wide at the slow corner against the project's 45 ps (release 1.1: 47.2 ps), and
+the stage's setup slack is +26.1 ps against release 1.0's less 10 ps, 18.4 ps (release 1.1: +16.2 ps). The RTL
+of releases 1.1 and 1.1.1 is proved equal to the RTL frozen at commit f53d1cf (record 018). Releases 1.0 (commit
+4d88e1e, record 012), 1.0.1 (commit bc9812a, record 014) and 1.1 (commit 91d3f99, record 017) keep their commits
+and tags; none of them was built again for this release. The table gives the run and commit of each figure. The
+verdict lines and check outputs are in [runs/signoff-excerpts.rst](runs/signoff-excerpts.rst), and the run table
+is in [runs/README.rst](runs/README.rst). The routed stage is drawn in
+[doc/images/mau_stage.png](doc/images/mau_stage.png) and the strip revision in
 [doc/images/mau_top_strip.png](doc/images/mau_top_strip.png).
+
+Commits after f632f86 hold documents of this release and the work toward release 1.2 (records 021 and 022),
+which changes neither `rtl/` nor the release's layouts: the spare-cell step is off, and the reset crossing fix
+is a patch that make applies to a copy of the RTL.
 
 There is no `signoff/pending` file: nothing is open in sign-off.
 
-## Release 1.0 and 1.1
+## Releases 1.0.1, 1.1 and 1.1.1
 
 Cells are the routed layout's without fill, decap and taps; hold buffers and inverters after flops are counted
 by `scripts/cell_census.py` on sign-off's final netlist, and power is sign-off's, in the workload's steady
 window (the level's own cells in brackets, without the 4 mW that sign-off adds for each SRAM and, at the top,
-without the stages). Release 1.0.1 has the layouts of release 1.0.
+without the stages). Release 1.0.1 has the layouts of release 1.0. Setup is at SS and hold at FF, both
+sign-off's.
 
-| Level | Release | Placed cells | Hold buffers | Inverters after flops | Power | Run | Commit |
-|---|---|---|---|---|---|---|---|
-| `mau_stage` | 1.0.1 | 38,113 | 3,208 (8.4%) | 5,975 for 6,018 flops | 75.4 mW (51.4) | 014, 015 | bc9812a |
-| `mau_stage` | 1.1 | 32,770 | 1,579 (4.8%) | 1,172 (one for 5.1 flops) | 75.7 mW (51.7) | 017 | 91d3f99 |
-| `mau_top`, base | 1.0.1 | 41,334 | 9,031 (21.8%) | 6,168 for 9,427 flops | 356.2 mW (38.5) | 014, 015 | bc9812a |
-| `mau_top`, base | 1.1 | 33,136 | 5,059 (15.3%) | 2,142 (one for 4.4 flops) | 354.8 mW (36.0) | 017 | 91d3f99 |
-| `mau_top`, strip | 1.0.1 | 40,651 | 7,401 (18.2%) | 6,168 for 9,427 flops | 357.5 mW (39.8) | 014, 015 | bc9812a |
-| `mau_top`, strip | 1.1 | 34,504 | 5,438 (15.8%) | 2,142 (one for 4.4 flops) | 357.6 mW (38.7) | 017 | 91d3f99 |
+| Level | Release | Placed cells | Hold buffers | Inverters after flops | Power | Setup, hold | Run | Commit |
+|---|---|---|---|---|---|---|---|---|
+| `mau_stage` | 1.0.1 | 38,113 | 3,208 (8.4%) | 5,975 for 6,018 flops | 75.4 mW (51.4) | +28.4, +9.2 ps | 014, 015 | bc9812a |
+| `mau_stage` | 1.1 | 32,770 | 1,579 (4.8%) | 1,172 (one for 5.1 flops) | 75.7 mW (51.7) | +16.2, +7.4 ps | 017 | 91d3f99 |
+| `mau_stage` | 1.1.1 | 32,804 | 1,550 (4.7%) | 1,159 (one for 5.2 flops) | 75.7 mW (51.7) | +26.1, +9.0 ps | 019 | f632f86 |
+| `mau_top`, base | 1.0.1 | 41,334 | 9,031 (21.8%) | 6,168 for 9,427 flops | 356.2 mW (38.5) | +87.9, +9.5 ps | 014, 015 | bc9812a |
+| `mau_top`, base | 1.1 | 33,136 | 5,059 (15.3%) | 2,142 (one for 4.4 flops) | 354.8 mW (36.0) | +77.2, +3.0 ps | 017 | 91d3f99 |
+| `mau_top`, base | 1.1.1 | 33,743 | 5,548 (16.4%) | 2,142 (one for 4.4 flops) | 355.7 mW (36.8) | +64.7, +10.5 ps | 019 | f632f86 |
+| `mau_top`, strip | 1.0.1 | 40,651 | 7,401 (18.2%) | 6,168 for 9,427 flops | 357.5 mW (39.8) | +84.7, +5.8 ps | 014, 015 | bc9812a |
+| `mau_top`, strip | 1.1 | 34,504 | 5,438 (15.8%) | 2,142 (one for 4.4 flops) | 357.6 mW (38.7) | +81.3, +10.5 ps | 017 | 91d3f99 |
+| `mau_top`, strip | 1.1.1 | 34,110 | 5,221 (15.3%) | 2,142 (one for 4.4 flops) | 357.3 mW (38.4) | +58.9, +9.3 ps | 019 | f632f86 |
 
-The four stages and the top place 4 x 32,770 + 33,136 = 164,216 cells in release 1.1, against 193,786 in
-release 1.0. The stage meets both of its targets (hold buffers at most 5% of its cells, at most one inverter
-after a flop for every four flops). The top meets the inverter target and misses the hold target: see below.
-Power fell by 1.4 mW at the base revision and not at all in the stage, whose lane outputs now carry the next
-stage's input load (16 fF) in sign-off, 2.6 mW more in its output buffers than the 4 fF before.
+The four stages and the top place 4 x 32,804 + 33,743 = 164,959 cells in release 1.1.1's base revision. The
+stage meets both of its targets (hold buffers at most 5% of its cells, at most one inverter after a flop for every
+four flops), and its setup slack is back above release 1.0's less 10 ps. The top meets the inverter target and
+misses the hold target: see below. Against release 1.1, the base revision's tree grew 5.3 ps wider but stays
+inside the limit, its hold buffers rose by 489 and its setup slack fell by 12.5 ps; the strip revision's hold
+buffers fell by 217 and its setup slack by 22.4 ps. Record 019 gives the causes.
 
 ## Targets and results
 
@@ -62,32 +73,34 @@ Sign-off's figures are at SS for setup and FF for hold, in both modes; the rest 
 
 | Target | Limit | `mau_stage` | `mau_top`, base | `mau_top`, strip | Run | Commit |
 |---|---|---|---|---|---|---|
-| Clock, `core_clk` | 943 ps at SS | setup +16.2 ps | +77.2 ps | +81.3 ps | 017 | 91d3f99 |
-| Hold | met at FF | +7.4 ps | +3.0 ps | +10.5 ps | 017 | 91d3f99 |
-| Flat timing, both netlists, both modes | met at SS and FF | | setup +20.0 ps, hold +7.2 ps | setup +3.5 ps, hold +7.7 ps | checks of 017 | 91d3f99 |
-| Sustained throughput | 2.0 vectors a cycle | | 2.00 | 2.00 | workload run of 017 | 91d3f99 |
-| Latency, ingress to egress | at most 48 cycles | | 42 cycles | 42 cycles | workload run of 017 | 91d3f99 |
-| Issue decision | one cycle | | met, +147.9 ps | met, +182.8 ps | checks of 017 | 91d3f99 |
-| Partition utilization | 56% | 56.03% | | | checks of 017 | 91d3f99 |
-| Channel between stages | at most 10 um | | 8.04 um | 8.04 um | checks of 017 | 91d3f99 |
-| SLVT share | at most 35% | 5.21% | 1.08% | 2.51% | checks of 017 | 91d3f99 |
-| Static drop at the chip's feed | stage 1%, top 2% | 0.42% | 1.60% | 1.60% | 017 | 91d3f99 |
-| Static drop, levels added | at most 3% a rail | | 1.96% | 1.97% | checks of 017 | 91d3f99 |
-| Clock skew (project's script), registers moved on purpose aside | at most 45 ps | 18.0 ps | 37.0 ps | **47.2 ps at SS (missed)** | layouts of 017 | 91d3f99 |
-| Registers clocked early or late on purpose (project's script) | within 47 ps of the mean | | -23.0 to +25.8 ps | -20.0 to +22.8 ps | layouts of 017 | 91d3f99 |
-| Die area | locked goals 19,150 and 135,050 um2; release goals 18,630, 129,950 and 116,810 um2 | 18,628.0 um2 | 129,948.0 um2 | 116,801.5 um2 | 017 | 91d3f99 |
-| Outline | plan 620 x 205 um; strip at most nine tenths high | 109.512 x 170.100 um | 624.240 x 208.170 um | 624.240 x 187.110 um | 017 | 91d3f99 |
-| Strip pins and partitions | as the base revision's | | | pass: 1,106 pins, 4 stage places, 11 layout inputs | checks of 017 | 91d3f99 |
-| Strip logic and pin order | frozen against the base revision | | | 0 changes | 017 | 91d3f99 |
-| Hold buffers | at most 5% of placed cells | 4.8% | 15.3% (open) | 15.8% (open) | 017 | 91d3f99 |
-| Inverters after flops | at most one for four flops | one for 5.1 | one for 4.4 | one for 4.4 | 017 | 91d3f99 |
-| Cells, synthesized | 24,000 a stage, about 14,000 top | 26,436 (over) | 22,747 (over) | 22,747 (over) | 017 | 91d3f99 |
-| Cells, four stages and the top | about 110,000 placed | | 128,218 logic, 164,216 placed (over) | 128,218 logic, 165,584 placed (over) | 017 | 91d3f99 |
-| Power, workload's steady window | reported | 75.7 mW (stage's own workload) | 354.8 mW | 357.6 mW | 017 | 91d3f99 |
-| Line and branch coverage | at least 90% | 100% / 100% | 99.27% / 99.28% | 99.27% / 99.28% | 017 | 91d3f99 |
-| Mutants caught | sign-off's bar | 30 of 30, control 19 of 20 (stage's own testbench) | 30 of 30, control 20 of 20 | as base | 017 | 91d3f99 |
-| Scan chains flushed | every chain | 4 | 16 core and 1 ring | 16 core and 1 ring | checks of 017 | 91d3f99 |
-| Hand-off timing in plain OpenSTA | equal to sign-off's | | equal, func SS setup +77.2 ps, FF hold +3.0 ps | equal, func SS setup +81.3 ps, FF hold +10.5 ps | handoff-timing of 017 | 91d3f99 |
+| Clock, `core_clk` | 943 ps at SS | setup +26.1 ps | +64.7 ps | +58.9 ps | 019 | f632f86 |
+| Hold | met at FF | +9.0 ps | +10.5 ps | +9.3 ps | 019 | f632f86 |
+| Flat timing, both netlists, both modes | met at SS and FF | | setup +19.1 ps, hold +0.5 ps | setup +19.6 ps, hold +9.0 ps | checks of 019 | f632f86 |
+| Sustained throughput | 2.0 vectors a cycle | | 2.00 | 2.00 | workload run of 019 | f632f86 |
+| Latency, ingress to egress | at most 48 cycles | | 42 cycles | 42 cycles | workload run of 019 | f632f86 |
+| Issue decision | one cycle | | met, +191.0 ps | met, +187.2 ps | checks of 019 | f632f86 |
+| Partition utilization | 56% | 56.02% | | | checks of 019 | f632f86 |
+| Channel between stages | at most 10 um | | 8.04 um | 8.04 um | checks of 019 | f632f86 |
+| SLVT share | at most 35% | 7.73% | 1.40% | 1.98% | checks of 019 | f632f86 |
+| Static drop at the chip's feed | stage 1%, top 2% | 0.40% | 1.60% | 1.60% | 019 | f632f86 |
+| Static drop, levels added | at most 3% a rail | | 1.96% | 1.97% | checks of 019 | f632f86 |
+| Clock skew (project's script), registers moved on purpose aside, worst corner | at most 45 ps | 18.7 ps | 42.3 ps | 28.0 ps | layouts of 019 | f632f86 |
+| Registers clocked early or late on purpose (project's script), group means at SS | within 47 ps of the mean | | -23.1 to +21.8 ps | -29.6 to +24.5 ps | layouts of 019 | f632f86 |
+| Port skew (sign-off's) | 5% of the period, 47.15 ps | 9.4 ps | 34.2 ps | 34.4 ps | 019 | f632f86 |
+| Die area | locked goals 19,150 and 135,050 um2; release goals 18,630, 129,950 and 116,810 um2 | 18,628.0 um2 | 129,948.0 um2 | 116,801.5 um2 | 019 | f632f86 |
+| Outline | plan 620 x 205 um; strip at most nine tenths high | 109.512 x 170.100 um | 624.240 x 208.170 um | 624.240 x 187.110 um | 019 | f632f86 |
+| Strip pins and partitions | as the base revision's | | | pass: 1,106 pins, 4 stage places, 11 layout inputs | checks of 019 | f632f86 |
+| Strip logic and pin order | frozen against the base revision | | | 0 changes | 019 | f632f86 |
+| Hold buffers | at most 5% of placed cells | 4.7% | 16.4% (open) | 15.3% (open) | 019 | f632f86 |
+| Inverters after flops | at most one for four flops | one for 5.2 | one for 4.4 | one for 4.4 | 019 | f632f86 |
+| Cells, synthesized | 24,000 a stage, about 14,000 top | 26,436 (over) | 22,747 (over) | 22,747 (over) | 019 | f632f86 |
+| Cells, four stages and the top | about 110,000 placed | | 128,218 logic, 164,959 placed (over) | 128,218 logic, 165,326 placed (over) | 019 | f632f86 |
+| Power, workload's steady window | reported | 75.7 mW (stage's own workload) | 355.7 mW | 357.3 mW | 019 | f632f86 |
+| Line and branch coverage | at least 90% | 100% / 100% | 99.27% / 99.28% | 99.27% / 99.28% | 019 | f632f86 |
+| Mutants caught | sign-off's bar | 30 of 30, control 19 of 20 (stage's own testbench) | 30 of 30, control 20 of 20 | as base | 019 | f632f86 |
+| Scan chains flushed | every chain | 4 | 16 core and 1 ring | 16 core and 1 ring | checks of 019 | f632f86 |
+| Hand-off timing in plain OpenSTA | equal to sign-off's | | equal, func SS setup +64.7 ps, FF hold +10.5 ps | equal, func SS setup +58.9 ps, FF hold +9.3 ps | handoff-timing of 020 | f632f86 |
+| RTL against the frozen RTL | proved equal | proved, one job | proved by its changed units | as base | 018 | 913963a |
 
 ## Closed and open
 
@@ -95,31 +108,37 @@ Closed: the specification, interface and review table; the Murphi models and the
 full size; the top's testbench and the stage's own, with twelve runs each; constraints for both modes at both
 levels; synthesis, floorplan, scan, power grid for the chip's bumps, clock trees, routing and GDS of both
 levels; hand-off views of both revisions with plain constraints (`make handoff`); the strip revision's pin and
-partition check; whole sign-off of the stage and both revisions of the top with SIGNOFF PASS; the project
-checks but the strip revision's clock skew; coverage and mutants in CI; release 1.1 from one `make` on a clean
-checkout, which signed off every level and revision but ended with exit 2 on that clock check, with the stage
-at 56% and under its hold and inverter targets and the top under its inverter target.
+partition check; whole sign-off of the stage and both revisions of the top with SIGNOFF PASS; every project
+check on both revisions, the clock trees within 45 ps included; coverage and mutants in CI; the stage at 56%,
+under its hold and inverter targets and above release 1.0's setup slack less 10 ps; the top under its inverter
+target; the RTL after the freeze proved equal to the frozen RTL at both levels.
 
 Open, and known weaknesses:
 
-* **Hold buffers at the top.** The base revision holds 5,059 hold buffers, 15.3% of its cells, against a target
-  of 5%, after seven layouts that tried the causes that record 015 found (record 016, runs A to G). What limits
-  it: the top's tree is about 300 ps deep at the fast corner, since it is balanced against the stages' own
-  insertion delay, so the 5% derates open some 30 ps between any two registers whose branches part near the
-  root, and the port budgets count from the mean clock arrival with no credit for a common path. The ingress
-  registers can move only 25 ps early inside sign-off's port skew at the slow corner, the front end's pipeline
-  copies then carry the difference to the next register, and the SRAM write paths take twice the derate. The
-  repair on the global routes puts in about as many buffers as the repair behind the tree. A shallower top tree,
-  or stages with less insertion delay, is the next step.
-* **Setup below release 1.0 less 10 ps.** The stage's setup slack is +16.2 ps against +28.4 ps in release 1.0, on
-  its state unit's read-add-write path from the state register file (record 016); the base revision's is
-  +77.2 ps against +87.9 ps, on `egr_ready` into the egress occupancy counter, since the ingress path that
-  bound release 1.0 lost its hold buffers. Both meet the clock.
-* **Power.** The block's power hardly moved: the SRAMs are 42% of a stage's own power and 31% of the top's,
-  and the inverters and hold buffers that went were 9% and 11%. The stage's own figure rose by 0.3 mW, because
+* **Hold buffers at the top.** The base revision holds 5,548 hold buffers, 16.4% of its cells, and the strip
+  revision 5,221 (15.3%), against a target of 5%, after seven layouts that tried the causes that record 015 found
+  (record 016, runs A to G) and the tree changes of record 019. What limits it: the top's tree is about 300 ps
+  deep at the fast corner, since it is balanced against the stages' own insertion delay, so the 5% derates open
+  some 30 ps between any two registers whose branches part near the root, and the port budgets count from the
+  mean clock arrival with no credit for a common path. The ingress registers can move only 25 ps early inside
+  sign-off's port skew, the front end's pipeline copies then carry the difference to the next register, and the
+  SRAM write paths take twice the derate; in release 1.1.1's base revision the paths into the replay SRAMs
+  alone take 1,343. The repair on the global routes puts in about as many buffers as the repair behind the tree.
+  A shallower top tree, or stages with less insertion delay, is the next step.
+* **Setup below release 1.0 less 10 ps at the top.** The base revision's setup slack is +64.7 ps against
+  +87.9 ps in release 1.0, and the strip revision's +58.9 ps against +84.7 ps. Both worst paths run from
+  `egr_ready` into the egress occupancy counter and pending flags, a port path whose budget counts from the mean
+  clock arrival; hold repair made the port's input buffer a hold cell (HB3xp67, 91 ps at SS), since those
+  registers lie early in the tree. Both meet the clock. The stage's setup slack (+26.1 ps) is above release 1.0's
+  less 10 ps.
+* **Flat hold at the base revision's ingress.** Flat timing of the base revision with both netlists leaves
+  +0.5 ps of hold at FF on the ports into the skid registers, which the layout clocks 14 ps before the mean there
+  (release 1.1: +7.2 ps); sign-off's own hold at the top is +10.5 ps.
+* **Power.** The block's power hardly moved from release 1.0.1: the SRAMs are 42% of a stage's own power and 32%
+  of the top's in release 1.1.1, and the inverters and hold buffers that release 1.1 took out were 9% and 11%. The stage's own figure rose by 0.3 mW, because
   its lane outputs now carry the next stage's input load in sign-off.
 * **Sizes over the plan.** A stage synthesizes to 26,436 cells at six action units (the least allowed) against
-  24,000, and the top to 22,747 against about 14,000. The layouts place 4 x 32,770 + 33,136 = 164,216 cells
+  24,000, and the top to 22,747 against about 14,000. The layouts place 4 x 32,804 + 33,743 = 164,959 cells
   (base revision) against the requirements' about 110,000. Nothing was added or cut.
 * **RTL after the freeze.** Release 1.1 changed where registers hold their value (their complement in place of
   it) and gave the ring node's slot registers clock gates of their own; both testbenches, coverage and mutants
@@ -128,8 +147,18 @@ Open, and known weaknesses:
   job, the top by its four changed units and a check that the rest of its RTL is unchanged, since no job on
   the whole top paired its registers within its budget.
 * **Reset sequence.** Clearing the crossing flags when both domains are in reset races with the
-  synchronizers. The RTL relies on two rules for the chip's reset sequence (specification, section Resets;
-  design review R28), which the ring model checks; no RTL check enforces them.
+  synchronizers. The RTL of release 1.1.1 relies on two rules for the chip's reset sequence (specification,
+  section Resets; design review R28), which the ring model checks; no RTL check enforces them. A fix stands as
+  an RTL patch for a later metal-only ECO (`eco/r28.patch`, `make eco-rtl`, record 021): the ring model finds
+  the fault without the rules on the frozen RTL and none with the patch, and a new testbench of the excluded
+  reset orders fails on the frozen RTL and passes on the patched copy. It needs a core clock faster than four
+  times the ring clock and both ports low together at power-up, and the locked top testbench passes on the
+  patched copy with up to 4.6% more cycles. No ECO on the routed layouts exists yet.
+* **Spare cells.** The clusters of spare cells for release 1.2 are planned (specification, section Spare cells)
+  and built by a layout step that is off in release 1.1.1 (`SPARE_CELLS`, record 022). Trial layouts with it on
+  placed about 2% spares at each level with every logic cell within 30 um of a full cluster, but the base
+  revision's tree came out 45.3 ps wide and the die goals of these configurations were exceeded; no release has
+  been built with them.
 * **Responses on a saturated ring.** A response waits for three idle cycles of `ring_in`, so passing traffic
   without such gaps holds it back indefinitely (design review R25).
 * **Supply feed.** The drop figures hold for the feed that the integration notes require: power bumps at 50 um
@@ -149,10 +178,6 @@ Open, and known weaknesses:
 * **Stage testbench.** It checks an empty lane's data only for holding under freeze, never freezes a reset's
   first cycle and was not run in the four-state simulator. An earlier version of its driver lost configuration
   writes in some simulator builds, for a cause not found (run record 013).
-* **Strip revision's clock tree.** Its tree spreads 47.2 ps at the slow corner against the project's 45 ps
-  (release 1.0.1: 39.9 ps), from `u_egress.pending[0]` to `u_egress.token_result[28]`, with the registers moved
-  on purpose left out; sign-off's clock check passed. `make` therefore ends with exit 2 on release 1.1 (record
-  017). The tree is to be rebalanced after the gates are moved.
 
 ## RTL freeze
 
@@ -160,7 +185,8 @@ The RTL was frozen at the tree of `rtl/` in commit f53d1cf (record in [runs/005-
 A later RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 Release 1.1 changed it once, for the inverters after flops that run record 010 counted: registers hold their
 complement where their readers then take the flop's inverted output, and the ring node's slot registers got
-clock gates of their own (commits `Stage RTL` and `Top RTL`, run record 016).
+clock gates of their own (commits `Stage RTL` and `Top RTL`, run record 016). `make polarity-proof`, one of the
+project checks, proves that RTL equal to the frozen one (record 018). Release 1.1.1 left the RTL as it was.
 
 ## Building and testing
 
@@ -171,8 +197,8 @@ The test command, which CI runs from `.ci/run` on a clean checkout, is
 It runs each level's testbench (the stage's own and the top's), coverage and mutants through the sign-off
 command, the four-state reset simulation of the RTL, the stage through global placement with its flow check,
 equivalence of that netlist with the RTL, the early sign-off of both levels and the floorplan check of the
-placed stage. It took 14 minutes on a clean checkout of commit 6b5d3bd with an empty HOME, beside the
-release run's sign-off of the top, and 7 minutes on commit 1d01541 beside a sign-off of the stage.
+placed stage. It took 9 minutes (513 s) on a clean checkout of commit f632f86 with an empty HOME, beside the
+release run of record 020, and 7 minutes (421 s) on commit e7122af.
 
 | Command | What it does |
 |---|---|
@@ -185,8 +211,8 @@ release run's sign-off of the top, and 7 minutes on commit 1d01541 beside a sign
 | `make top-layout top-views top-clock` | The top to GDS with the stages' GDS merged, its views and clock measurement (`TOP_VARIANT=strip` for the strip revision) |
 | `make signoff` | Both levels from the RTL to GDS, sign-off of the stage and of the top's base revision, then `make checks` |
 | `make signoff-strip` | The strip revision of the top on the stage that `make signoff` left, its own sign-off configuration and the checks, with `make check-revisions` |
-| `make` | `make signoff`, then `make signoff-strip`; `SIGNOFF_FLAGS=--release` makes each sign-off run a release run (release run, record 017) |
-| `make checks` | The project's own checks on the signed-off layouts, with `check-feed` (the committed feed points against the layout of the revision that `TOP_VARIANT` names) |
+| `make` | `make signoff`, then `make signoff-strip`; `SIGNOFF_FLAGS=--release` makes each sign-off run a release run (release run, record 020) |
+| `make checks` | The project's own checks on the signed-off layouts, with `check-feed` (the committed feed points against the layout of the revision that `TOP_VARIANT` names) and `polarity-proof` |
 | `make handoff` | Each revision's hand-off views with plain constraints by mode and corner and a manifest, under `build/handoff` |
 | `make handoff-timing` | The top of each revision timed in plain OpenSTA on its hand-off views |
 | `make worst-paths` | The worst setup and hold paths of each signed-off level |
@@ -216,4 +242,5 @@ release run's sign-off of the top, and 7 minutes on commit 1d01541 beside a sign
 | `signoff/` | Sign-off configurations and the locked limits |
 | `runs/` | The run table and a record of each run that decided something |
 | `doc/` | Specification, interface, integration notes and the design review |
+| `eco/` | Changes after the freeze made as ECOs: RTL patches that make applies to a copy |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
