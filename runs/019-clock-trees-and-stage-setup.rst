@@ -120,6 +120,16 @@ buffers that the flow inserted.
      - 5,222
      - kept
 
+Faults met on the way
+---------------------
+
+* The first base layout with the new lone-register step stopped in the tree step (``invalid command name
+  "NULL"``): the step looked the trial buffer up by its name, and the buffer insertion adds a number to the name
+  it is given. It now takes the buffer as the driver of the register's new clock net.
+* A trial of the stage's setup margin with ``LAYOUT_ARGS`` in a copied build redid nothing, since the layout is
+  redone on a change of its scripts and settings files, not of make's command line; the margin was then set in
+  the stage's settings.
+
 Record runs
 -----------
 

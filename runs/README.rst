@@ -529,10 +529,34 @@ cause and the fix.
      - n/a
      - 0
      - 624.2 x 187.1 um, 34,110 cells, 5,884 um2
+   * - spare cells trial, stage (022)
+     - GDS, sign-off ``--only`` logic, placement and timing items
+     - +27.1
+     - 0
+     - +9.9
+     - n/a
+     - not run
+     - 110.4 x 170.1 um, 33,208 cells (680 spares), 5,317 um2
+   * - spare cells trial, top base (022), project clock check FAIL (45.3 ps at SS)
+     - GDS, sign-off ``--only`` logic, placement and timing items
+     - +62.1
+     - 0
+     - +9.9
+     - n/a
+     - not run
+     - 627.7 x 209.3 um, 36,012 cells (731 spares), 6,092 um2
+   * - spare cells trial, top strip (022)
+     - GDS, sign-off ``--only`` placement, timing and frozen items
+     - +46.2
+     - 0
+     - +9.4
+     - n/a
+     - not run
+     - 627.7 x 188.2 um, 34,759 cells (731 spares), 5,961 um2
 
 Records 005 (RTL freeze), 006 (mutation survivors), 007 (project checks on bad inputs), 015 (hold buffers,
 inverters and power of release 1.0.1 by kind), 018 (release RTL against the frozen RTL) and 021 (reset crossing
-fix as an RTL patch) decided no layout; record 022 holds trial layouts with spare cells, which no release has;
+fix as an RTL patch) decided no layout; the trial layouts of record 022 have spare cells, which no release has;
 record 016 also holds the layouts that tried each idea, with their hold buffers.
 ``signoff-excerpts.rst`` holds the verdict lines of the last whole sign-off of each level and the project
 checks' summary lines, and ``signoff.csv`` the figures that sign-off recorded.

@@ -37,7 +37,9 @@ Commits after f632f86 hold documents of this release and the work toward release
 which changes neither `rtl/` nor the release's layouts: the spare-cell step is off, and the reset crossing fix
 is a patch that make applies to a copy of the RTL.
 
-There is no `signoff/pending` file: nothing is open in sign-off.
+Nothing is open in sign-off. `signoff/pending` lists the project's own targets that release 1.1.1 misses, with
+their figures: the top's hold buffers against 5% of its cells, and the top's setup slack against release 1.0's
+less 10 ps.
 
 ## Releases 1.0.1, 1.1 and 1.1.1
 
@@ -51,13 +53,13 @@ sign-off's.
 |---|---|---|---|---|---|---|---|---|
 | `mau_stage` | 1.0.1 | 38,113 | 3,208 (8.4%) | 5,975 for 6,018 flops | 75.4 mW (51.4) | +28.4, +9.2 ps | 014, 015 | bc9812a |
 | `mau_stage` | 1.1 | 32,770 | 1,579 (4.8%) | 1,172 (one for 5.1 flops) | 75.7 mW (51.7) | +16.2, +7.4 ps | 017 | 91d3f99 |
-| `mau_stage` | 1.1.1 | 32,804 | 1,550 (4.7%) | 1,159 (one for 5.2 flops) | 75.7 mW (51.7) | +26.1, +9.0 ps | 019 | f632f86 |
+| `mau_stage` | 1.1.1 | 32,804 | 1,550 (4.7%) | 1,159 (one for 5.2 flops) | 75.7 mW (51.7) | +26.1, +9.0 ps | 019, 020 | f632f86 |
 | `mau_top`, base | 1.0.1 | 41,334 | 9,031 (21.8%) | 6,168 for 9,427 flops | 356.2 mW (38.5) | +87.9, +9.5 ps | 014, 015 | bc9812a |
 | `mau_top`, base | 1.1 | 33,136 | 5,059 (15.3%) | 2,142 (one for 4.4 flops) | 354.8 mW (36.0) | +77.2, +3.0 ps | 017 | 91d3f99 |
-| `mau_top`, base | 1.1.1 | 33,743 | 5,548 (16.4%) | 2,142 (one for 4.4 flops) | 355.7 mW (36.8) | +64.7, +10.5 ps | 019 | f632f86 |
+| `mau_top`, base | 1.1.1 | 33,743 | 5,548 (16.4%) | 2,142 (one for 4.4 flops) | 355.7 mW (36.8) | +64.7, +10.5 ps | 019, 020 | f632f86 |
 | `mau_top`, strip | 1.0.1 | 40,651 | 7,401 (18.2%) | 6,168 for 9,427 flops | 357.5 mW (39.8) | +84.7, +5.8 ps | 014, 015 | bc9812a |
 | `mau_top`, strip | 1.1 | 34,504 | 5,438 (15.8%) | 2,142 (one for 4.4 flops) | 357.6 mW (38.7) | +81.3, +10.5 ps | 017 | 91d3f99 |
-| `mau_top`, strip | 1.1.1 | 34,110 | 5,221 (15.3%) | 2,142 (one for 4.4 flops) | 357.3 mW (38.4) | +58.9, +9.3 ps | 019 | f632f86 |
+| `mau_top`, strip | 1.1.1 | 34,110 | 5,221 (15.3%) | 2,142 (one for 4.4 flops) | 357.3 mW (38.4) | +58.9, +9.3 ps | 019, 020 | f632f86 |
 
 The four stages and the top place 4 x 32,804 + 33,743 = 164,959 cells in release 1.1.1's base revision. The
 stage meets both of its targets (hold buffers at most 5% of its cells, at most one inverter after a flop for every
@@ -69,36 +71,38 @@ buffers fell by 217 and its setup slack by 22.4 ps. Record 019 gives the causes.
 ## Targets and results
 
 Sign-off's figures are at SS for setup and FF for hold, in both modes; the rest come from the project's checks
-(`make checks`, `make layout-stage`, `make top-clock`). Runs are named by their record in `runs/`.
+(`make checks`, `make layout-stage`, `make top-clock`). Runs are named by their record in `runs/`. The figures of
+release 1.1.1 come from the `--record` runs of record 019 (commit f9b44d2) and the release run of record 020
+(commit f632f86), which gave the same figures on byte-identical layouts.
 
 | Target | Limit | `mau_stage` | `mau_top`, base | `mau_top`, strip | Run | Commit |
 |---|---|---|---|---|---|---|
-| Clock, `core_clk` | 943 ps at SS | setup +26.1 ps | +64.7 ps | +58.9 ps | 019 | f632f86 |
-| Hold | met at FF | +9.0 ps | +10.5 ps | +9.3 ps | 019 | f632f86 |
-| Flat timing, both netlists, both modes | met at SS and FF | | setup +19.1 ps, hold +0.5 ps | setup +19.6 ps, hold +9.0 ps | checks of 019 | f632f86 |
-| Sustained throughput | 2.0 vectors a cycle | | 2.00 | 2.00 | workload run of 019 | f632f86 |
-| Latency, ingress to egress | at most 48 cycles | | 42 cycles | 42 cycles | workload run of 019 | f632f86 |
-| Issue decision | one cycle | | met, +191.0 ps | met, +187.2 ps | checks of 019 | f632f86 |
-| Partition utilization | 56% | 56.02% | | | checks of 019 | f632f86 |
-| Channel between stages | at most 10 um | | 8.04 um | 8.04 um | checks of 019 | f632f86 |
-| SLVT share | at most 35% | 7.73% | 1.40% | 1.98% | checks of 019 | f632f86 |
-| Static drop at the chip's feed | stage 1%, top 2% | 0.40% | 1.60% | 1.60% | 019 | f632f86 |
-| Static drop, levels added | at most 3% a rail | | 1.96% | 1.97% | checks of 019 | f632f86 |
-| Clock skew (project's script), registers moved on purpose aside, worst corner | at most 45 ps | 18.7 ps | 42.3 ps | 28.0 ps | layouts of 019 | f632f86 |
-| Registers clocked early or late on purpose (project's script), group means at SS | within 47 ps of the mean | | -23.1 to +21.8 ps | -29.6 to +24.5 ps | layouts of 019 | f632f86 |
-| Port skew (sign-off's) | 5% of the period, 47.15 ps | 9.4 ps | 34.2 ps | 34.4 ps | 019 | f632f86 |
-| Die area | locked goals 19,150 and 135,050 um2; release goals 18,630, 129,950 and 116,810 um2 | 18,628.0 um2 | 129,948.0 um2 | 116,801.5 um2 | 019 | f632f86 |
-| Outline | plan 620 x 205 um; strip at most nine tenths high | 109.512 x 170.100 um | 624.240 x 208.170 um | 624.240 x 187.110 um | 019 | f632f86 |
-| Strip pins and partitions | as the base revision's | | | pass: 1,106 pins, 4 stage places, 11 layout inputs | checks of 019 | f632f86 |
-| Strip logic and pin order | frozen against the base revision | | | 0 changes | 019 | f632f86 |
-| Hold buffers | at most 5% of placed cells | 4.7% | 16.4% (open) | 15.3% (open) | 019 | f632f86 |
-| Inverters after flops | at most one for four flops | one for 5.2 | one for 4.4 | one for 4.4 | 019 | f632f86 |
-| Cells, synthesized | 24,000 a stage, about 14,000 top | 26,436 (over) | 22,747 (over) | 22,747 (over) | 019 | f632f86 |
-| Cells, four stages and the top | about 110,000 placed | | 128,218 logic, 164,959 placed (over) | 128,218 logic, 165,326 placed (over) | 019 | f632f86 |
-| Power, workload's steady window | reported | 75.7 mW (stage's own workload) | 355.7 mW | 357.3 mW | 019 | f632f86 |
-| Line and branch coverage | at least 90% | 100% / 100% | 99.27% / 99.28% | 99.27% / 99.28% | 019 | f632f86 |
-| Mutants caught | sign-off's bar | 30 of 30, control 19 of 20 (stage's own testbench) | 30 of 30, control 20 of 20 | as base | 019 | f632f86 |
-| Scan chains flushed | every chain | 4 | 16 core and 1 ring | 16 core and 1 ring | checks of 019 | f632f86 |
+| Clock, `core_clk` | 943 ps at SS | setup +26.1 ps | +64.7 ps | +58.9 ps | 019, 020 | f632f86 |
+| Hold | met at FF | +9.0 ps | +10.5 ps | +9.3 ps | 019, 020 | f632f86 |
+| Flat timing, both netlists, both modes | met at SS and FF | | setup +19.1 ps, hold +0.5 ps | setup +19.6 ps, hold +9.0 ps | checks of 019, 020 | f632f86 |
+| Sustained throughput | 2.0 vectors a cycle | | 2.00 | 2.00 | workload runs of 019, 020 | f632f86 |
+| Latency, ingress to egress | at most 48 cycles | | 42 cycles | 42 cycles | workload runs of 019, 020 | f632f86 |
+| Issue decision | one cycle | | met, +191.0 ps | met, +187.2 ps | checks of 019, 020 | f632f86 |
+| Partition utilization | 56% | 56.02% | | | checks of 019, 020 | f632f86 |
+| Channel between stages | at most 10 um | | 8.04 um | 8.04 um | checks of 019, 020 | f632f86 |
+| SLVT share | at most 35% | 7.73% | 1.40% | 1.98% | checks of 019, 020 | f632f86 |
+| Static drop at the chip's feed | stage 1%, top 2% | 0.40% | 1.60% | 1.60% | 019, 020 | f632f86 |
+| Static drop, levels added | at most 3% a rail | | 1.96% | 1.97% | checks of 019, 020 | f632f86 |
+| Clock skew (project's script), registers moved on purpose aside, worst corner | at most 45 ps | 18.7 ps | 42.3 ps | 28.0 ps | layouts of 019, 020 | f632f86 |
+| Registers clocked early or late on purpose (project's script), group means at SS | within 47 ps of the mean | | -23.1 to +21.8 ps | -29.6 to +24.5 ps | layouts of 019, 020 | f632f86 |
+| Port skew (sign-off's) | 5% of the period, 47.15 ps | 9.4 ps | 34.2 ps | 34.4 ps | 019, 020 | f632f86 |
+| Die area | locked goals 19,150 and 135,050 um2; release goals 18,630, 129,950 and 116,810 um2 | 18,628.0 um2 | 129,948.0 um2 | 116,801.5 um2 | 019, 020 | f632f86 |
+| Outline | plan 620 x 205 um; strip at most nine tenths high | 109.512 x 170.100 um | 624.240 x 208.170 um | 624.240 x 187.110 um | 019, 020 | f632f86 |
+| Strip pins and partitions | as the base revision's | | | pass: 1,106 pins, 4 stage places, 11 layout inputs | checks of 019, 020 | f632f86 |
+| Strip logic and pin order | frozen against the base revision | | | 0 changes | 019, 020 | f632f86 |
+| Hold buffers | at most 5% of placed cells | 4.7% | 16.4% (open) | 15.3% (open) | 019, 020 | f632f86 |
+| Inverters after flops | at most one for four flops | one for 5.2 | one for 4.4 | one for 4.4 | 019, 020 | f632f86 |
+| Cells, synthesized | 24,000 a stage, about 14,000 top | 26,436 (over) | 22,747 (over) | 22,747 (over) | 019, 020 | f632f86 |
+| Cells, four stages and the top | about 110,000 placed | | 128,218 logic, 164,959 placed (over) | 128,218 logic, 165,326 placed (over) | 019, 020 | f632f86 |
+| Power, workload's steady window | reported | 75.7 mW (stage's own workload) | 355.7 mW | 357.3 mW | 019, 020 | f632f86 |
+| Line and branch coverage | at least 90% | 100% / 100% | 99.27% / 99.28% | 99.27% / 99.28% | 019, 020 | f632f86 |
+| Mutants caught | sign-off's bar | 30 of 30, control 19 of 20 (stage's own testbench) | 30 of 30, control 20 of 20 | as base | 019, 020 | f632f86 |
+| Scan chains flushed | every chain | 4 | 16 core and 1 ring | 16 core and 1 ring | checks of 019, 020 | f632f86 |
 | Hand-off timing in plain OpenSTA | equal to sign-off's | | equal, func SS setup +64.7 ps, FF hold +10.5 ps | equal, func SS setup +58.9 ps, FF hold +9.3 ps | handoff-timing of 020 | f632f86 |
 | RTL against the frozen RTL | proved equal | proved, one job | proved by its changed units | as base | 018 | 913963a |
 
