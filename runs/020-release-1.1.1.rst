@@ -81,6 +81,17 @@ Against release 1.1, the figures that moved: the stage's setup slack (+16.2 to +
 to +58.9 ps), hold (+10.5 to +9.3 ps), flat setup (+3.5 to +19.6 ps), cells (34,504 to 34,110) and hold buffers
 (5,438 to 5,221). Power moved by less than 1 mW at every level.
 
+Make on the later commit
+------------------------
+
+The commits after f632f86 changed make rules (the ECO patch's copy of the RTL, the spare-cell check behind its
+switch, the reset crossing bench and the ring model's new cases) and the layout scripts (the spare-cell step,
+off). One ``make SIGNOFF_FLAGS=--release`` on a clean clone of e7196c5, with ``build/`` a link to an empty folder
+and an empty HOME, gave SIGNOFF PASS for ``mau_stage`` (29), ``mau_top-base`` (30) and ``mau_top-strip`` (31),
+passed every project check on both revisions and ended with ``MAKE EXIT 0 after 3505 s``. Its three final DEFs
+are byte for byte the release run's. The commit after it adds only ``signoff/pending`` and documents; no whole
+sign-off run has read that file, and ``signoff run --only lock`` passes with it.
+
 Not run
 -------
 

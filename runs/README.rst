@@ -529,6 +529,14 @@ cause and the fix.
      - n/a
      - 0
      - 624.2 x 187.1 um, 34,110 cells, 5,884 um2
+   * - make on e7196c5, stage, top base and top strip (020)
+     - GDS, sign-off ``--release``; make exit 0
+     - +26.1, +64.7, +58.9
+     - 0
+     - +9.0, +10.5, +9.3
+     - n/a
+     - 0
+     - the release run's layouts, byte for byte
    * - spare cells trial, stage (022)
      - GDS, sign-off ``--only`` logic, placement and timing items
      - +27.1

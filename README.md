@@ -35,7 +35,8 @@ is in [runs/README.rst](runs/README.rst). The routed stage is drawn in
 
 Commits after f632f86 hold documents of this release and the work toward release 1.2 (records 021 and 022),
 which changes neither `rtl/` nor the release's layouts: the spare-cell step is off, and the reset crossing fix
-is a patch that make applies to a copy of the RTL.
+is a patch that make applies to a copy of the RTL. One `make SIGNOFF_FLAGS=--release` on a clean clone of e7196c5
+also gave SIGNOFF PASS at every level and revision and exit 0, on the same layouts (record 020).
 
 Nothing is open in sign-off. `signoff/pending` lists the project's own targets that release 1.1.1 misses, with
 their figures: the top's hold buffers against 5% of its cells, and the top's setup slack against release 1.0's
