@@ -151,7 +151,8 @@ check-bench-figures:
 # SPARE CELLS
 # Spares by kind and level, their share of the placed cells, and the farthest logic cell from a full cluster, on
 # the final layouts. The cluster is the one that the layout settings of both levels give (SPARE_CLUSTER), and
-# checks runs this only when the layouts are made with SPARE_CELLS=1.
+# checks runs this whenever the layouts are made with spares (SPARE_CELLS=1, the default from release 1.2).
+SPARE_CELLS ?= 1
 SPARE_CLUSTER ?= INVx1:2 BUFx2:1 BUFx4:1 NAND2x1:2 NOR2x1:2 AND2x2:1 AOI21x1:1 OAI21x1:1 AO22x1:1 XOR2x2:1 SDFHx1:2
 SPARE_DISTANCE_UM ?= 30
 

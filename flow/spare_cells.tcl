@@ -3,9 +3,9 @@
 # and before the scan chains are stitched, so that the spare flops join the chains. One cluster
 # stands in each tile of a grid of about SPARE_PITCH over the core that holds rows, and
 # SPARE_UNIT_CLUSTERS more beside each unit that SPARE_UNITS names by a pattern on its cells'
-# names. Every cluster is placed legal and FIXED. Gates and tie cells are dont_touch. The flops
-# are left free, because the clock tree builder stops on a dont_touch sink, and repair passes
-# them by since their D is tied. SPARE_TABLE, when set, gives the clusters of an earlier
+# names. Every cell of a cluster is placed legal and FIRM, so no placer moves it. Gates and tie
+# cells are dont_touch. The flops are not, because the clock tree builder stops on a dont_touch
+# sink, and repair passes them by since their D is tied. SPARE_TABLE, when set, gives the clusters of an earlier
 # revision, which are made again with the same names, clocks and tiles.
 
 set block [ord::get_db_block]

@@ -20,7 +20,7 @@ start = "build/mau_top/layout/results/asap7/mau_top/base/6_final.def"
 keep = ["logic", "pin_order"]
 reason = "the strip revision cedes the north tenth of the die and keeps the base revision's logic, pins and stage places"
 
-# A die at most nine tenths of the base revision's height, at the outline of release 1.1
+# A die at most nine tenths of the base revision's height, at the outline of release 1.2
 [[goal]]
 figure = "die_area_um2"
-max = 116810
+max = 118130

@@ -56,11 +56,11 @@ export POST_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/report_placed.tcl
 
 # SPARE CELLS
-# Off until a release takes them. When on, the chain hook first places clusters of spares, one
+# On from release 1.2. The chain hook first places clusters of spares, one
 # in each tile of about SPARE_PITCH um and SPARE_UNIT_CLUSTERS more beside each unit whose cells
 # match a pattern of SPARE_UNITS (the lane control of each lane, the table sweep and each lane's
 # state unit), and the floorplan sizes the core with them.
-export SPARE_CELLS         ?= 0
+export SPARE_CELLS         ?= 1
 export SPARE_CELL_SUFFIX    = _ASAP7_75t_R
 export SPARE_CLUSTER        = INVx1:2 BUFx2:1 BUFx4:1 NAND2x1:2 NOR2x1:2 AND2x2:1 AOI21x1:1 OAI21x1:1 \
                               AO22x1:1 XOR2x2:1 SDFHx1:2

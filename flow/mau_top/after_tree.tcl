@@ -91,5 +91,6 @@ if { $delayed > 0 } {
 }
 
 source [file join [file dirname [info script]] early_capture.tcl]
+source [file join [file dirname [info script]] .. spare_clock_attach.tcl]
 source [file join [file dirname [info script]] scan_reorder.tcl]
 source [file join [file dirname [info script]] .. repair_after_tree.tcl]

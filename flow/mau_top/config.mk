@@ -67,12 +67,12 @@ export SKIP_REPORT_METRICS    = 1
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/report_placed.tcl
 
 # SPARE CELLS
-# Off until a release takes them. When on, the chain hook first places clusters of spares, one
+# On from release 1.2. The chain hook first places clusters of spares, one
 # in each tile of about SPARE_PITCH um and SPARE_UNIT_CLUSTERS more beside each unit whose cells
 # match a pattern of SPARE_UNITS (the ring node, the command unit and each reset synchronizer).
 # The strip revision makes the base revision's clusters again, by name, so that both revisions
 # keep one netlist and one scan order.
-export SPARE_CELLS         ?= 0
+export SPARE_CELLS         ?= 1
 export SPARE_CELL_SUFFIX    = _ASAP7_75t_R
 export SPARE_CLUSTER        = INVx1:2 BUFx2:1 BUFx4:1 NAND2x1:2 NOR2x1:2 AND2x2:1 AOI21x1:1 OAI21x1:1 \
                               AO22x1:1 XOR2x2:1 SDFHx1:2
@@ -85,6 +85,7 @@ export SPARE_TABLE         ?= $(if $(filter strip,$(FLOW_VARIANT)),$(WORK_HOME)/
 # A tree of BUFx12f with its skew bounded. The stages' clock pins carry their own insertion delay
 # in their timing views, which the builder takes into the balance. Timing is repaired behind the
 # tree once the constraints are read again.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/spare_clock_detach.tcl
 export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -max_skew 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LEVEL_DIR)/after_tree.tcl
