@@ -901,7 +901,7 @@ of their own beside them.
      - Inputs low
    * - ``SDFHx1``
      - 2
-     - D low, ``SE`` on ``scan_en``, clock on the root of the nearby flops' clock, in a scan chain
+     - D low, ``SE`` on ``scan_en``, clock of the nearby flops, in a scan chain
    * - ``TIEHIx1``, ``TIELOx1``
      - 1 each
      - Drive the cluster's high and low inputs
@@ -912,11 +912,22 @@ and the kit has no scan flop with a reset pin, so a spare register with reset is
 cluster's ``AND2x2``. A flop without scan would fail the scan check, which holds every flop to a scan flop.
 
 Each spare flop is stitched into a chain like any other flop, so a fix that takes one changes only its ``D``
-net and the loads of its ``QN``, and the chain order and polarity stay as they are. Its clock comes from the
-tree's root net of the domain that most of the twelve nearest flops belong to, or of the unit's own flops for
-a unit's cluster (``ring_clk`` at the ring node and the ring reset synchronizer), so the tree balances it with
-the rest. A register that needs a gated clock moves its clock pin onto a gate's output, which is a metal
-change too.
+net and the loads of its ``QN``, and the chain order and polarity stay as they are. Its clock is that of the
+domain that most of the twelve nearest flops belong to, or of the unit's own flops for a unit's cluster
+(``ring_clk`` at the ring node and the ring reset synchronizer), taken from the root, so the tree builder
+balances it with the rest and it is always free running. A register that needs a gated clock moves its clock
+pin onto a gate's output, which is a metal change too.
+
+Clusters in the top's north band stand where few other flops do, and the builder reaches them with small
+leaves of their own, some of which come early. In the trial layouts, two such leaves of three and five
+registers at the north band over the third stage came first and took the base revision's tree to 45.3 ps at
+the slow corner (run record 022). The top's step behind the tree that delayed a register alone on a leaf now
+takes every leaf of at most six registers (``SMALL_LEAF_REGISTERS``) and delays it by a buffer where that
+brings it nearer the mean at the fast corner.
+
+Spare flops that join the tree only after it is built were tried too (run record 023). The top's
+free-running leaves are few, so a spare flop's clock ran up to 120 um and broke sign-off's clock slew limit,
+and leaves behind gates would have given it a gated clock.
 
 Placement
 ---------
@@ -926,7 +937,7 @@ about ``SPARE_PITCH``, and every tile that holds rows gets one cluster in the mi
 where the cells that repair and the tree add later can stand too. Each unit that ``SPARE_UNITS`` names by a
 pattern on its cells' names gets ``SPARE_UNIT_CLUSTERS`` more, at the mean places of as many groups of its
 cells. The cells of a cluster take the free sites nearest its place, clear of taps, macros and their halos,
-and are fixed there, so legalization, repair and the tree move around them.
+and are held there (``FIRM``), so legalization, repair and the tree move around them.
 
 Gates, tie cells and tie nets are ``dont_touch``, so repair neither sizes, buffers nor removes them. The
 flops are left free, because the tree builder stops on a ``dont_touch`` sink. Repair has no reason to touch
@@ -964,8 +975,12 @@ grid and every unit cluster. Spares are placed as they are, so they are not grow
 The rule that verification holds each level to: every logic cell lies within 30 um of a full cluster, as the
 straight distance from its origin to the mean origin of the cluster's cells, and spares are 1.5% to 3% of the
 placed cells. ``make check-spare-cells`` measures both on the final layouts. The switch ``SPARE_CELLS`` in
-each level's layout settings is off until a release takes the spares, and the trial layouts are described in
-run record 022.
+each level's layout settings is on from release 1.2. The trial layouts are described in run record 022 and
+the release layouts in run record 023.
+
+The spares raise no finding in sign-off's logic items (no constant output, unread input or undriven net,
+since their outputs are open and their inputs tied), so no ``[[allow]]`` entry names them. Sign-off fails an
+entry that matches no finding, which a trial with ``constant_output`` on ``spare_*`` showed (run record 023).
 
 Model checking
 ==============

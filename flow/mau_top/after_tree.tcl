@@ -1,15 +1,18 @@
 # BEHIND THE TREE
-# Registers left alone on a leaf are delayed, the scan order is made again by the tree's leaves,
+# Registers on small leaves are delayed, the scan order is made again by the tree's leaves,
 # then timing is repaired.
 
-# REGISTERS ALONE ON A LEAF
-# The tree builder leaves a register that stands apart, such as a stage's reset register beside
-# its stage, alone on a leaf buffer, which often reaches it 10 ps or more before the other
-# registers and took the top's skew over its limit. Such a register gets a buffer in front of its
-# clock pin, but only where that brings it nearer its clock's mean arrival at the fast corner. A
-# lone register on a deep branch comes late instead, and in release 1.1's strip revision the
-# buffer put one 29 ps after the mean and the tree 47 ps wide at the slow corner.
-# Macros alone on a leaf keep it, since their own insertion delay is balanced by the builder.
+# REGISTERS ON SMALL LEAVES
+# The tree builder leaves a few registers that stand apart, such as a stage's reset register
+# beside its stage, on a leaf buffer of their own, which often reaches them 10 ps or more before
+# the other registers and took the top's skew over its limit. With the spare clusters in the
+# north band, two such leaves of three and five registers came first, and the base revision's
+# tree spread 45.3 ps at the slow corner. A leaf of at most SMALL_LEAF_REGISTERS registers gets a
+# buffer in front of them, but only where that brings them nearer their clock's mean arrival at
+# the fast corner. A small leaf on a deep branch comes late instead, and in release 1.1's strip
+# revision the buffer put a lone register 29 ps after the mean and the tree 47 ps wide at the
+# slow corner. Macros alone on a leaf keep it, since the builder balances their own insertion
+# delay.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
@@ -18,13 +21,22 @@ estimate_parasitics -placement
 proc lone_arrival { pin } {
   with_output_to_variable text { report_arrival -scene fast -digits 3 $pin }
   if { ![regexp {\(([a-z_]+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late] } {
-    error "lone registers: no rising clock arrival at [get_full_name $pin]"
+    error "small leaves: no rising clock arrival at [get_full_name $pin]"
   }
   return [list $clock [expr { ($early + $late) / 2.0 }]]
 }
 
+proc leaf_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    lassign [lone_arrival $pin] clock arrival
+    set sum [expr { $sum + $arrival }]
+  }
+  return [list $clock [expr { $sum / [llength $pins] }]]
+}
+
 set block [ord::get_db_block]
-set lone_pins {}
+set small_leaves {}
 foreach net [$block getNets] {
   if { ![string match clknet_leaf_* [$net getName]] } {
     continue
@@ -35,62 +47,69 @@ foreach net [$block getNets] {
       lappend loads $iterm
     }
   }
-  if { [llength $loads] != 1 } {
+  if { [llength $loads] == 0 || [llength $loads] > $::env(SMALL_LEAF_REGISTERS) } {
     continue
   }
-  set load [lindex $loads 0]
-  set inst [$load getInst]
-  if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
-    continue
+  set pins {}
+  foreach load $loads {
+    set inst [$load getInst]
+    if { ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+      set pins {}
+      break
+    }
+    lappend pins [get_pins [get_full_name [get_cells [$inst getName]]]/[[$load getMTerm] getName]]
   }
-  lappend lone_pins [list [get_pins [get_full_name [get_cells [$inst getName]]]/[[$load getMTerm] getName]] $load]
+  if { [llength $pins] > 0 } {
+    lappend small_leaves [list $net $pins $loads]
+  }
 }
 
 set means [dict create]
 set delayed 0
 set kept 0
-foreach entry $lone_pins {
-  lassign $entry pin load
-  lassign [lone_arrival $pin] clock before
+foreach entry $small_leaves {
+  lassign $entry old_net pins loads
+  lassign [leaf_arrival $pins] clock before
   if { ![dict exists $means $clock] } {
     dict set means $clock [mean_clock_arrival $clock fast]
   }
   set mean [dict get $means $clock]
-  set old_net [$load getNet]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+  set first [get_full_name [lindex $pins 0]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins \
     -buffer_name clock_delay_$delayed -net_name clock_delay_net_$delayed
   estimate_parasitics -placement
-  set after [lindex [lone_arrival $pin] 1]
+  set after [lindex [leaf_arrival $pins] 1]
   if { abs($after - $mean) < abs($before - $mean) } {
-    puts [format "Lone register: %s delayed, %.1f to %.1f ps, %s mean %.1f ps" \
-      [get_full_name $pin] $before $after $clock $mean]
+    puts [format "Small leaf: %d registers with %s delayed, %.1f to %.1f ps, %s mean %.1f ps" \
+      [llength $pins] $first $before $after $clock $mean]
     incr delayed
     continue
   }
 
-  # The buffer goes again, and the pin returns to its leaf.
-  set buffer_net [$load getNet]
+  # The buffer goes again, and the pins return to their leaf.
+  set buffer_net [[lindex $loads 0] getNet]
   foreach iterm [$buffer_net getITerms] {
     if { [$iterm isOutputSignal] } {
       set buffer [$iterm getInst]
     }
   }
-  $load disconnect
-  $load connect $old_net
+  foreach load $loads {
+    $load disconnect
+    $load connect $old_net
+  }
   [$buffer findITerm A] disconnect
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $buffer_net
   estimate_parasitics -placement
-  puts [format "Lone register: %s kept on its leaf at %.1f ps, %s mean %.1f ps (%.1f ps with a buffer)" \
-    [get_full_name $pin] $before $clock $mean $after]
+  puts [format "Small leaf: %d registers with %s kept at %.1f ps, %s mean %.1f ps (%.1f ps with a buffer)" \
+    [llength $pins] $first $before $clock $mean $after]
   incr kept
 }
-puts "Clock tree: $delayed registers alone on a leaf delayed by a buffer, $kept kept on their leaf"
+puts "Clock tree: $delayed small leaves delayed by a buffer, $kept kept as they are"
 if { $delayed > 0 } {
   detailed_placement
 }
 
 source [file join [file dirname [info script]] early_capture.tcl]
-source [file join [file dirname [info script]] .. spare_clock_attach.tcl]
 source [file join [file dirname [info script]] scan_reorder.tcl]
 source [file join [file dirname [info script]] .. repair_after_tree.tcl]

@@ -85,10 +85,11 @@ export SPARE_TABLE         ?= $(if $(filter strip,$(FLOW_VARIANT)),$(WORK_HOME)/
 # A tree of BUFx12f with its skew bounded. The stages' clock pins carry their own insertion delay
 # in their timing views, which the builder takes into the balance. Timing is repaired behind the
 # tree once the constraints are read again.
-export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/spare_clock_detach.tcl
 export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -max_skew 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LEVEL_DIR)/after_tree.tcl
+# A leaf of at most this many registers gets a delay buffer where that brings it nearer the mean.
+export SMALL_LEAF_REGISTERS   = 6
 # The front end's ingress registers take their clock up to EARLY_CAPTURE_PS before the mean
 # arrival at the fast corner, and none of them more than EARLY_CAPTURE_SLOW_PS before it at the
 # slow corner, where the tree spreads 1.6 to 1.8 times as wide. The egress data registers take
