@@ -29,7 +29,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(TOP_STAGE_VIEWS)
 	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
 	$(call layout_orfs,eco,do-6_report do-gds) > $(call layout_work,eco)/eco-$(TOP_VARIANT)-final.log 2>&1 \
 	  || { tail -20 $(call layout_work,eco)/eco-$(TOP_VARIANT)-final.log; exit 1; }
-	for view in odb def v spef gds; do test -f $(ECO_RESULTS)/6_final.$$view || exit 1; done
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	for view in odb def v spef sdc gds; do test -f $(ECO_RESULTS)/6_final.$$view || exit 1; done
 
 $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_final.gds: LAYOUT_THREADS = $(ECO_LAYOUT_THREADS)
 
