@@ -561,6 +561,22 @@ cause and the fix.
      - n/a
      - not run
      - 627.7 x 188.2 um, 34,759 cells (731 spares), 5,961 um2
+   * - R28 metal-only ECO on release 1.2, top base (023), crossings 8 of 9 with the common reset entry
+     - GDS, sign-off ``--only`` logic, frozen, routing and timing items
+     - +68.1
+     - 0
+     - +7.1
+     - n/a
+     - 0 (router)
+     - 7 spares used, no cell added, moved or resized
+   * - R28 metal-only ECO on release 1.2, top strip (023), crossings 8 of 9 with the common reset entry
+     - GDS, sign-off ``--only`` logic, frozen, routing and timing items
+     - +56.1
+     - 0
+     - +10.1
+     - n/a
+     - 0 (router)
+     - 7 spares used, no cell added, moved or resized
 
 Records 005 (RTL freeze), 006 (mutation survivors), 007 (project checks on bad inputs), 015 (hold buffers,
 inverters and power of release 1.0.1 by kind), 018 (release RTL against the frozen RTL) and 021 (reset crossing
