@@ -236,6 +236,19 @@ closer. The port budgets count from a reference register near the mean clock arr
 (the flow's extraction) and sign-off takes ``u_issue.u_front_end.u_hash0.vector_partial[187]`` instead, so every
 port path starts later. The trial layouts showed the same, 1.9 ps in the base revision.
 
+The project's scan flush and four-state reset check also ran on sign-off's final netlist of each ECO, with the
+stage's routed netlist (``make check-scan-top`` and ``make check-reset-x-netlist`` with ``TOP_FINAL_NETLIST`` and
+``STAGE_FINAL_NETLIST`` given, the chain files from ``make top-scan-chains`` on release 1.2's layouts):
+
+.. code-block:: text
+
+   base:  SCAN FLUSH PASS 17 chains, 2985 scan output bits checked    (33905 scan flops)
+          X CHECK PASS 397 core cycles, 16 vectors out, 3 ring words
+   strip: SCAN FLUSH PASS 17 chains, 2985 scan output bits checked
+          X CHECK PASS 397 core cycles, 16 vectors out, 3 ring words
+
+The new register keeps its place in the ring chain, so the chain tables of release 1.2 hold for the ECO.
+
 Runtime
 -------
 
@@ -255,6 +268,8 @@ Open
   instead, ``crossings`` passed 8 of 8 on the base revision's ECO.
 * ``ring_reset_command`` is held inverted in a spare flop named ``spare_23_SDFHx1_0`` (base) or
   ``spare_22_SDFHx1_0`` (strip). Sign-off's equivalence and crossing checks take it by its output net.
-* Not run on the ECO layouts: DRC, LVS, gate-level simulation, power and IR drop, clocks, the scan flush, the
-  project's checks and a whole sign-off. ``make signoff`` does not yet build the ECO.
+* Not run on the ECO layouts: DRC, LVS, gate-level simulation, power and IR drop, clocks, the project's other
+  checks and a whole sign-off. ``make signoff`` does not yet build the ECO.
+* The top-level testbench and the reset crossing testbench ran on the patched RTL (record 021), not on the
+  ECO's netlist.
 * The hand-off views (LEF, Liberty) of the ECO variants are not written.
