@@ -268,7 +268,8 @@ Open
   instead, ``crossings`` passed 8 of 8 on the base revision's ECO.
 * ``ring_reset_command`` is held inverted in a spare flop named ``spare_23_SDFHx1_0`` (base) or
   ``spare_22_SDFHx1_0`` (strip). Sign-off's equivalence and crossing checks take it by its output net.
-* Not run on the ECO layouts: DRC, LVS, gate-level simulation, power and IR drop, clocks, the project's other
+* Sign-off's ``drc`` was started on the base revision's ECO and stopped after 20 minutes, with 48 of its 265
+  windows done, so it gave no verdict. Not run on the ECO layouts: LVS, gate-level simulation, power and IR drop, clocks, the project's other
   checks and a whole sign-off. ``make signoff`` does not yet build the ECO.
 * The top-level testbench and the reset crossing testbench ran on the patched RTL (record 021), not on the
   ECO's netlist.
