@@ -561,7 +561,7 @@ cause and the fix.
      - n/a
      - not run
      - 627.7 x 188.2 um, 34,759 cells (731 spares), 5,961 um2
-   * - R28 metal-only ECO on release 1.2, top base (023), crossings 8 of 9 with the common reset entry
+   * - R28 metal-only ECO on release 1.2, top base (024), crossings 8 of 9 with the common reset entry
      - GDS, sign-off ``--only`` logic, frozen, routing and timing items
      - +68.1
      - 0
@@ -569,7 +569,7 @@ cause and the fix.
      - n/a
      - 0 (router)
      - 7 spares used, no cell added, moved or resized
-   * - R28 metal-only ECO on release 1.2, top strip (023), crossings 8 of 9 with the common reset entry
+   * - R28 metal-only ECO on release 1.2, top strip (024), crossings 8 of 9 with the common reset entry
      - GDS, sign-off ``--only`` logic, frozen, routing and timing items
      - +56.1
      - 0
