@@ -6,6 +6,7 @@
 # build/ with its inputs in in/.
 
 EQCHECK ?= eqcheck
+EQ_THREADS ?= 8
 EQ_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_CELL_LIBS := $(foreach flavour,LVT RVT SLVT,$(addprefix $(EQ_LIB_DIR)/asap7sc7p5t_, \
   AO_$(flavour)_SS_nldm_211120.lib.gz INVBUF_$(flavour)_SS_nldm_220122.lib.gz OA_$(flavour)_SS_nldm_211120.lib.gz \
@@ -30,7 +31,8 @@ define eq_run
 grep -E '^(x|undriven|full_case|parallel_case) ' $(@D)/in/ref.findings \
   && echo dont_care > $(@D)/golden_x || echo free > $(@D)/golden_x
 sed -e "s|@TOP@|$(1)|" -e "s|@CLOCKS@|$(call quoted_list,$(2))|" -e "s|@GOLDEN_X@|$$(cat $(@D)/golden_x)|" \
-  -e "s|@LIBERTY@|$(call quoted_list,$(EQ_CELL_LIBS) $(3))|" tools/eqcheck.yaml > $(@D)/job.yaml
+  -e "s|@LIBERTY@|$(call quoted_list,$(EQ_CELL_LIBS) $(3))|" -e "s|^threads: .*|threads: $(EQ_THREADS)|" \
+  tools/eqcheck.yaml > $(@D)/job.yaml
 printf '%s\n' $(4) >> $(@D)/job.yaml
 cd $$(realpath $(@D)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
   grep -h 'Verdict' eqcheck.log | cut -c1-400; exit $$status
