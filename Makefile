@@ -37,6 +37,7 @@ include $(wildcard tools/eqcheck.mk tools/equivalence.mk)
 include tools/layout.mk
 -include tools/layout_top.mk
 include eco/eco.mk
+include tools/eco_synth.mk
 -include tools/sim.mk
 -include model/model.mk
 
