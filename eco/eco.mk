@@ -6,7 +6,7 @@ ECO_BUILD := build/eco
 ECO_PATCHES := eco/r28.patch
 ECO_RTL := $(ECO_BUILD)/rtl
 
-eco-rtl: $(ECO_BUILD)/rtl.done
+eco-rtl: $(ECO_BUILD)/rtl.done $(ECO_BUILD)/design.json
 
 $(ECO_BUILD)/rtl.done: $(wildcard rtl/*.sv) $(ECO_PATCHES) eco/eco.mk
 	rm -rf $(ECO_RTL) $@
@@ -16,5 +16,12 @@ $(ECO_BUILD)/rtl.done: $(wildcard rtl/*.sv) $(ECO_PATCHES) eco/eco.mk
 	  patch --forward --batch --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_BUILD) < $$patch || exit 1; \
 	done
 	touch $@
+
+# The design's description for the ECO's sign-off, the same as design.json with the RTL files taken from the copy.
+$(ECO_BUILD)/design.json: design.json eco/eco.mk
+	mkdir -p $(@D)
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["files"] = [sys.argv[2] + name[3:] if name.startswith("rtl/") else name for name in design["files"]]; \
+	  print(json.dumps(design, indent=2))' design.json $(ECO_RTL) > $@
 
 .PHONY: eco-rtl
