@@ -69,11 +69,6 @@ scheme = "synchroniser"
 from = ["u_command_unit.completion_request*", "u_ring_node.completion_acknowledge*"]
 reason = "completion request and its acknowledge, four-phase levels that hold until the other side answers"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_reset_command", "ring_reset"]
-reason = "each domain's registered reset copy, seen by the other to refuse frames and to clear the crossing flags"
-
 # Data held under a request and copied in the first cycle that the synchronized request is seen.
 [[crossing]]
 scheme = "qualified"

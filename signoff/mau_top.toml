@@ -11,6 +11,14 @@ synth = "build/mau_top/synth/mau_top.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# RESET COPIES
+# Each domain's registered reset, into a two-flop synchronizer of the other domain. The ECO gives the command
+# unit a copy of its own, so each configuration lists its registers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset_command", "ring_reset"]
+reason = "each domain's registered reset copy, seen by the other to refuse frames and to clear the crossing flags"
+
 # OUTLINE OF RELEASE 1.1: 624.240 x 208.170 um, inside the locked goal
 [[goal]]
 figure = "die_area_um2"

@@ -11,6 +11,14 @@ synth = "build/mau_top/synth/mau_top.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# RESET COPIES
+# Each domain's registered reset, into a two-flop synchronizer of the other domain. The ECO gives the command
+# unit a copy of its own, so each configuration lists its registers.
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset_command", "ring_reset"]
+reason = "each domain's registered reset copy, seen by the other to refuse frames and to clear the crossing flags"
+
 # LATE CHANGE AGAINST THE BASE REVISION
 # The strip revision is the base revision's netlist laid out again in a die that ends at the base revision's
 # north tenth. The logic and the order of the pins along each edge stay those of the base revision's routed
