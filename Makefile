@@ -203,6 +203,42 @@ check-revisions:
 
 .PHONY: check-revisions
 
+# ECO MASKS
+# A metal-only ECO may change M1 to M9 and V1 to V9 of release 1.2's routed top, and no other layer. Each
+# revision's ECO GDS is compared with its start layer by layer, flat, with the layers named by the kit's
+# KLayout files. The GDS writer puts the DEF's regions on 31/0, a number that no kit file names, so the
+# check is given that name. The cases are written from MASK_CASE_GDS: the same layout streamed out again
+# must pass, one with an inverter moved by a site must fail, and one with a box on an unnamed layer must stop.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+MASK_BUILD := $(CHECKS_BUILD)/masks
+MASK_THREADS ?= 4
+MASK_LAYERS := --layer-properties $(KIT_DIR)/KLayout/asap7.lyp --technology $(KIT_DIR)/KLayout/asap7.lyt \
+  --annotation 31/0=REGIONS --threads $(MASK_THREADS)
+mask_gds = $(call layout_work,top)/results/asap7/mau_top/$(1)/6_final.gds
+MASK_CASE_GDS ?= $(call mask_gds,base)
+
+check-eco-masks-base check-eco-masks-strip: check-eco-masks-%:
+	$(KLAYOUT_PYTHON) scripts/gds_layers.py compare $(MASK_LAYERS) \
+	  --before $(call mask_gds,$*) --after $(call mask_gds,$*_eco)
+
+check-eco-masks: check-eco-masks-base check-eco-masks-strip
+
+check-eco-masks-cases:
+	mkdir -p $(MASK_BUILD)
+	for case in restreamed moved-cell unnamed-layer; do \
+	  $(KLAYOUT_PYTHON) scripts/gds_layers.py case $$case --input $(MASK_CASE_GDS) --output $(MASK_BUILD)/$$case.gds \
+	    || exit 1; \
+	done
+	status=0; for pair in restreamed:0 moved-cell:1 unnamed-layer:2; do \
+	  case=$${pair%%:*}; $(KLAYOUT_PYTHON) scripts/gds_layers.py compare $(MASK_LAYERS) --before $(MASK_CASE_GDS) \
+	    --after $(MASK_BUILD)/$$case.gds > $(MASK_BUILD)/$$case.log 2>&1; result=$$?; \
+	  grep -h '^GDS LAYERS' $(MASK_BUILD)/$$case.log; \
+	  if [ $$result = $${pair##*:} ]; then echo "CASE $$case exit $$result as expected"; \
+	  else echo "CASE $$case exit $$result, expected $${pair##*:}"; status=1; fi; \
+	done; exit $$status
+
+.PHONY: check-eco-masks check-eco-masks-base check-eco-masks-strip check-eco-masks-cases
+
 # FLOORPLAN OF THE PLACED STAGE
 floorplan-check: $(STAGE_PLACED_DEF)
 	CHECK_LEVEL=mau_stage CHECK_DEF=$(STAGE_PLACED_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl \
