@@ -2,10 +2,14 @@
 # Both revisions of the top, each with the stage, gathered from the layouts and their sign-off exports into
 # build/handoff/REVISION. Sign-off's run of each level must have read the layouts that are there now: its netlist
 # and parasitics are handed off. The constraints are written out plain, so that they read without the sign-off
-# procedures that the mode files source.
+# procedures that the mode files source. The ECO of release 1.2.1 is handed off as revisions of its own
+# (base_eco, strip_eco), signed off in build/signoff/mau_top-base-eco and mau_top-strip-eco, with the ECO's
+# change list beside the views. Their views and chain file come from make top-views top-scan-chains with
+# TOP_VARIANT=base_eco or strip_eco.
 HANDOFF_BUILD := build/handoff
 HANDOFF_WORK := $(HANDOFF_BUILD)/work
 HANDOFF_REVISIONS := base strip
+HANDOFF_ECO_REVISIONS := base_eco strip_eco
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNER_SPEF := slow:SS typical:TT fast:FF
@@ -13,6 +17,7 @@ HANDOFF_KIT_LEF = $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 handoff_results = $(call layout_work,top)/results/asap7/mau_top/$(1)
 handoff_views = $(LAYOUT_BUILD)/mau_top/views$(if $(filter-out base,$(1)),-$(1))
 handoff_chains = $(LAYOUT_BUILD)/mau_top/scan_chains$(if $(filter-out base,$(1)),-$(1)).tsv
+handoff_signoff = build/signoff/mau_top-$(subst _,-,$(1))
 handoff_commit = $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo ' (working tree dirty)')
 
 # PLAIN CONSTRAINTS
@@ -52,16 +57,16 @@ handoff-stage-sdc:
 # in a scratch copy where it is not. The pin files come from the routed DEFs, checked against the flow's own.
 define handoff_revision
 handoff-$(1)-sdc: export LEVEL = mau_top
-handoff-$(1)-sdc: export NETLIST = build/signoff/mau_top-$(1)/layout/final.v
-handoff-$(1)-sdc: export HANDOFF_PARASITICS = build/signoff/mau_top-$(1)/parasitics
+handoff-$(1)-sdc: export NETLIST = $(call handoff_signoff,$(1))/layout/final.v
+handoff-$(1)-sdc: export HANDOFF_PARASITICS = $(call handoff_signoff,$(1))/parasitics
 handoff-$(1)-sdc: export HANDOFF_SDC_DIR = $(HANDOFF_WORK)/$(1)/sdc
 handoff-$(1)-sdc: export STAGE_LEF = $(STAGE_VIEWS)/mau_stage.lef
 handoff-$(1)-sdc:
-	$(PYTHON) scripts/handoff_manifest.py inputs --report build/signoff/mau_top-$(1)/report.json \
+	$(PYTHON) scripts/handoff_manifest.py inputs --report $(call handoff_signoff,$(1))/report.json \
 	  --same $(call handoff_results,$(1))/6_final.gds $(call handoff_views,$(1))/mau_top.gds \
 	  --same $(call handoff_results,$(1))/6_final.v $(call handoff_views,$(1))/mau_top.v
 	export COMMIT="$$(handoff_commit)" \
-	  LAYOUT_NAME="$(patsubst $(CURDIR)/%,%,$(call handoff_results,$(1)))/6_final.def, signed off in build/signoff/mau_top-$(1)"; \
+	  LAYOUT_NAME="$(patsubst $(CURDIR)/%,%,$(call handoff_results,$(1)))/6_final.def, signed off in $(call handoff_signoff,$(1))"; \
 	  $$(handoff_sdc)
 
 handoff-$(1): handoff-stage-sdc handoff-$(1)-sdc
@@ -85,36 +90,41 @@ handoff-$(1): handoff-stage-sdc handoff-$(1)-sdc
 	  cp mau_stage.lef mau_stage_slow.lib mau_stage_typical.lib mau_stage_fast.lib mau_stage_scan_chains.tsv \
 	  $(CURDIR)/$(HANDOFF_BUILD)/$(1)/
 	cp $(call handoff_chains,$(1)) $(HANDOFF_BUILD)/$(1)/mau_top_scan_chains.tsv
-	cp build/signoff/mau_top-$(1)/layout/final.v $(HANDOFF_BUILD)/$(1)/mau_top.v
+	cp $(call handoff_signoff,$(1))/layout/final.v $(HANDOFF_BUILD)/$(1)/mau_top.v
 	cp $(STAGE_SIGNOFF)/layout/final.v $(HANDOFF_BUILD)/$(1)/mau_stage.v
 	for pair in $(HANDOFF_CORNER_SPEF); do corner=$$$${pair%%:*}; spef=$$$${pair##*:}.spef; \
-	  cp build/signoff/mau_top-$(1)/parasitics/$$$$spef $(HANDOFF_BUILD)/$(1)/mau_top_$$$$corner.spef && \
+	  cp $(call handoff_signoff,$(1))/parasitics/$$$$spef $(HANDOFF_BUILD)/$(1)/mau_top_$$$$corner.spef && \
 	  cp $(STAGE_SIGNOFF)/parasitics/$$$$spef $(HANDOFF_BUILD)/$(1)/mau_stage_$$$$corner.spef || exit 1; \
 	done
 	cp $(HANDOFF_WORK)/$(1)/sdc/*.sdc $(HANDOFF_WORK)/mau_stage/*.sdc $(HANDOFF_BUILD)/$(1)/
+	$(if $(filter %_eco,$(1)),cp $(call handoff_results,$(1))/eco_changes.tsv $(HANDOFF_BUILD)/$(1)/)
 
 	$(PYTHON) scripts/handoff_manifest.py manifest $(HANDOFF_BUILD)/$(1)
 	ls -l $(HANDOFF_BUILD)/$(1)
 
 .PHONY: handoff-$(1) handoff-$(1)-sdc
 endef
-$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
+$(foreach revision,$(HANDOFF_REVISIONS) $(HANDOFF_ECO_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
+handoff-eco: $(addprefix handoff-,$(HANDOFF_ECO_REVISIONS))
+
 # Each step runs its own sessions side by side, so make runs the steps one at a time even under -j.
-.NOTPARALLEL: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
+.NOTPARALLEL: handoff handoff-eco $(addprefix handoff-,$(HANDOFF_REVISIONS) $(HANDOFF_ECO_REVISIONS))
 
 # PLAIN TIMING SESSION
 # The top of each revision in OpenSTA from its hand-off folder alone and the kit's Liberty, each mode at the
 # slow and fast corners, beside sign-off's figures for the same revision.
+HANDOFF_TIMING_REVISIONS ?= $(HANDOFF_REVISIONS)
+
 handoff-timing:
-	for revision in $(HANDOFF_REVISIONS); do for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
+	for revision in $(HANDOFF_TIMING_REVISIONS); do for mode in $(HANDOFF_MODES); do for corner in slow fast; do \
 	  echo $$revision $$mode $$corner; done; done; done \
 	| xargs -P $(HANDOFF_THREADS) -L 1 bash -c 'mkdir -p $(HANDOFF_WORK)/timing/$$0 && \
 	  HANDOFF_DIR=$(HANDOFF_BUILD)/$$0 MODE=$$1 CORNER=$$2 WORK_DIR=$(HANDOFF_WORK)/timing/$$0 \
-	  SIGNOFF_REPORT=build/signoff/mau_top-$$0/report.json sta -no_splash -exit scripts/handoff_timing.tcl \
+	  SIGNOFF_REPORT=build/signoff/mau_top-$${0//_/-}/report.json sta -no_splash -exit scripts/handoff_timing.tcl \
 	  > $(HANDOFF_WORK)/timing/$$0/$$1.$$2.log 2>&1; status=$$?; \
 	  grep "^HANDOFF TIMING" $(HANDOFF_WORK)/timing/$$0/$$1.$$2.log | sed "s/^/$$0 /"; exit $$status'
 
-.PHONY: handoff handoff-stage-sdc handoff-timing
+.PHONY: handoff handoff-eco handoff-stage-sdc handoff-timing
