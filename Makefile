@@ -291,6 +291,30 @@ signoff-strip:
 	$(MAKE) --no-print-directory -k TOP_VARIANT=strip checks || touch build/signoff-strip.failed
 	@test ! -f build/signoff-strip.failed
 
+# ECO SIGN-OFF
+# Release 1.2.1's metal-only ECO of a revision, on the routed revision that signoff or signoff-strip left: the
+# ECO's netlist and its proof against the patched RTL, the ECO layout, the ECO's own sign-off configuration,
+# then the routed netlist's proof against the ECO's netlist and the mask check against the start.
+define eco_signoff
+signoff-$(1)-eco:
+	@mkdir -p build && rm -f build/signoff-$(1)-eco.failed
+	$$(MAKE) --no-print-directory eco-rtl equivalence-eco-synth || touch build/signoff-$(1)-eco.failed
+	$$(MAKE) --no-print-directory TOP_VARIANT=$(1) eco-layout || touch build/signoff-$(1)-eco.failed
+	$$(SIGNOFF) run signoff/$(2).toml $$(SIGNOFF_FLAGS) --out build/signoff/mau_top-$(1)-eco \
+	  || touch build/signoff-$(1)-eco.failed
+	$$(MAKE) --no-print-directory -k equivalence-eco-layout-$(1) check-eco-masks-$(1) \
+	  || touch build/signoff-$(1)-eco.failed
+	@test ! -f build/signoff-$(1)-eco.failed
+
+.PHONY: signoff-$(1)-eco
+endef
+$(eval $(call eco_signoff,base,mau_top_eco))
+$(eval $(call eco_signoff,strip,mau_top_strip_eco))
+
+signoff-eco: signoff-base-eco signoff-strip-eco
+
+.PHONY: signoff-eco
+
 # CONTINUOUS INTEGRATION
 # The function of both levels and the top's RTL from unknown registers, the stage through global placement with
 # its flow check and its netlist proved against the RTL, the constraints of both levels, and the placed stage held

@@ -220,6 +220,13 @@ release run of record 020, and 7 minutes (421 s) on commit e7122af.
 | `make checks` | The project's own checks on the signed-off layouts, with `check-feed` (the committed feed points against the layout of the revision that `TOP_VARIANT` names) and `polarity-proof` |
 | `make handoff` | Each revision's hand-off views with plain constraints by mode and corner and a manifest, under `build/handoff` |
 | `make handoff-timing` | The top of each revision timed in plain OpenSTA on its hand-off views |
+| `make eco-rtl eco-synth` | The ECO's patched RTL copy and its design description under `build/eco`, and the top synthesized from that copy |
+| `make equivalence-eco-synth` | The ECO's netlist proved equal to the patched RTL |
+| `make equivalence-eco-layout` | Each ECO revision's routed netlist proved equal to the ECO's netlist (`-base` or `-strip` for one) |
+| `make check-eco-masks` | Each ECO revision's GDS against its start, layer by layer: only M1 to M9 and V1 to V9 may change (`-base` or `-strip` for one) |
+| `make check-eco-masks-cases` | The mask check on a copy of the base revision streamed out again (must pass), with a moved inverter (must fail) and with an unnamed layer (must stop) |
+| `make signoff-eco` | The ECO of both revisions on the routed revisions that `make` left: the ECO's netlist and proofs, its layout, its own sign-off configuration and the mask check (`signoff-base-eco` or `signoff-strip-eco` for one) |
+| `make handoff-eco` | The hand-off of each ECO revision, as `make handoff`, with the ECO's change list |
 | `make worst-paths` | The worst setup and hold paths of each signed-off level |
 | `make pictures` | The routed stage's picture in `doc/images` |
 
