@@ -564,7 +564,7 @@ cause and the fix.
 
 Records 005 (RTL freeze), 006 (mutation survivors), 007 (project checks on bad inputs), 015 (hold buffers,
 inverters and power of release 1.0.1 by kind), 018 (release RTL against the frozen RTL) and 021 (reset crossing
-fix as an RTL patch) decided no layout; the trial layouts of record 022 have spare cells, which no release has;
+fix as an RTL patch) decided no layout, nor did 024 (the ECO's sign-off, proofs and mask comparison); the trial layouts of record 022 have spare cells, which no release has;
 record 016 also holds the layouts that tried each idea, with their hold buffers.
 ``signoff-excerpts.rst`` holds the verdict lines of the last whole sign-off of each level and the project
 checks' summary lines, and ``signoff.csv`` the figures that sign-off recorded.
