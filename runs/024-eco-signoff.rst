@@ -13,10 +13,56 @@ sign-off has three parts of its own:
 * a mask comparison of each ECO GDS with its start (``make check-eco-masks``), which fails when any layer
   below M1, or outside the metal stack, has changed
 
-Release 1.2's layouts were not ready, so every run below is on the trial layouts of record 022 (spare cells
-on) and on the ECO layouts that the layout rules of commit c5217db wrote from them into ``base_eco`` and
-``strip_eco``. The figures are those of the trial, not of the release. The scripts, configurations and make rules are
-those of commit 21f5436.
+The checks were written on the trial layouts of record 022 (spare cells on) and on the ECO layouts that the
+layout rules of commit c5217db wrote from them. Release 1.2's routed revisions then came, and the ECO layouts
+of record 023 made on them (``6_final.def`` sha256 ``cc290db1...`` in ``base_eco`` and ``25cb3602...`` in
+``strip_eco``). The section below gives the runs on those. The later sections give the runs on the trial
+layouts, the failing cases among them. The scripts, configurations and make rules are those of commit 21f5436.
+
+Release 1.2's ECO layouts
+-------------------------
+
+Each run read the ECO layout of record 023 and release 1.2's routed revision as its start:
+
+=================================================  ==================  ==================
+Run                                                Base                Strip
+=================================================  ==================  ==================
+``make check-eco-masks-base``, ``-strip``          PASS, 6 min 33 s    PASS, 5 min 15 s
+``signoff run`` with the six items below           PASS, 60 s          PASS, 57 s
+``make equivalence-eco-layout-base``, ``-strip``   INCONCLUSIVE, 95 s  INCONCLUSIVE, 103 s
+=================================================  ==================  ==================
+
+The sign-off runs were ``signoff run signoff/mau_top_eco.toml --only
+lock,design,size,structure,crossings,frozen --out build/so_rel12_base`` and the same for the strip
+configuration.
+
+Sign-off passed each of its six items in both revisions (lock 2 of 2, design 14 of 14, size 2 of 2, structure
+6 of 6, crossings 8 of 8, frozen 4 of 4). The frozen check counts no cell added, removed, resized or moved, and
+28 nets rerouted in the base revision and 26 in the strip revision. The masks that changed, in polygons of the
+merged XOR (no label changed):
+
+==============  ============  ============
+Layer           Base          Strip
+==============  ============  ============
+M2              117           91
+V1              65            49
+V2              173           142
+M3              124           104
+V3              80            82
+M4              50            57
+V4              29            38
+M5              21            27
+V5              12            17
+M6              6             11
+V6              same          6
+M7              same          3
+==============  ============  ============
+
+M1, every layer below it and the cell boundaries, regions and die area are the same in both revisions. Release
+1.2's GDS holds the same 45 layers as the trial's, 31/0 among them.
+
+The proofs of the routed netlists against the ECO's netlist ended without an answer (exit 2), as on the trial
+layouts below, so they count as failed.
 
 Crossing entries
 ----------------
@@ -110,8 +156,8 @@ Read by hand, that cone is the same function in both netlists. The golden ORs ``
 the spare flop ``spare_23_SDFHx1_0``, whose inverted output drives the synchronizer. The proof is still open,
 and an undecided proof counts as a failure. The two jobs with the reset named are not in the make rule.
 
-Sign-off items on the ECO layouts
----------------------------------
+Sign-off items on the trial ECO layouts
+---------------------------------------
 
 ``signoff run signoff/mau_top_eco.toml --only lock,design,size,structure,crossings,frozen --out build/so_eco_base``
 took 1 minute 16 s, and the same run of ``signoff/mau_top_strip_eco.toml`` into ``build/so_eco_strip`` 1 minute
@@ -129,8 +175,8 @@ took 1 minute 16 s, and the same run of ``signoff/mau_top_strip_eco.toml`` into 
 The frozen check counts no cell added, removed, resized or moved in either revision, and 26 nets rerouted in
 the base revision and 27 in the strip revision.
 
-Masks
------
+Masks on the trial layouts
+--------------------------
 
 ``make check-eco-masks-base`` and ``check-eco-masks-strip`` compare all 45 layers of the two GDS, flat, in
 tiles of 50 um on four threads. Polygons count the merged XOR, labels the text that is in one file only:
@@ -182,9 +228,9 @@ substrate's labels. It also changed M1 and its pin labels, which alone would hav
 Open
 ----
 
-* Everything here ran on the trial layouts. The runs must be repeated on release 1.2's routed revisions and
-  the ECO made on them.
-* The routed netlist's proof against the ECO's netlist is inconclusive on both trial ECO layouts.
+* The cases and the proof attempts ran on the trial layouts only.
+* The routed netlist's proof against the ECO's netlist is inconclusive on both revisions, on the release's
+  ECO layouts and on the trial's. Sign-off's own equiv item, which makes the same comparison, was not run.
 * Sign-off's bench, equiv, rtl, timing, routing, power, IR, DRC and LVS items were not run on the ECO
   layouts. ``runs/signoff.csv`` has no rows for the ECO configurations yet, so their record check needs a
   ``--record`` run.

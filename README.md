@@ -160,9 +160,10 @@ Open, and known weaknesses:
   times the ring clock and both ports low together at power-up, and the locked top testbench passes on the
   patched copy with up to 4.6% more cycles. No ECO on the routed layouts exists yet.
   The ECO's own sign-off configurations, the synthesis of the patched copy with its proof, the proof of each
-  routed ECO netlist and the mask comparison are in place (`make signoff-eco`, record 024). On trial ECO
-  layouts made from the spare-cell trials, every layer outside the metal stack stayed the same and sign-off's
-  frozen, crossing and structure items passed, but the routed netlist's proof ended without an answer.
+  routed ECO netlist and the mask comparison are in place (`make signoff-eco`, record 024). On the ECO layouts
+  of both release 1.2 revisions (record 023), every layer outside the metal stack stayed the same and
+  sign-off's frozen, crossing and structure items passed, but the routed netlists' proofs ended without an
+  answer, and the ECO's timing, routing, DRC and LVS items have not been run.
 * **Spare cells.** The clusters of spare cells for release 1.2 are planned (specification, section Spare cells)
   and built by a layout step that is off in release 1.1.1 (`SPARE_CELLS`, record 022). Trial layouts with it on
   placed about 2% spares at each level with every logic cell within 30 um of a full cluster, but the base
