@@ -159,6 +159,11 @@ Open, and known weaknesses:
   reset orders fails on the frozen RTL and passes on the patched copy. It needs a core clock faster than four
   times the ring clock and both ports low together at power-up, and the locked top testbench passes on the
   patched copy with up to 4.6% more cycles. No ECO on the routed layouts exists yet.
+  The ECO's own sign-off configurations, the synthesis of the patched copy with its proof, the proof of each
+  routed ECO netlist and the mask comparison are in place (`make signoff-eco`, record 025). On the ECO layouts
+  of both release 1.2 revisions (record 023), every layer outside the metal stack stayed the same and
+  sign-off's frozen, crossing and structure items passed, but the routed netlists' proofs ended without an
+  answer, and the ECO's timing, routing, DRC and LVS items have not been run.
 * **Spare cells.** The clusters of spare cells for release 1.2 are planned (specification, section Spare cells)
   and built by a layout step that is off in release 1.1.1 (`SPARE_CELLS`, record 022). Trial layouts with it on
   placed about 2% spares at each level with every logic cell within 30 um of a full cluster, but the base
@@ -220,6 +225,13 @@ release run of record 020, and 7 minutes (421 s) on commit e7122af.
 | `make checks` | The project's own checks on the signed-off layouts, with `check-feed` (the committed feed points against the layout of the revision that `TOP_VARIANT` names) and `polarity-proof` |
 | `make handoff` | Each revision's hand-off views with plain constraints by mode and corner and a manifest, under `build/handoff` |
 | `make handoff-timing` | The top of each revision timed in plain OpenSTA on its hand-off views |
+| `make eco-rtl eco-synth` | The ECO's patched RTL copy and its design description under `build/eco`, and the top synthesized from that copy |
+| `make equivalence-eco-synth` | The ECO's netlist proved equal to the patched RTL |
+| `make equivalence-eco-layout` | Each ECO revision's routed netlist proved equal to the ECO's netlist (`-base` or `-strip` for one) |
+| `make check-eco-masks` | Each ECO revision's GDS against its start, layer by layer: only M1 to M9 and V1 to V9 may change (`-base` or `-strip` for one) |
+| `make check-eco-masks-cases` | The mask check on a copy of the base revision streamed out again (must pass), with a moved inverter (must fail) and with an unnamed layer (must stop) |
+| `make signoff-eco` | The ECO of both revisions on the routed revisions that `make` left: the ECO's netlist and proofs, its layout, its own sign-off configuration and the mask check (`signoff-base-eco` or `signoff-strip-eco` for one) |
+| `make handoff-eco` | The hand-off of each ECO revision, as `make handoff`, with the ECO's change list |
 | `make worst-paths` | The worst setup and hold paths of each signed-off level |
 | `make pictures` | The routed stage's picture in `doc/images` |
 
