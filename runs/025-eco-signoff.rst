@@ -30,6 +30,7 @@ Run                                                Base                Strip
 ``make check-eco-masks-base``, ``-strip``          PASS, 6 min 33 s    PASS, 5 min 15 s
 ``signoff run`` with the six items below           PASS, 60 s          PASS, 57 s
 ``make equivalence-eco-layout-base``, ``-strip``   INCONCLUSIVE, 95 s  INCONCLUSIVE, 103 s
+the same in two jobs (below)                       PASS, 18 s          PASS, 18 s
 =================================================  ==================  ==================
 
 The sign-off runs were ``signoff run signoff/mau_top_eco.toml --only
@@ -62,7 +63,88 @@ M1, every layer below it and the cell boundaries, regions and die area are the s
 1.2's GDS holds the same 45 layers as the trial's, 31/0 among them.
 
 The proofs of the routed netlists against the ECO's netlist ended without an answer (exit 2), as on the trial
-layouts below, so they count as failed.
+layouts below, so they counted as failed. In two jobs they pass (below).
+
+Routed netlists proved in two jobs
+----------------------------------
+
+The single job of the routed netlist against the ECO's netlist pairs registers by name. Four ECO registers
+have none: ``ring_reset_command`` is the spare flop ``spare_23_SDFHx1_0`` in the base revision
+(``spare_22_SDFHx1_0`` in the strip revision), and synthesis of the patched RTL gave ``command_acknowledge``,
+``command_request`` and ``outstanding`` other kind suffixes (``command_acknowledge$_DFFE_PP_`` against the
+layout's ``$_SDFFE_PP0P_``). The layout also keeps ``outstanding_stale``, which now reads only itself and feeds
+the scan chain, and 85 unused spare flops. Renaming the four in a copy was not enough: the job with free
+registers still ended without an answer (exit 2, 93 s). A job with the registers paired one to one then found
+the real obstacle::
+
+   diagnosis: suspect: spare_23_SDFHx1_0 (SDFHx1_ASAP7_75t_R) net at its data, may have to be the complement
+     of the golden's _3359_
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+The spare flop takes a NOR2 and drives the synchronizer from QN, so it holds the complement of the golden's
+register, which takes an OR2. Once it keeps its own name, the checker pairs it by behaviour and inverts it.
+The proof now takes two jobs for each revision:
+
+* ``pairs``: the ECO's netlist against a copy of the routed netlist, register by register, with the spare
+  flop of the change list (``eco_changes.tsv``) free to hold the complement. The three registers with another
+  kind suffix take the golden's name. Candidate registers with no partner leave the copy and their outputs are
+  tied low.
+* ``cut``: that copy against the routed netlist, with free registers, as in the former job. It proves that
+  the registers taken out change no output.
+
+The first proves the copy equal from any two states that agree on the pairs. The second proves that each
+power-up of the routed netlist acts as one of the copy. Together they make the claim of the former job. The
+pass also needs the ``pairs`` report to list exactly the spare flops of the change list as renamed and inverted.
+
+Runs on commit 639a368, ``EQ_THREADS=4``, with the release's ECO layouts of record 023 and ``make eco-synth``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 14 14
+
+   * - Run
+     - Verdict
+     - Pairs job
+     - Whole rule
+   * - ``make equivalence-eco-layout-base``
+     - EQUIVALENT, both jobs
+     - 15.4 s
+     - 18 s
+   * - ``make equivalence-eco-layout-strip``
+     - EQUIVALENT, both jobs
+     - 15.2 s
+     - 18 s
+   * - ``make equivalence-eco-layout-cases``
+     - INCONCLUSIVE (exit 2), the expected failure
+     - 96 s
+     - 1 min 39 s
+   * - release 1.2 base netlist, unpatched
+     - pairs INCONCLUSIVE (exit 2), cut NOT-EQUIVALENT (exit 1)
+     - 149 s
+     - 3 min 36 s
+
+Each job paired 9,475 registers with none left over, renamed and inverted only ``ring_reset_command`` and
+covered 22,687 compare points, and the checker accepted each certificate. The ``cut`` jobs took 1.2 s and
+1.3 s.
+
+The failing case swaps the A1 and B pins of ``spare_24_OAI21x1_0``, the acknowledge's hold term, in a copy of
+the base netlist. The checker then finds no pairing for the spare flop (17 points differ) and ends without an
+answer, which fails the proof. It gives no trace for it. The unpatched release 1.2 base netlist was run by hand
+with the base change list (``ECO_FINAL_NETLIST_base``, ``ECO_CHANGES_base`` and ``ECO_EQCHECK`` on the command
+line). Its pairs job named 22 points of the ring node that differ. Its cut job found that the ``outstanding_stale``
+taken out of the copy changes the outputs, since release 1.2 still reads it.
+
+What the proof lets off:
+
+* ``scan_en`` is held low, so scan shift is not compared, as before.
+* Glitches on clocks and resets are not looked for (the control rule is off), and clock crossings are not
+  covered.
+* A paired register may hold its partner's complement from power-up on. The count check holds that to the
+  change list's spare flops.
+* The ``cut`` job lets the routed netlist power up in any state and the copy in whatever state serves, as the
+  former job did.
+* The pairing rests on ``eco_changes.tsv``. A change list that names the wrong spare makes the proof fail, not
+  pass.
 
 Crossing entries
 ----------------
@@ -229,8 +311,8 @@ Open
 ----
 
 * The cases and the proof attempts ran on the trial layouts only.
-* The routed netlist's proof against the ECO's netlist is inconclusive on both revisions, on the release's
-  ECO layouts and on the trial's. Sign-off's own equiv item, which makes the same comparison, was not run.
+* The routed netlists' proofs pass on the release's ECO layouts in two jobs (above). They were not run again
+  on the trial layouts. Sign-off's own equiv item, which makes the same comparison, was not run.
 * Sign-off's bench, equiv, rtl, timing, routing, power, IR, DRC and LVS items were not run on the ECO
   layouts. ``runs/signoff.csv`` has no rows for the ECO configurations yet, so their record check needs a
   ``--record`` run.

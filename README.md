@@ -162,8 +162,9 @@ Open, and known weaknesses:
   The ECO's own sign-off configurations, the synthesis of the patched copy with its proof, the proof of each
   routed ECO netlist and the mask comparison are in place (`make signoff-eco`, record 025). On the ECO layouts
   of both release 1.2 revisions (record 023), every layer outside the metal stack stayed the same and
-  sign-off's frozen, crossing and structure items passed, but the routed netlists' proofs ended without an
-  answer, and the ECO's timing, routing, DRC and LVS items have not been run.
+  sign-off's frozen, crossing and structure items passed, and the routed netlists' proofs pass in two jobs
+  each, with the spare flop of `ring_reset_command` paired by behaviour (record 025). The ECO's timing,
+  routing, DRC and LVS items have not been run.
 * **Spare cells.** The clusters of spare cells for release 1.2 are planned (specification, section Spare cells)
   and built by a layout step that is off in release 1.1.1 (`SPARE_CELLS`, record 022). Trial layouts with it on
   placed about 2% spares at each level with every logic cell within 30 um of a full cluster, but the base
