@@ -75,13 +75,8 @@ have none: ``ring_reset_command`` is the spare flop ``spare_23_SDFHx1_0`` in the
 layout's ``$_SDFFE_PP0P_``). The layout also keeps ``outstanding_stale``, which now reads only itself and feeds
 the scan chain, and 85 unused spare flops. Renaming the four in a copy was not enough: the job with free
 registers still ended without an answer (exit 2, 93 s). A job with the registers paired one to one then found
-the real obstacle::
-
-   diagnosis: suspect: spare_23_SDFHx1_0 (SDFHx1_ASAP7_75t_R) net at its data, may have to be the complement
-     of the golden's _3359_
-   Verdict: NOT-EQUIVALENT (exit 1)
-
-The spare flop takes a NOR2 and drives the synchronizer from QN, so it holds the complement of the golden's
+the real obstacle. It ended NOT-EQUIVALENT (exit 1) at the data of ``spare_23_SDFHx1_0``, and named that flop's
+data as the complement of the golden's. The spare flop takes a NOR2 and drives the synchronizer from QN, so it holds the complement of the golden's
 register, which takes an OR2. Once it keeps its own name, the checker pairs it by behaviour and inverts it.
 The proof now takes two jobs for each revision:
 
@@ -130,8 +125,8 @@ covered 22,687 compare points, and the checker accepted each certificate. The ``
 The failing case swaps the A1 and B pins of ``spare_24_OAI21x1_0``, the acknowledge's hold term, in a copy of
 the base netlist. The checker then finds no pairing for the spare flop (17 points differ) and ends without an
 answer, which fails the proof. It gives no trace for it. The unpatched release 1.2 base netlist was run by hand
-with the base change list (``ECO_FINAL_NETLIST_base``, ``ECO_CHANGES_base`` and ``ECO_EQCHECK`` on the command
-line). Its pairs job named 22 points of the ring node that differ. Its cut job found that the ``outstanding_stale``
+with the base change list (``ECO_FINAL_NETLIST_base`` and ``ECO_CHANGES_base`` on the command line, into a
+build folder of its own). Its pairs job named 22 points of the ring node that differ. Its cut job found that the ``outstanding_stale``
 taken out of the copy changes the outputs, since release 1.2 still reads it.
 
 What the proof lets off:
