@@ -122,9 +122,15 @@ include handoff.mk
 
 .PHONY: handoff handoff-timing
 
-checks: check-flat-timing check-utilization check-channels check-vt-share check-ir check-issue-timing \
+CHECKS_LAYOUT := check-flat-timing check-utilization check-channels check-vt-share check-ir check-issue-timing \
   check-bench-figures check-scan-stage check-scan-top check-reset-x-rtl check-reset-x-netlist check-feed polarity-proof \
-  $(if $(filter strip,$(TOP_VARIANT)),check-revisions) $(if $(filter 1,$(SPARE_CELLS)),check-spare-cells)
+  $(if $(filter strip,$(TOP_VARIANT)),check-revisions)
+
+checks: $(CHECKS_LAYOUT) $(if $(filter 1,$(SPARE_CELLS)),check-spare-cells)
+
+# The same checks on an ECO revision, from its own sign-off run. The spare cell check is left out, since an ECO
+# uses up the spares of some clusters. The chain table and supply feed are the revision's, which the ECO keeps.
+checks-eco-layout: $(CHECKS_LAYOUT)
 
 # Cell models for the netlist simulations, from the kit's Liberty.
 $(CHECK_CELL_MODELS): scripts/cell_models.py
@@ -265,7 +271,7 @@ check-flow: $(STAGE_PLACED_DEF)
 	grep -h -E '^(MISS|FLOW CHECK)' $(CHECKS_BUILD)/flow/*.log; \
 	exit $$status
 
-.PHONY: checks check-utilization check-channels check-vt-share check-ir check-bench-figures check-spare-cells check-flow
+.PHONY: checks checks-eco-layout check-utilization check-channels check-vt-share check-ir check-bench-figures check-spare-cells check-flow
 
 # SIGN-OFF
 # Both levels to GDS with their hand-off views and clock measurements, the stage's sign-off first since the
@@ -305,6 +311,8 @@ signoff-$(1)-eco:
 	$$(SIGNOFF) run signoff/$(2).toml $$(SIGNOFF_FLAGS) --out build/signoff/mau_top-$(1)-eco \
 	  || touch build/signoff-$(1)-eco.failed
 	$$(MAKE) --no-print-directory -k equivalence-eco-layout-$(1) check-eco-masks-$(1) \
+	  || touch build/signoff-$(1)-eco.failed
+	$$(MAKE) --no-print-directory -k TOP_VARIANT=$(1) TOP_SIGNOFF=build/signoff/mau_top-$(1)-eco checks-eco-layout \
 	  || touch build/signoff-$(1)-eco.failed
 	@test ! -f build/signoff-$(1)-eco.failed
 

@@ -5,7 +5,7 @@ Kalisz-MAU design review
 The plan was read against the requirements by reviewers who had no part in writing it. They worked concrete
 cases through it and recomputed its budgets, and each row below is a fault shown by a failing case. Rows R1
 to R13 come from that review. R14 to R19 come from a second reading of the plan, R20 to R26 from a reading
-of the specification with its RTL interfaces, R27 from simulation of the RTL, R28 from the Murphi models, R29 to R32 from a reading of the signed-off layouts against the chip's supply and its hand-off, R33 to R39 from the measurements and layouts of release 1.1's area and power recovery (run records 015 to 017), and R40 and R41 from the clock trees of release 1.1.1 (run record 019). Every fix named here is
+of the specification with its RTL interfaces, R27 from simulation of the RTL, R28 from the Murphi models, R29 to R32 from a reading of the signed-off layouts against the chip's supply and its hand-off, R33 to R39 from the measurements and layouts of release 1.1's area and power recovery (run records 015 to 017), R40 and R41 from the clock trees of release 1.1.1 (run record 019), and R42 and R43 from the spare cells of release 1.2 (run records 022 and 023). Every fix named here is
 already in the specification or the interface specification, and every cover named here exists.
 
 .. list-table::
@@ -349,3 +349,18 @@ already in the specification or the interface specification, and every cover nam
      - The register files' gates take their clock one buffer up, within 24 ps before the flops' mean, and the
        stage's setup is repaired to an 8 ps margin, which the bank move alone did not turn into slack.
      - sign-off setup of ``mau_stage`` at SS, runs 019 and 020
+   * - R42
+     - With spare flops as sinks of the top's tree, two leaves of three and five registers in the north band
+       over the third stage, spare flops among them, came 31.7 ps before the mean at the slow corner, and the
+       base revision's tree spread 45.3 ps against the project's 45 ps.
+     - minor
+     - The step behind the top's tree that delayed a lone register takes every leaf of at most six registers,
+       and keeps a buffer where it brings the leaf nearer the mean at the fast corner.
+     - project clock check (``make top-clock``), run 023
+   * - R43
+     - Spare flops taken off the clock before the tree and joined to the nearest free-running leaf behind it
+       ran clock wires up to 116.5 um, since the top has few such leaves and none in the north band, and
+       broke sign-off's clock slew limit at eight of them (69.4 ps against 60 ps at TT).
+     - minor
+     - Spare flops stay sinks of the tree, which buffers them as any other flop (R42 for its spread).
+     - sign-off ``clocks``, run 023

@@ -323,8 +323,8 @@ Clocks and resets
 
 ``core_clk`` (943 ps) and ``ring_clk`` (5 ns) are unrelated and enter on the north edge. In ``shift`` both run
 at 10 ns. The top's tree is balanced against the stages' own insertion delay, so that registers on both sides
-of a channel see the same edge. The insertion delays below come from the routed tops of release 1.1.1's record
-runs, record 019 (``make top-clock``), the base revision first and the strip revision after it. The top's
+of a channel see the same edge. The insertion delays below come from the routed tops of release 1.2's record
+runs, record 023 (``make top-clock``), the base revision first and the strip revision after it. The top's
 registers that the layout clocks early or late on purpose (the ingress skid and stage registers, the egress
 output registers) are left out of the first row; their groups lie within 30 ps of the mean at SS.
 
@@ -337,17 +337,17 @@ output registers) are left out of the first row; their groups lie within 30 ps o
      - TT
      - FF
    * - ``core_clk``, top registers
-     - 414 to 456 ps, 407 to 435 ps
-     - 313 to 347 ps, 312 to 333 ps
-     - 257 to 286 ps, 258 to 276 ps
+     - 430 to 475 ps, 425 to 460 ps
+     - 330 to 363 ps, 323 to 349 ps
+     - 272 to 300 ps, 266 to 287 ps
    * - ``core_clk``, stage registers (pin and inside)
-     - 430 to 441 ps, 428 to 439 ps
-     - 322 to 332 ps, 323 to 333 ps
-     - 262 to 271 ps, 263 to 274 ps
+     - 455 to 471 ps, 444 to 446 ps
+     - 342 to 355 ps, 333 to 336 ps
+     - 279 to 291 ps, 271 to 274 ps
    * - ``ring_clk``
-     - 215 to 230 ps, 209 to 224 ps
-     - 161 to 172 ps, 157 to 167 ps
-     - 130 to 142 ps, 125 to 135 ps
+     - 221 to 236 ps, 187 to 212 ps
+     - 166 to 177 ps, 140 to 159 ps
+     - 134 to 144 ps, 114 to 130 ps
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and synchronized inside. The chip's reset
 sequence must keep the rules under Rules for the chip.

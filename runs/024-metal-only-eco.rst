@@ -11,6 +11,11 @@ The figures below come from ``make eco-layout TOP_VARIANT=base`` and ``TOP_VARIA
 copies of release 1.2's routed top revisions and stage, with 4 threads. A second run of the base revision from the
 same start gave the same final DEF and netlist, byte for byte.
 
+The layouts called release 1.2 in the sections below are the release candidate of commit 818236b, whose top joined
+its spare flops to the clock tree after it was built (record 023). The release's own layouts (commit e33fb53)
+have the same clusters and names, and the ECO was made again on them by ``make eco-layout``; that run is in the
+last section, *On the release layouts*.
+
 Gate-level change
 -----------------
 
@@ -274,3 +279,31 @@ Open
 * The top-level testbench and the reset crossing testbench ran on the patched RTL (record 021), not on the
   ECO's netlist.
 * The hand-off views (LEF, Liberty) of the ECO variants are not written.
+
+On the release layouts
+----------------------
+
+``make eco-layout TOP_VARIANT=base`` and ``TOP_VARIANT=strip`` at commit 95c0571 on the release layouts, 4 threads,
+41 s and about 40 s. The script chose the same kinds in the same clusters as on the candidate:
+
+.. code-block:: text
+
+   spare   spare_23_SDFHx1_0   ring_reset_command (register, holds the complement)     base
+   spare   spare_39_NOR2x1_1   ring_reset_command (next state, inverted)
+   spare   spare_24_AND2x2_0, spare_24_OAI21x1_0, spare_24_AOI21x1_0, spare_24_NAND2x1_0, spare_24_AO22x1_0
+   spare   spare_22_SDFHx1_0, spare_41_NOR2x1_0                                        strip
+   spare   spare_36_AND2x2_0, spare_36_OAI21x1_0, spare_36_AOI21x1_0, spare_36_NAND2x1_1, spare_36_AO22x1_0
+   ECO routing: 25 nets routed again, 0 violations left                                base
+   ECO routing: 26 nets routed again, 0 violations left                                strip
+
+The flow's worst slack was the same before and after the change (base +64.6 ps setup, +10.7 ps hold; strip +49.4
+and +9.7 ps). The whole sign-off of the base ECO with ``--record`` (``signoff/mau_top_eco.toml``, ``-j 4``) gave:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 477 s
+   PASS  equiv        6 of 6 items passed, 561 s
+   SIGNOFF PASS mau_top-base-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +59.5 ps at SS, hold +10.4 ps at FF and 356.05 mW in the workload's window.
+

@@ -19,6 +19,9 @@ of record 023 made on them (``6_final.def`` sha256 ``cc290db1...`` in ``base_eco
 ``strip_eco``). The section below gives the runs on those. The later sections give the runs on the trial
 layouts, the failing cases among them. The scripts, configurations and make rules are those of commit 21f5436.
 
+The ECO layouts named release 1.2's below were made on the release candidate of commit 818236b (record 024
+says how it differs from the release). The runs on the release's own layouts are in records 024 and 023.
+
 Release 1.2's ECO layouts
 -------------------------
 

@@ -561,7 +561,7 @@ cause and the fix.
      - n/a
      - not run
      - 627.7 x 188.2 um, 34,759 cells (731 spares), 5,961 um2
-   * - R28 metal-only ECO on release 1.2, top base (024), crossings 8 of 9 with the common reset entry
+   * - R28 metal-only ECO on the 1.2 candidate of 818236b, top base (024), crossings 8 of 9 with the common reset entry
      - GDS, sign-off ``--only`` logic, frozen, routing and timing items
      - +68.1
      - 0
@@ -569,7 +569,7 @@ cause and the fix.
      - n/a
      - 0 (router)
      - 7 spares used, no cell added, moved or resized
-   * - R28 metal-only ECO on release 1.2, top strip (024), crossings 8 of 9 with the common reset entry
+   * - R28 metal-only ECO on the 1.2 candidate of 818236b, top strip (024), crossings 8 of 9 with the common reset entry
      - GDS, sign-off ``--only`` logic, frozen, routing and timing items
      - +56.1
      - 0
@@ -577,10 +577,50 @@ cause and the fix.
      - n/a
      - 0 (router)
      - 7 spares used, no cell added, moved or resized
+   * - spare flops joined to the tree after it, top base (023, commit 818236b), sign-off FAIL ``clocks`` (slew 69.4 ps at eight spare flops)
+     - GDS, whole sign-off ``--record``
+     - +70.2
+     - 0
+     - +7.1
+     - n/a
+     - 0
+     - 627.7 x 209.3 um, 33,355 cells (731 spares), 5,845 um2
+   * - release 1.2 ``--record``, stage (023)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +27.1
+     - 0
+     - +9.9
+     - n/a
+     - 0
+     - 110.4 x 170.1 um, 33,208 cells (680 spares), 5,317 um2
+   * - release 1.2 ``--record``, top base (023), first run beside the stage's: FAIL ``levels`` only
+     - GDS, whole sign-off, then again alone: SIGNOFF PASS
+     - +60.2
+     - 0
+     - +10.4
+     - n/a
+     - 0
+     - 627.7 x 209.3 um, 36,295 cells (731 spares), 6,098 um2
+   * - release 1.2 ``--record``, top strip (023), first run beside the stage's stopped
+     - GDS, whole sign-off, then again: SIGNOFF PASS
+     - +46.2
+     - 0
+     - +9.4
+     - n/a
+     - 0
+     - 627.7 x 188.2 um, 34,759 cells (731 spares), 5,961 um2
+   * - R28 metal-only ECO on release 1.2, top base (024), ``--record``
+     - GDS, whole sign-off with ``[frozen]``, SIGNOFF PASS; project checks pass
+     - +59.5
+     - 0
+     - +10.4
+     - n/a
+     - 0
+     - 7 spares used, 25 nets routed again, no cell added, moved or resized
 
 Records 005 (RTL freeze), 006 (mutation survivors), 007 (project checks on bad inputs), 015 (hold buffers,
 inverters and power of release 1.0.1 by kind), 018 (release RTL against the frozen RTL) and 021 (reset crossing
-fix as an RTL patch) decided no layout, nor did 025 (the ECO's sign-off, proofs and mask comparison); the trial layouts of record 022 have spare cells, which no release has;
+fix as an RTL patch) decided no layout, nor did 025 (the ECO's sign-off, proofs and mask comparison); the trial layouts of record 022 have the spare cells that release 1.2 turned on (record 023);
 record 016 also holds the layouts that tried each idea, with their hold buffers.
 ``signoff-excerpts.rst`` holds the verdict lines of the last whole sign-off of each level and the project
 checks' summary lines, and ``signoff.csv`` the figures that sign-off recorded.

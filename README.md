@@ -16,33 +16,30 @@ are in [doc/interface.rst](doc/interface.rst), and the chip's view of the block 
 
 ## Status
 
-Release 1.1.1 is commit f632f86 (tag `v1.1.1`). Both levels are routed to GDS and signed off: `signoff run
---record` and `signoff run --release` gave **SIGNOFF PASS** for `mau_stage`, for the top's base revision (`mau_top-base`) and for its strip
-revision (`mau_top-strip`, which cedes the north tenth and has a configuration of its own with a frozen table
-against the base revision and its own die goal), in both modes, and every project check passed on both
-revisions (record 019). The release run (record 020), one `make SIGNOFF_FLAGS=--release` on a clean clone of
-f632f86 with an empty `build/` and an empty HOME, gave SIGNOFF PASS at every level and revision, passed every
-project check and ended with exit 0 after 79 minutes; its final DEFs are byte for byte those of the record runs. Release 1.1.1 closes the two misses of release 1.1 at their causes in the clock trees: the
-strip revision's tree is 28.0 ps wide at the slow corner against the project's 45 ps (release 1.1: 47.2 ps), and
-the stage's setup slack is +26.1 ps against release 1.0's less 10 ps, 18.4 ps (release 1.1: +16.2 ps). The RTL
-of releases 1.1 and 1.1.1 is proved equal to the RTL frozen at commit f53d1cf (record 018). Releases 1.0 (commit
-4d88e1e, record 012), 1.0.1 (commit bc9812a, record 014) and 1.1 (commit 91d3f99, record 017) keep their commits
-and tags; none of them was built again for this release. The table gives the run and commit of each figure. The
-verdict lines and check outputs are in [runs/signoff-excerpts.rst](runs/signoff-excerpts.rst), and the run table
-is in [runs/README.rst](runs/README.rst). The routed stage is drawn in
-[doc/images/mau_stage.png](doc/images/mau_stage.png) and the strip revision in
-[doc/images/mau_top_strip.png](doc/images/mau_top_strip.png).
+Release 1.2 is the commit tagged `v1.2`, the base for tapeout: both levels carry spare cells in their base
+layers (specification, section Spare cells), about 2% of each level's placed cells in clusters, with every
+logic cell within 30 um of a full cluster. Its `--record` runs (record 023) gave **SIGNOFF PASS** for
+`mau_stage`, `mau_top-base` and `mau_top-strip`. The release run, one `make SIGNOFF_FLAGS=--release` on a clean
+clone, follows this commit and goes into record 023. Release 1.1.1 is commit f632f86 (tag `v1.1.1`, records
+019 and 020); releases 1.0 (4d88e1e), 1.0.1 (bc9812a) and 1.1 (91d3f99) keep their commits and tags.
 
-Commits after f632f86 hold documents of this release and the work toward release 1.2 (records 021 and 022),
-which changes neither `rtl/` nor the release's layouts: the spare-cell step is off, and the reset crossing fix
-is a patch that make applies to a copy of the RTL. One `make SIGNOFF_FLAGS=--release` on a clean clone of e7196c5
-also gave SIGNOFF PASS at every level and revision and exit 0, on the same layouts (record 020).
+The targets table below still gives release 1.1.1's figures, with their runs and commit; the release table gives
+release 1.2's sign-off figures beside them. With the spares, the base revision's tree is 44.7 ps wide at the slow
+corner (limit 45 ps), its hold buffers rose to 7,269 (20.0% of its cells, release 1.1.1: 16.4%), and the strip
+revision's setup slack fell to +46.2 ps; record 023 gives the causes.
 
-Nothing is open in sign-off. `signoff/pending` lists the project's own targets that release 1.1.1 misses, with
+Release 1.2.1 is the first late fix, made in metal only on release 1.2's layouts: design review R28, the reset
+crossing between the ring and core domains, as an ECO script on the routed top of each revision
+(`eco/r28_edits.tcl`, records 024 and 025). The base revision's ECO used 7 spare cells, added, moved or removed
+no cell, and its own sign-off configuration with a `[frozen]` table against release 1.2 gave SIGNOFF PASS;
+the mask comparison, the proofs and the project checks are in records 024 and 025.
+
+Nothing is open in sign-off. `signoff/pending` lists the project's own targets that release 1.2 misses, with
 their figures: the top's hold buffers against 5% of its cells, and the top's setup slack against release 1.0's
-less 10 ps.
+less 10 ps. The verdict lines and check outputs are in [runs/signoff-excerpts.rst](runs/signoff-excerpts.rst),
+and the run table is in [runs/README.rst](runs/README.rst).
 
-## Releases 1.0.1, 1.1 and 1.1.1
+## Releases 1.0.1 to 1.2
 
 Cells are the routed layout's without fill, decap and taps; hold buffers and inverters after flops are counted
 by `scripts/cell_census.py` on sign-off's final netlist, and power is sign-off's, in the workload's steady
@@ -55,12 +52,15 @@ sign-off's.
 | `mau_stage` | 1.0.1 | 38,113 | 3,208 (8.4%) | 5,975 for 6,018 flops | 75.4 mW (51.4) | +28.4, +9.2 ps | 014, 015 | bc9812a |
 | `mau_stage` | 1.1 | 32,770 | 1,579 (4.8%) | 1,172 (one for 5.1 flops) | 75.7 mW (51.7) | +16.2, +7.4 ps | 017 | 91d3f99 |
 | `mau_stage` | 1.1.1 | 32,804 | 1,550 (4.7%) | 1,159 (one for 5.2 flops) | 75.7 mW (51.7) | +26.1, +9.0 ps | 019, 020 | f632f86 |
+| `mau_stage` | 1.2 | 33,208 (680 spares) | 1,200 (3.6%) | 1,211 (one for 5.0 flops) | 75.6 mW (51.6) | +27.1, +9.9 ps | 023 | e33fb53 |
 | `mau_top`, base | 1.0.1 | 41,334 | 9,031 (21.8%) | 6,168 for 9,427 flops | 356.2 mW (38.5) | +87.9, +9.5 ps | 014, 015 | bc9812a |
 | `mau_top`, base | 1.1 | 33,136 | 5,059 (15.3%) | 2,142 (one for 4.4 flops) | 354.8 mW (36.0) | +77.2, +3.0 ps | 017 | 91d3f99 |
 | `mau_top`, base | 1.1.1 | 33,743 | 5,548 (16.4%) | 2,142 (one for 4.4 flops) | 355.7 mW (36.8) | +64.7, +10.5 ps | 019, 020 | f632f86 |
+| `mau_top`, base | 1.2 | 36,295 (731 spares) | 7,269 (20.0%) | 2,142 (one for 4.4 flops) | 356.2 mW (37.8) | +60.2, +10.4 ps | 023 | e33fb53 |
 | `mau_top`, strip | 1.0.1 | 40,651 | 7,401 (18.2%) | 6,168 for 9,427 flops | 357.5 mW (39.8) | +84.7, +5.8 ps | 014, 015 | bc9812a |
 | `mau_top`, strip | 1.1 | 34,504 | 5,438 (15.8%) | 2,142 (one for 4.4 flops) | 357.6 mW (38.7) | +81.3, +10.5 ps | 017 | 91d3f99 |
 | `mau_top`, strip | 1.1.1 | 34,110 | 5,221 (15.3%) | 2,142 (one for 4.4 flops) | 357.3 mW (38.4) | +58.9, +9.3 ps | 019, 020 | f632f86 |
+| `mau_top`, strip | 1.2 | 34,759 (731 spares) | 4,971 (14.3%) | 2,142 (one for 4.4 flops) | 356.9 mW (38.5) | +46.2, +9.4 ps | 023 | e33fb53 |
 
 The four stages and the top place 4 x 32,804 + 33,743 = 164,959 cells in release 1.1.1's base revision. The
 stage meets both of its targets (hold buffers at most 5% of its cells, at most one inverter after a flop for every
@@ -165,11 +165,11 @@ Open, and known weaknesses:
   sign-off's frozen, crossing and structure items passed, and the routed netlists' proofs pass in two jobs
   each, with the spare flop of `ring_reset_command` paired by behaviour (record 025). The ECO's timing,
   routing, DRC and LVS items have not been run.
-* **Spare cells.** The clusters of spare cells for release 1.2 are planned (specification, section Spare cells)
-  and built by a layout step that is off in release 1.1.1 (`SPARE_CELLS`, record 022). Trial layouts with it on
-  placed about 2% spares at each level with every logic cell within 30 um of a full cluster, but the base
-  revision's tree came out 45.3 ps wide and the die goals of these configurations were exceeded; no release has
-  been built with them.
+* **Spare cells.** Release 1.2 carries them (record 023). The top's base tree is 44.7 ps wide at SS, 0.3 ps
+  inside the project's limit, after the step that delays small leaves; the base revision's hold buffers rose
+  to 20.0% of its cells, with the first two stages' clock pins 9 ps after the top's flops' mean, and no layout
+  tried to restore that balance. Sign-off's logic items raise no finding at the spares, so no configuration
+  carries an `[[allow]]` entry for them: an entry that matches no finding fails sign-off.
 * **Responses on a saturated ring.** A response waits for three idle cycles of `ring_in`, so passing traffic
   without such gaps holds it back indefinitely (design review R25).
 * **Supply feed.** The drop figures hold for the feed that the integration notes require: power bumps at 50 um
