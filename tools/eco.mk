@@ -14,7 +14,8 @@ $(ECO_STAMP): FORCE
 	$(call content_stamp,$(ECO_SCRIPTS),$(eco_VARIANT) $(ECO_LAYOUT_THREADS))
 
 # The run target pipes the log through tee, which hides laypnr's exit status, so the database is removed
-# first and has to be there afterwards.
+# first and has to be there afterwards. The revision's constraints and chain table, which the ECO keeps, go
+# beside the results for the views and the hand-off.
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMP) $(addprefix $(TOP_RESULTS)/6_final.,odb sdc spef)
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
@@ -24,6 +25,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMP) $(addprefix $(TOP_RESULTS)/6_final.,od
 	  > $(call layout_work,eco)/eco-$(TOP_VARIANT).log 2>&1
 	grep -E '^(ECO|worst slack|tns|\[ERROR)' $(call layout_work,eco)/eco-$(TOP_VARIANT).log
 	test -f $@ && test -f $(ECO_RESULTS)/eco_changes.tsv
+	cp $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(TOP_STAGE_VIEWS)
 	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
