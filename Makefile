@@ -47,8 +47,9 @@ $(CURDIR)/$(STAGE_SYNTH)/mau_stage.v: $(STAGE_SYNTH)/mau_stage.v ;
 $(CURDIR)/$(TOP_SYNTH)/mau_top.v: $(TOP_SYNTH)/mau_top.v ;
 
 # ALL
-# Both levels with the top's base revision, then the strip revision of the top on the same stage.
-all: signoff signoff-strip
+# Both levels with the top's base revision, then the strip revision of the top on the same stage, then the
+# metal-only ECO of release 1.2.1 on both revisions.
+all: signoff signoff-strip signoff-eco
 
 # LINT
 lint: rtl-lint-tool

@@ -237,10 +237,16 @@ already in the specification or the interface specification, and every cover nam
        briefly that the core leaves reset still seeing a request the ring has withdrawn, and copies undefined
        data.
      - serious
-     - None in the RTL. The specification sets two rules on the chip's reset sequence: a reset of both domains
-       holds both ports low together for at least 30 ns, and otherwise the two ports' edges lie at least 20 ns
-       apart. Under these rules the Murphi ring model finds no error.
-     - Murphi ring model, under the two rules
+     - Release 1.2 and earlier: none in the RTL. The specification sets two rules on the chip's reset
+       sequence: a reset of both domains holds both ports low together for at least 30 ns, and otherwise the
+       two ports' edges lie at least 20 ns apart. Under these rules the Murphi ring model finds no error.
+       Release 1.2.1: a ring reset clears the node's crossing flags by itself and raises its request without a
+       command, which the core acknowledges without a copy, and the core's acknowledge stays high until its
+       completion handshake ends (``eco/r28.patch``, made in metal by ``eco/r28_edits.tcl``). It needs a core
+       clock faster than four times the ring clock.
+     - Murphi ring model, under the two rules; ring model of the fix without them (``ring_crossing_eco``) and
+       of the frozen RTL without them, which fails; ``tb/mau_reset_crossing_tb.sv`` (``make sim-crossing``,
+       ``make sim-crossing-frozen``, which fails); runs 021, 024 and 025
    * - R29
      - Sign-off fed the static drop at every M9 strap of the top (a source every 5.4 um over the whole die) and
        along the whole length of every stage's M6 pins. No chip feeds a block so. Fed at 50 um bumps and at the

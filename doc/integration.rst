@@ -85,8 +85,10 @@ Rules for the chip
 
 The block relies on these rules of the chip, which no check inside the block enforces:
 
-* Reset sequence (design review R28). A reset of both domains holds ``core_rst_n`` and ``ring_rst_n`` low
-  together for at least 30 ns. Otherwise the edges of the two ports lie at least 20 ns apart.
+* Reset sequence (design review R28). Release 1.2 relies on two rules: a reset of both domains holds
+  ``core_rst_n`` and ``ring_rst_n`` low together for at least 30 ns, and otherwise the edges of the two ports lie
+  at least 20 ns apart. Release 1.2.1 needs neither. It needs instead ``core_clk`` at more than four times the
+  frequency of ``ring_clk``, and both ports low together at power-up (specification, section Resets).
 * Ring gap (design review R25). The node sends a response only after three idle cycles of ``ring_in`` in a
   row, so the host must leave such a gap within the time it allows for an answer. Passing traffic with
   single idle gaps holds a response back for as long as it lasts.

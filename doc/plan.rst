@@ -785,8 +785,8 @@ the synchronizers pass the port straight through.
 Two flags track the command in flight. The ring node's outstanding flag is set when a command starts to cross
 and cleared when its completion is copied. The core's accepted flag is set when it copies a command and
 cleared when the completion handshake ends. A ring reset while the outstanding flag is set marks the command
-stale. These flags, the stale mark and the handshake registers of both crossings are cleared only when both
-domains are in reset at once. Each side learns of the other's reset through a synchronizer, so the chip's
+stale. In release 1.2 these flags, the stale mark and the handshake registers of both crossings are cleared
+only when both domains are in reset at once. Each side learns of the other's reset through a synchronizer, so the chip's
 reset sequence must keep two rules, which the message model found necessary (section Model checking):
 
 * A reset of both domains holds both ports low together for at least 30 ns, so that both sides clear their
@@ -851,6 +851,51 @@ Open transfers
    * - Next command
      - Crosses once the node has seen the dropped completion
      - Crosses once the stale completion has arrived and been discarded
+
+Release 1.2.1
+-------------
+
+From release 1.2.1 the crossing no longer relies on these rules (design review R28). The change is made in
+metal on release 1.2's layouts (run record 024), and the RTL change is ``eco/r28.patch``, which make applies to a
+copy of the RTL (run record 021):
+
+* The ring node clears its outstanding flag and completion acknowledge on every ring reset, and raises its
+  command request in reset instead of clearing it. A request raised in reset carries no command. The stale mark
+  is gone, since a completion that arrives after a ring reset finds no command outstanding and is discarded.
+* The core acknowledges a request that it sees during a ring reset without copying it, and copies no command
+  while it sees the ring reset.
+* The core's acknowledge stays high until its completion handshake has ended, so the node sends its next
+  command only after the core has let go of any command it took before the reset.
+* The core's copy of the ring reset (``ring_reset_command``) falls one ring cycle after the node leaves reset,
+  so that the core sees the request raised in reset while it still sees the reset.
+* The core still clears its accepted flag and completion when it is in reset and sees the ring reset.
+
+The block is then right under any order, overlap and length of the two resets that the pulse rule above
+allows, provided that ``core_clk`` runs at more than four times the frequency of ``ring_clk``. A ring signal's
+change then reaches the core's synchronizer and is acted on within four core periods (3.8 ns), less than one
+ring period. Both ports must be low together at power-up, since the crossing's flags have no other start
+state. The ring model checks the fixed crossing without the two rules (``ring_crossing_eco``), and
+``tb/mau_reset_crossing_tb.sv`` drives the reset orders that the rules excluded (``make sim-eco``,
+``make sim-crossing``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Transfer, release 1.2.1
+     - Core reset alone
+     - Ring reset alone
+   * - Command crossing, ring to core
+     - As in release 1.2
+     - A command that the core has not copied is lost. The core acknowledges the request raised in reset
+       without a copy. A command already copied is executed.
+   * - Completion crossing, core to ring
+     - As in release 1.2
+     - The node copies the completion again after its reset and discards it, since no command is
+       outstanding.
+   * - Next command
+     - As in release 1.2
+     - Crosses once the core has dropped its acknowledge, after any completion handshake has ended
 
 Test
 ====
