@@ -123,6 +123,8 @@ include handoff.mk
 
 .PHONY: handoff handoff-timing
 
+# Spare cells are on from release 1.2. The switch is set here, above the rule that reads it.
+SPARE_CELLS ?= 1
 CHECKS_LAYOUT := check-flat-timing check-utilization check-channels check-vt-share check-ir check-issue-timing \
   check-bench-figures check-scan-stage check-scan-top check-reset-x-rtl check-reset-x-netlist check-feed polarity-proof \
   $(if $(filter strip,$(TOP_VARIANT)),check-revisions)
@@ -160,8 +162,8 @@ check-bench-figures:
 # SPARE CELLS
 # Spares by kind and level, their share of the placed cells, and the farthest logic cell from a full cluster, on
 # the final layouts. The cluster is the one that the layout settings of both levels give (SPARE_CLUSTER), and
-# checks runs this whenever the layouts are made with spares (SPARE_CELLS=1, the default from release 1.2).
-SPARE_CELLS ?= 1
+# checks runs this whenever the layouts are made with spares (SPARE_CELLS=1, the default from release 1.2,
+# set above the checks).
 SPARE_CLUSTER ?= INVx1:2 BUFx2:1 BUFx4:1 NAND2x1:2 NOR2x1:2 AND2x2:1 AOI21x1:1 OAI21x1:1 AO22x1:1 XOR2x2:1 SDFHx1:2
 SPARE_DISTANCE_UM ?= 30
 
