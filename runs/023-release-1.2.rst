@@ -166,7 +166,35 @@ Two figures moved by more than the spares explain:
 * The strip revision's setup slack fell from +58.9 to +46.2 ps and the base revision's from +64.7 to +60.2 ps.
   Both stay below release 1.0's slack less 10 ps, as in release 1.1.1 (``signoff/pending``).
 
-The project's checks were run on the release layouts by the release run (below, when it has run); the base
-revision's ECO layout, which differs from it only in metal, passed every one of them (record 024), with flat
-timing at +13.0 ps of setup and +10.3 ps of hold.
+Release run
+-----------
+
+A clean clone of cbd6569 (tag ``v1.2``), with ``build/`` a link to an empty folder and ``HOME`` an empty folder,
+ran one command::
+
+    make SIGNOFF_FLAGS=--release
+
+It synthesized both levels, laid out the stage and both revisions, signed each off with ``signoff run --release``
+and ran the project checks of each revision. Nothing was run by hand in between. A first attempt stopped after 12
+minutes when the disk filled; old build folders were removed and the run was started again from an empty
+``build/``. That run ended with ``MAKE EXIT 0 after 4623 s`` (77 minutes, beside the ECO's sign-off of the strip
+revision on four threads):
+
+.. code-block:: text
+
+   SIGNOFF PASS mau_stage: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mau_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mau_top-strip: 31 passed; not applicable: antenna, rebuilt, faults
+   REVISIONS PASS 1106 signal pins (516 west, 516 east, 0 south, 74 north), 4 mau_stage instances and 11
+   layout inputs as in the base revision, die 627.696 x 188.190 um
+   MAKE EXIT 0 after 4623 s
+
+Every record comparison passed, and the final DEFs of the stage and both revisions are byte for byte those of the
+record runs (``cmp``). Every project check that the run made passed on both revisions: flat timing (base setup
++13.0 ps at SS and hold +10.3 ps at FF, strip +13.0 and +7.2 ps), utilization 55.85%, channels 8.04 um, threshold
+shares, drop (2.036% and 2.042% a rail), issue timing, the workload's figures, both scan flushes, the four-state
+checks, the supply feed, the clock check and the RTL proof. The spare cell check was not among them: the switch that
+adds it to ``make checks`` stood below the rule in the Makefile, so it was empty when the rule was read (fixed in
+commit 05d98a9). It was run by hand on the release build's final DEFs with the release's own script and passed
+(stage 16.1 um, base 29.2 um, strip 26.4 um from a full cluster). The lines are in ``signoff-excerpts.rst``.
 

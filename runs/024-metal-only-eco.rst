@@ -307,3 +307,20 @@ and +9.7 ps). The whole sign-off of the base ECO with ``--record`` (``signoff/ma
 
 with setup +59.5 ps at SS, hold +10.4 ps at FF and 356.05 mW in the workload's window.
 
+The strip ECO's whole sign-off with ``--record`` (``signoff/mau_top_strip_eco.toml``, ``-j 4``, commit 145d04e) gave
+``SIGNOFF PASS mau_top-strip-eco: 30 passed; not applicable: antenna, rebuilt, faults, record``, with setup +45.6 ps
+at SS (release 1.2: +46.2 ps), hold +9.4 ps at FF and 356.74 mW. It ran beside release 1.2's release run, and a
+first attempt had stopped when the disk filled (``OSError: [Errno 28] No space left on device``), which also
+stopped the first release run; both were started again after old build folders were removed.
+
+The mask comparison (``make check-eco-masks-base`` and ``-strip``) found 12 layers changed in each revision, M2 to
+M7 and V1 to V6, and every layer below the first metal the same::
+
+   GDS LAYERS PASS: 12 layers changed, all in the metal stack: 20/0 M2 drawing (135 polygons, 0 labels); ...
+
+The project checks on the base ECO (``make checks-eco-layout`` with its own sign-off folder) passed: flat timing
+(setup +13.0 ps at SS, hold +10.3 ps at FF), utilization, channels, threshold shares, drop, issue timing, the
+workload's figures, both scan flushes, both four-state checks, the supply feed and the RTL proof. The hand-off of
+the base ECO (``make handoff-base_eco``, after ``make top-views top-scan-chains TOP_VARIANT=base_eco``) wrote the
+views with ``eco_changes.tsv`` and its plain constraints passed their own comparison.
+

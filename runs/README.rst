@@ -617,6 +617,14 @@ cause and the fix.
      - n/a
      - 0
      - 7 spares used, 25 nets routed again, no cell added, moved or resized
+   * - R28 metal-only ECO on release 1.2, top strip (024), ``--record``
+     - GDS, whole sign-off with ``[frozen]``, SIGNOFF PASS
+     - +45.6
+     - 0
+     - +9.4
+     - n/a
+     - 0
+     - 7 spares used, 26 nets routed again, no cell added, moved or resized
 
 Records 005 (RTL freeze), 006 (mutation survivors), 007 (project checks on bad inputs), 015 (hold buffers,
 inverters and power of release 1.0.1 by kind), 018 (release RTL against the frozen RTL) and 021 (reset crossing

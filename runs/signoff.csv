@@ -68,3 +68,21 @@ mau_top-strip,setup_slack_ns,0.046159
 mau_top-strip,synth_cells,22747
 mau_top-strip,timed_endpoints,45354
 mau_top-strip,wire_length_um,533821
+mau_top-strip-eco,bench_cycles,23979
+mau_top-strip-eco,bench_latency_cycles,42
+mau_top-strip-eco,bench_steady_end_ns,15929
+mau_top-strip-eco,bench_steady_start_ns,14798
+mau_top-strip-eco,bench_vectors_per_cycle,2
+mau_top-strip-eco,cell_area_um2,5961.44
+mau_top-strip-eco,core_area_um2,116368
+mau_top-strip-eco,die_area_um2,118126
+mau_top-strip-eco,excepted_endpoints,1156
+mau_top-strip-eco,exceptions,12
+mau_top-strip-eco,hold_slack_ns,0.00936
+mau_top-strip-eco,max_delays_ns,0.943
+mau_top-strip-eco,period_ns,0.943
+mau_top-strip-eco,power_mw,356.741
+mau_top-strip-eco,setup_slack_ns,0.04562
+mau_top-strip-eco,synth_cells,22765
+mau_top-strip-eco,timed_endpoints,45356
+mau_top-strip-eco,wire_length_um,534031

@@ -16,23 +16,34 @@ are in [doc/interface.rst](doc/interface.rst), and the chip's view of the block 
 
 ## Status
 
-Release 1.2 is the commit tagged `v1.2`, the base for tapeout: both levels carry spare cells in their base
+Release 1.2 is commit cbd6569 (tag `v1.2`), the base for tapeout: both levels carry spare cells in their base
 layers (specification, section Spare cells), about 2% of each level's placed cells in clusters, with every
-logic cell within 30 um of a full cluster. Its `--record` runs (record 023) gave **SIGNOFF PASS** for
-`mau_stage`, `mau_top-base` and `mau_top-strip`. The release run, one `make SIGNOFF_FLAGS=--release` on a clean
-clone, follows this commit and goes into record 023. Release 1.1.1 is commit f632f86 (tag `v1.1.1`, records
-019 and 020); releases 1.0 (4d88e1e), 1.0.1 (bc9812a) and 1.1 (91d3f99) keep their commits and tags.
+logic cell within 30 um of a full cluster. Its `--record` runs (record 023) and its release run, one
+`make SIGNOFF_FLAGS=--release` on a clean clone of cbd6569 with an empty `build/` and an empty HOME, gave
+**SIGNOFF PASS** for `mau_stage`, `mau_top-base` and `mau_top-strip`, passed every project check that it ran and
+ended with exit 0 after 77 minutes, on layouts byte for byte those of the record runs (record 023). The spare
+cell check was left out of that run by a fault in the Makefile's order (fixed in 05d98a9) and passed when run by
+hand on the release build. Release 1.1.1 is commit f632f86 (tag `v1.1.1`, records 019 and 020); releases 1.0
+(4d88e1e), 1.0.1 (bc9812a) and 1.1 (91d3f99) keep their commits and tags.
 
-The targets table below still gives release 1.1.1's figures, with their runs and commit; the release table gives
-release 1.2's sign-off figures beside them. With the spares, the base revision's tree is 44.7 ps wide at the slow
+The targets table below still gives release 1.1.1's figures, with their runs and commit; the release tables give
+release 1.2's and 1.2.1's sign-off figures beside them. With the spares, the base revision's tree is 44.7 ps wide at the slow
 corner (limit 45 ps), its hold buffers rose to 7,269 (20.0% of its cells, release 1.1.1: 16.4%), and the strip
 revision's setup slack fell to +46.2 ps; record 023 gives the causes.
 
-Release 1.2.1 is the first late fix, made in metal only on release 1.2's layouts: design review R28, the reset
-crossing between the ring and core domains, as an ECO script on the routed top of each revision
-(`eco/r28_edits.tcl`, records 024 and 025). The base revision's ECO used 7 spare cells, added, moved or removed
-no cell, and its own sign-off configuration with a `[frozen]` table against release 1.2 gave SIGNOFF PASS;
-the mask comparison, the proofs and the project checks are in records 024 and 025.
+Release 1.2.1, the first late fix, is built and signed off but not yet released: its release run from a clean
+clone has not been made. It makes design review R28, the reset crossing between the ring and core domains, in
+metal only on release 1.2's routed top of both revisions. The fix is an RTL patch that make applies to a copy of
+the RTL (`eco/r28.patch`, record 021), and the ECO is a scripted stage on release 1.2's routed databases
+(`eco/r28_edits.tcl`, `eco/r28_layout.tcl`, `make signoff-eco`, record 024) that rewires 7 spare cells in each
+revision and adds, moves, resizes or removes no cell. Each ECO revision has a sign-off configuration of its own with
+a `[frozen]` table against release 1.2's routed layout (`base_layers`, `pins`, `pin_order`, `outline`), and its
+`--record` run gave **SIGNOFF PASS**, with `rtl` against the patched RTL and `equiv` against its fresh synthesis.
+The equivalence checker proves the fresh synthesis against the patched RTL and each routed ECO netlist against
+the fresh synthesis, the mask comparison finds only M2 to M7 and V1 to V6 changed (record 025), and the project
+checks pass on both ECO revisions. The block then no longer needs the chip's two reset-sequence rules, but it
+needs a core clock faster than four times the ring clock and both resets low together at power-up
+(specification, section Resets). `make` now builds release 1.2's layouts and the ECO of both revisions.
 
 Nothing is open in sign-off. `signoff/pending` lists the project's own targets that release 1.2 misses, with
 their figures: the top's hold buffers against 5% of its cells, and the top's setup slack against release 1.0's
@@ -52,15 +63,15 @@ sign-off's.
 | `mau_stage` | 1.0.1 | 38,113 | 3,208 (8.4%) | 5,975 for 6,018 flops | 75.4 mW (51.4) | +28.4, +9.2 ps | 014, 015 | bc9812a |
 | `mau_stage` | 1.1 | 32,770 | 1,579 (4.8%) | 1,172 (one for 5.1 flops) | 75.7 mW (51.7) | +16.2, +7.4 ps | 017 | 91d3f99 |
 | `mau_stage` | 1.1.1 | 32,804 | 1,550 (4.7%) | 1,159 (one for 5.2 flops) | 75.7 mW (51.7) | +26.1, +9.0 ps | 019, 020 | f632f86 |
-| `mau_stage` | 1.2 | 33,208 (680 spares) | 1,200 (3.6%) | 1,211 (one for 5.0 flops) | 75.6 mW (51.6) | +27.1, +9.9 ps | 023 | e33fb53 |
+| `mau_stage` | 1.2 | 33,208 (680 spares) | 1,200 (3.6%) | 1,211 (one for 5.0 flops) | 75.6 mW (51.6) | +27.1, +9.9 ps | 023 | cbd6569 |
 | `mau_top`, base | 1.0.1 | 41,334 | 9,031 (21.8%) | 6,168 for 9,427 flops | 356.2 mW (38.5) | +87.9, +9.5 ps | 014, 015 | bc9812a |
 | `mau_top`, base | 1.1 | 33,136 | 5,059 (15.3%) | 2,142 (one for 4.4 flops) | 354.8 mW (36.0) | +77.2, +3.0 ps | 017 | 91d3f99 |
 | `mau_top`, base | 1.1.1 | 33,743 | 5,548 (16.4%) | 2,142 (one for 4.4 flops) | 355.7 mW (36.8) | +64.7, +10.5 ps | 019, 020 | f632f86 |
-| `mau_top`, base | 1.2 | 36,295 (731 spares) | 7,269 (20.0%) | 2,142 (one for 4.4 flops) | 356.2 mW (37.8) | +60.2, +10.4 ps | 023 | e33fb53 |
+| `mau_top`, base | 1.2 | 36,295 (731 spares) | 7,269 (20.0%) | 2,142 (one for 4.4 flops) | 356.2 mW (37.8) | +60.2, +10.4 ps | 023 | cbd6569 |
 | `mau_top`, strip | 1.0.1 | 40,651 | 7,401 (18.2%) | 6,168 for 9,427 flops | 357.5 mW (39.8) | +84.7, +5.8 ps | 014, 015 | bc9812a |
 | `mau_top`, strip | 1.1 | 34,504 | 5,438 (15.8%) | 2,142 (one for 4.4 flops) | 357.6 mW (38.7) | +81.3, +10.5 ps | 017 | 91d3f99 |
 | `mau_top`, strip | 1.1.1 | 34,110 | 5,221 (15.3%) | 2,142 (one for 4.4 flops) | 357.3 mW (38.4) | +58.9, +9.3 ps | 019, 020 | f632f86 |
-| `mau_top`, strip | 1.2 | 34,759 (731 spares) | 4,971 (14.3%) | 2,142 (one for 4.4 flops) | 356.9 mW (38.5) | +46.2, +9.4 ps | 023 | e33fb53 |
+| `mau_top`, strip | 1.2 | 34,759 (731 spares) | 4,971 (14.3%) | 2,142 (one for 4.4 flops) | 356.9 mW (38.5) | +46.2, +9.4 ps | 023 | cbd6569 |
 
 The four stages and the top place 4 x 32,804 + 33,743 = 164,959 cells in release 1.1.1's base revision. The
 stage meets both of its targets (hold buffers at most 5% of its cells, at most one inverter after a flop for every
@@ -68,6 +79,19 @@ four flops), and its setup slack is back above release 1.0's less 10 ps. The top
 misses the hold target: see below. Against release 1.1, the base revision's tree grew 5.3 ps wider but stays
 inside the limit, its hold buffers rose by 489 and its setup slack fell by 12.5 ps; the strip revision's hold
 buffers fell by 217 and its setup slack by 22.4 ps. Record 019 gives the causes.
+
+## Releases 1.2 and 1.2.1
+
+Release 1.2.1 is release 1.2 with the ECO, so its stage is release 1.2's and only the top's figures differ. Masks
+are those that `make check-eco-masks` finds changed against release 1.2's GDS; cells are the placed cells with the
+spares, and power is sign-off's in the workload's window.
+
+| Revision | Release | Masks changed | Spare cells used | Placed cells | Setup, hold | Power | Run | Commit |
+|---|---|---|---|---|---|---|---|---|
+| `mau_top`, base | 1.2 | all (the base for tapeout) | 0 of 731 | 36,295 | +60.2, +10.4 ps | 356.2 mW | 023 | cbd6569 |
+| `mau_top`, base | 1.2.1 | 12: M2 to M7, V1 to V6 | 7 (1 flop, 6 gates) | 36,295 | +59.5, +10.4 ps | 356.1 mW | 024, 025 (`--record`) | 145d04e |
+| `mau_top`, strip | 1.2 | all (the base for tapeout) | 0 of 731 | 34,759 | +46.2, +9.4 ps | 356.9 mW | 023 | cbd6569 |
+| `mau_top`, strip | 1.2.1 | 12: M2 to M7, V1 to V6 | 7 (1 flop, 6 gates) | 34,759 | +45.6, +9.4 ps | 356.7 mW | 024, 025 (`--record`) | 145d04e |
 
 ## Targets and results
 
@@ -151,20 +175,14 @@ Open, and known weaknesses:
   is proved equal to the frozen RTL register by register (`make polarity-proof`, record 018): the stage in one
   job, the top by its four changed units and a check that the rest of its RTL is unchanged, since no job on
   the whole top paired its registers within its budget.
-* **Reset sequence.** Clearing the crossing flags when both domains are in reset races with the
-  synchronizers. The RTL of release 1.1.1 relies on two rules for the chip's reset sequence (specification,
-  section Resets; design review R28), which the ring model checks; no RTL check enforces them. A fix stands as
-  an RTL patch for a later metal-only ECO (`eco/r28.patch`, `make eco-rtl`, record 021): the ring model finds
-  the fault without the rules on the frozen RTL and none with the patch, and a new testbench of the excluded
-  reset orders fails on the frozen RTL and passes on the patched copy. It needs a core clock faster than four
-  times the ring clock and both ports low together at power-up, and the locked top testbench passes on the
-  patched copy with up to 4.6% more cycles. No ECO on the routed layouts exists yet.
-  The ECO's own sign-off configurations, the synthesis of the patched copy with its proof, the proof of each
-  routed ECO netlist and the mask comparison are in place (`make signoff-eco`, record 025). On the ECO layouts
-  of both release 1.2 revisions (record 023), every layer outside the metal stack stayed the same and
-  sign-off's frozen, crossing and structure items passed, and the routed netlists' proofs pass in two jobs
-  each, with the spare flop of `ring_reset_command` paired by behaviour (record 025). The ECO's timing,
-  routing, DRC and LVS items have not been run.
+* **Reset sequence.** Release 1.2 and earlier rely on two rules for the chip's reset sequence (design review
+  R28), which no check inside the block enforces. Release 1.2.1 drops them: the ring model of the fix finds no
+  error without them and the frozen RTL's model fails without them, the new testbench of the excluded reset
+  orders passes on the patched copy and fails on the frozen RTL (record 021), and the locked top testbench
+  passes on the patched copy with up to 4.6% more cycles. The fix needs a core clock faster than four times
+  the ring clock and both ports low together at power-up, which the model assumes and no check enforces. The
+  spare flop that holds `ring_reset_command` keeps its spare name and its place in the ring chain, and holds the
+  complement; the removed `outstanding_stale` register stays in the layout, feeding only itself and the chain.
 * **Spare cells.** Release 1.2 carries them (record 023). The top's base tree is 44.7 ps wide at SS, 0.3 ps
   inside the project's limit, after the step that delays small leaves; the base revision's hold buffers rose
   to 20.0% of its cells, with the first two stages' clock pins 9 ps after the top's flops' mean, and no layout
@@ -222,7 +240,7 @@ release run of record 020, and 7 minutes (421 s) on commit e7122af.
 | `make top-layout top-views top-clock` | The top to GDS with the stages' GDS merged, its views and clock measurement (`TOP_VARIANT=strip` for the strip revision) |
 | `make signoff` | Both levels from the RTL to GDS, sign-off of the stage and of the top's base revision, then `make checks` |
 | `make signoff-strip` | The strip revision of the top on the stage that `make signoff` left, its own sign-off configuration and the checks, with `make check-revisions` |
-| `make` | `make signoff`, then `make signoff-strip`; `SIGNOFF_FLAGS=--release` makes each sign-off run a release run (release run, record 020) |
+| `make` | `make signoff`, then `make signoff-strip`, then `make signoff-eco`; `SIGNOFF_FLAGS=--release` makes each sign-off run a release run |
 | `make checks` | The project's own checks on the signed-off layouts, with `check-feed` (the committed feed points against the layout of the revision that `TOP_VARIANT` names) and `polarity-proof` |
 | `make handoff` | Each revision's hand-off views with plain constraints by mode and corner and a manifest, under `build/handoff` |
 | `make handoff-timing` | The top of each revision timed in plain OpenSTA on its hand-off views |
