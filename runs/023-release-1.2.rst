@@ -198,3 +198,7 @@ adds it to ``make checks`` stood below the rule in the Makefile, so it was empty
 commit 05d98a9). It was run by hand on the release build's final DEFs with the release's own script and passed
 (stage 16.1 um, base 29.2 um, strip 26.4 um from a full cluster). The lines are in ``signoff-excerpts.rst``.
 
+``make handoff handoff-timing`` then ran in the release folder and ended with exit 0: the hand-off views of both
+revisions with their plain constraints, and each revision's top timed in plain OpenSTA on them, equal to sign-off's
+in every mode at both corners (difference 0.000 ps).
+

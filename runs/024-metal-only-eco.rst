@@ -322,5 +322,7 @@ The project checks on the base ECO (``make checks-eco-layout`` with its own sign
 (setup +13.0 ps at SS, hold +10.3 ps at FF), utilization, channels, threshold shares, drop, issue timing, the
 workload's figures, both scan flushes, both four-state checks, the supply feed and the RTL proof. The hand-off of
 the base ECO (``make handoff-base_eco``, after ``make top-views top-scan-chains TOP_VARIANT=base_eco``) wrote the
-views with ``eco_changes.tsv`` and its plain constraints passed their own comparison.
+views with ``eco_changes.tsv`` and its plain constraints passed their own comparison. The strip ECO's project
+checks passed too (``REVISIONS PASS`` among them), and ``make handoff-strip_eco`` wrote its views with the change
+list (exit 0).
 

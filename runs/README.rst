@@ -625,6 +625,14 @@ cause and the fix.
      - n/a
      - 0
      - 7 spares used, 26 nets routed again, no cell added, moved or resized
+   * - make on cbd6569 (release 1.2), stage, top base and top strip (023); a first attempt stopped on a full disk
+     - GDS, sign-off ``--release``; make exit 0
+     - +27.1, +60.2, +46.2
+     - 0
+     - +9.9, +10.4, +9.4
+     - n/a
+     - 0
+     - the record runs' layouts, byte for byte
 
 Records 005 (RTL freeze), 006 (mutation survivors), 007 (project checks on bad inputs), 015 (hold buffers,
 inverters and power of release 1.0.1 by kind), 018 (release RTL against the frozen RTL) and 021 (reset crossing

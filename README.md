@@ -41,7 +41,7 @@ a `[frozen]` table against release 1.2's routed layout (`base_layers`, `pins`, `
 `--record` run gave **SIGNOFF PASS**, with `rtl` against the patched RTL and `equiv` against its fresh synthesis.
 The equivalence checker proves the fresh synthesis against the patched RTL and each routed ECO netlist against
 the fresh synthesis, the mask comparison finds only M2 to M7 and V1 to V6 changed (record 025), and the project
-checks pass on both ECO revisions. The block then no longer needs the chip's two reset-sequence rules, but it
+checks pass on both ECO revisions, whose hand-off views carry the change list (`make handoff-eco`). The block then no longer needs the chip's two reset-sequence rules, but it
 needs a core clock faster than four times the ring clock and both resets low together at power-up
 (specification, section Resets). `make` now builds release 1.2's layouts and the ECO of both revisions.
 
