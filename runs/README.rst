@@ -633,6 +633,30 @@ cause and the fix.
      - n/a
      - 0
      - the record runs' layouts, byte for byte
+   * - spare flops on gated leaves where no free-running one is near, top base (023), not signed off
+     - GDS, project clock check only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - spare flops up to 122 um from a register of their leaf, dropped
+   * - spare flops' clocks tied off, copy of the top base DEF (023), sign-off FAIL ``constrained``, ``equiv``
+     - sign-off ``--only structure,constrained,exceptions,equiv``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 44 unconstrained scan inputs, 44 undecided spare registers; spares stay clocked
+   * - ``[[allow]]`` entry on ``spare_*``, stage (023), sign-off FAIL ``structure``
+     - sign-off ``--only structure``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - the entry matches no finding; no configuration carries one
 
 Records 005 (RTL freeze), 006 (mutation survivors), 007 (project checks on bad inputs), 015 (hold buffers,
 inverters and power of release 1.0.1 by kind), 018 (release RTL against the frozen RTL) and 021 (reset crossing

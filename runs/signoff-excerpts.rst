@@ -224,3 +224,88 @@ order the release run made them::
     core_clk at typical: 6684 flops, insertion 323.3 to 349.2 ps, mean 335.5 ps, skew 25.9 ps (limit 45)
     ring_clk at typical: 1297 flops, insertion 140.3 to 159.3 ps, mean 149.1 ps, skew 19.0 ps (limit 45)
     CLOCK PASS typical
+
+ECO revisions
+-------------
+
+The ``--record`` runs of the ECO's configurations on the working build (record 024), ``mau_top-base-eco`` at
+commit 95c0571 and ``mau_top-strip-eco`` at commit 145d04e, each with ``-j 4``. They are record runs, not release
+runs: release 1.2.1's release run has not been made.
+
+::
+
+    signoff 1.6d: mau_top-base-eco (block, asap7); logs in build/signoff/mau_top-base-eco
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  structure    6 of 6 items passed, 32 s
+    PASS  crossings    8 of 8 items passed, 371 s
+    PASS  parasitics   3 of 3 items passed, 409 s
+    PASS  electrical   13 of 13 items passed, 410 s
+    PASS  corners      11 of 11 items passed, 413 s
+    PASS  slack        36 of 36 items passed, 413 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 462 s
+    PASS  frozen       4 of 4 items passed, 477 s
+    PASS  equiv        6 of 6 items passed, 561 s
+    PASS  lvs          7 of 7 items passed, 646 s
+    PASS  bench        16 of 16 items passed, 677 s
+    PASS  constrained  19 of 19 items passed, 814 s
+    PASS  clocks       16 of 16 items passed, 814 s
+    PASS  exceptions   3 of 3 items passed, 814 s
+    PASS  sdc          21 of 21 items passed, 817 s
+    PASS  rtl          7 of 7 items passed, 829 s
+    PASS  grid         7 of 7 items passed, 849 s
+    PASS  power        4 of 4 items passed, 933 s
+    PASS  coverage     3 of 3 items passed, 937 s
+    PASS  macros       11 of 11 items passed, 951 s
+    PASS  routing      6 of 6 items passed, 1116 s
+    PASS  ir           2 of 2 items passed, 1243 s
+    PASS  gatesim      24 of 24 items passed, 1280 s
+    PASS  mutants      2 of 2 items passed, 2311 s
+    PASS  drc          3 of 3 items passed, 3943 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mau_top-base-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+::
+
+    signoff 1.6d: mau_top-strip-eco (block, asap7); logs in build/signoff/mau_top-strip-eco
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 22 s
+    PASS  structure    6 of 6 items passed, 23 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  frozen       4 of 4 items passed, 159 s
+    PASS  grid         7 of 7 items passed, 309 s
+    PASS  equiv        6 of 6 items passed, 364 s
+    PASS  placement    4 of 4 items passed, 388 s
+    PASS  crossings    8 of 8 items passed, 389 s
+    PASS  parasitics   3 of 3 items passed, 487 s
+    PASS  electrical   13 of 13 items passed, 487 s
+    PASS  slack        36 of 36 items passed, 491 s
+    PASS  corners      11 of 11 items passed, 493 s
+    PASS  bench        16 of 16 items passed, 539 s
+    PASS  coverage     3 of 3 items passed, 548 s
+    PASS  power        4 of 4 items passed, 606 s
+    PASS  rtl          7 of 7 items passed, 616 s
+    PASS  lvs          7 of 7 items passed, 636 s
+    PASS  macros       11 of 11 items passed, 812 s
+    PASS  constrained  19 of 19 items passed, 1071 s
+    PASS  exceptions   3 of 3 items passed, 1072 s
+    PASS  clocks       16 of 16 items passed, 1072 s
+    PASS  sdc          21 of 21 items passed, 1073 s
+    PASS  routing      6 of 6 items passed, 1157 s
+    PASS  ir           2 of 2 items passed, 1195 s
+    PASS  gatesim      24 of 24 items passed, 1492 s
+    PASS  mutants      2 of 2 items passed, 2729 s
+    PASS  drc          3 of 3 items passed, 4289 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mau_top-strip-eco: 30 passed; not applicable: antenna, rebuilt, faults, record

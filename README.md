@@ -10,9 +10,9 @@ ring node, with four replay SRAMs. The specification is [doc/plan.rst](doc/plan.
 are in [doc/interface.rst](doc/interface.rst), and the chip's view of the block is in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed mau_top, 624 x 208 um: the issue section and replay SRAMs in the west, four stages, the egress in the east](doc/images/mau_top.png)
+![Routed mau_top, 628 x 209 um: the issue section and replay SRAMs in the west, four stages, the egress in the east](doc/images/mau_top.png)
 
-*The routed base revision of release 1.1.1, drawn by `flow/picture.tcl` (`make top-layout`) without the supply nets, from the layout of the `--record` run of record 019. The stage's picture is `make pictures` on that run's routed stage.*
+*The routed base revision of release 1.2, drawn by `flow/picture.tcl` (`make top-layout`) in release 1.2's release run (record 023, commit cbd6569), the strip revision's likewise. The stage's picture is `make pictures` on the routed stage of the record runs, whose DEF the release run gave byte for byte.*
 
 ## Status
 
@@ -144,6 +144,12 @@ target; the RTL after the freeze proved equal to the frozen RTL at both levels.
 
 Open, and known weaknesses:
 
+* **No clean-clone make since the last make changes.** Commits 9757ee3 (the ECO copies the revision's
+  constraints and chain table), 145d04e (`make` runs the ECO, `checks-eco-layout`) and 05d98a9 (the spare cell
+  check back in `make checks`) changed make rules after release 1.2's release run. No `make` from a clean clone
+  has run since; release 1.2.1's release run is that run and is open. The ECO's targets were run one by one in
+  the working build (records 024 and 025).
+
 * **Hold buffers at the top.** The base revision holds 5,548 hold buffers, 16.4% of its cells, and the strip
   revision 5,221 (15.3%), against a target of 5%, after seven layouts that tried the causes that record 015 found
   (record 016, runs A to G) and the tree changes of record 019. What limits it: the top's tree is about 300 ps
@@ -226,8 +232,8 @@ The test command, which CI runs from `.ci/run` on a clean checkout, is
 It runs each level's testbench (the stage's own and the top's), coverage and mutants through the sign-off
 command, the four-state reset simulation of the RTL, the stage through global placement with its flow check,
 equivalence of that netlist with the RTL, the early sign-off of both levels and the floorplan check of the
-placed stage. It took 9 minutes (513 s) on a clean checkout of commit f632f86 with an empty HOME, beside the
-release run of record 020, and 7 minutes (421 s) on commit e7122af.
+placed stage. It took 8 minutes (483 s) on a clean checkout of commit 145d04e with an empty HOME, and 6 minutes
+(381 s) on commit 5b34d66, each beside other runs.
 
 | Command | What it does |
 |---|---|
