@@ -48,8 +48,8 @@ $(CURDIR)/$(TOP_SYNTH)/mau_top.v: $(TOP_SYNTH)/mau_top.v ;
 
 # ALL
 # Both levels with the top's base revision, then the strip revision of the top on the same stage, then the
-# metal-only ECO of release 1.2.1 on both revisions.
-all: signoff signoff-strip signoff-eco
+# metal-only ECO of release 1.2.1 on both revisions, then the hand-off views of all four revisions.
+all: signoff signoff-strip signoff-eco handoff-release
 
 # LINT
 lint: rtl-lint-tool
@@ -326,7 +326,19 @@ $(eval $(call eco_signoff,strip,mau_top_strip_eco))
 
 signoff-eco: signoff-base-eco signoff-strip-eco
 
-.PHONY: signoff-eco
+# RELEASE HAND-OFF
+# After every sign-off run: the ECO revisions' views and chain files, the hand-off views of the two revisions
+# and of their ECOs (with the change list), and the plain timing session of each of the four against its
+# sign-off run. Each step is a recipe line of its own, so that make -n runs only the sub-makes.
+HANDOFF_RELEASE_REVISIONS = base strip base_eco strip_eco
+
+handoff-release:
+	$(MAKE) --no-print-directory TOP_VARIANT=base_eco top-views top-scan-chains
+	$(MAKE) --no-print-directory TOP_VARIANT=strip_eco top-views top-scan-chains
+	$(MAKE) --no-print-directory handoff handoff-eco
+	$(MAKE) --no-print-directory handoff-timing HANDOFF_TIMING_REVISIONS="$(HANDOFF_RELEASE_REVISIONS)"
+
+.PHONY: signoff-eco handoff-release
 
 # CONTINUOUS INTEGRATION
 # The function of both levels and the top's RTL from unknown registers, the stage through global placement with

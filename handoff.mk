@@ -5,7 +5,7 @@
 # procedures that the mode files source. The ECO of release 1.2.1 is handed off as revisions of its own
 # (base_eco, strip_eco), signed off in build/signoff/mau_top-base-eco and mau_top-strip-eco, with the ECO's
 # change list beside the views. Their views and chain file come from make top-views top-scan-chains with
-# TOP_VARIANT=base_eco or strip_eco.
+# TOP_VARIANT=base_eco or strip_eco, which make handoff-release runs before the hand-off of all four.
 HANDOFF_BUILD := build/handoff
 HANDOFF_WORK := $(HANDOFF_BUILD)/work
 HANDOFF_REVISIONS := base strip

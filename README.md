@@ -246,7 +246,7 @@ placed stage. It took 8 minutes (483 s) on a clean checkout of commit 145d04e wi
 | `make top-layout top-views top-clock` | The top to GDS with the stages' GDS merged, its views and clock measurement (`TOP_VARIANT=strip` for the strip revision) |
 | `make signoff` | Both levels from the RTL to GDS, sign-off of the stage and of the top's base revision, then `make checks` |
 | `make signoff-strip` | The strip revision of the top on the stage that `make signoff` left, its own sign-off configuration and the checks, with `make check-revisions` |
-| `make` | `make signoff`, then `make signoff-strip`, then `make signoff-eco`; `SIGNOFF_FLAGS=--release` makes each sign-off run a release run |
+| `make` | `make signoff`, then `make signoff-strip`, then `make signoff-eco`, then `make handoff-release`; `SIGNOFF_FLAGS=--release` makes each sign-off run a release run |
 | `make checks` | The project's own checks on the signed-off layouts, with `check-feed` (the committed feed points against the layout of the revision that `TOP_VARIANT` names) and `polarity-proof` |
 | `make handoff` | Each revision's hand-off views with plain constraints by mode and corner and a manifest, under `build/handoff` |
 | `make handoff-timing` | The top of each revision timed in plain OpenSTA on its hand-off views |
@@ -257,6 +257,7 @@ placed stage. It took 8 minutes (483 s) on a clean checkout of commit 145d04e wi
 | `make check-eco-masks-cases` | The mask check on a copy of the base revision streamed out again (must pass), with a moved inverter (must fail) and with an unnamed layer (must stop) |
 | `make signoff-eco` | The ECO of both revisions on the routed revisions that `make` left: the ECO's netlist and proofs, its layout, its own sign-off configuration and the mask check (`signoff-base-eco` or `signoff-strip-eco` for one) |
 | `make handoff-eco` | The hand-off of each ECO revision, as `make handoff`, with the ECO's change list |
+| `make handoff-release` | The ECO revisions' views and chain files, `make handoff handoff-eco`, and `make handoff-timing` on all four revisions |
 | `make worst-paths` | The worst setup and hold paths of each signed-off level |
 | `make pictures` | The routed stage's picture in `doc/images` |
 
