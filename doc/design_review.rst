@@ -246,7 +246,7 @@ already in the specification or the interface specification, and every cover nam
        clock faster than four times the ring clock.
      - Murphi ring model, under the two rules; ring model of the fix without them (``ring_crossing_eco``) and
        of the frozen RTL without them, which fails; ``tb/mau_reset_crossing_tb.sv`` (``make sim-crossing``,
-       ``make sim-crossing-frozen``, which fails); runs 021, 024 and 025
+       ``make sim-crossing-frozen``, which fails); runs 021, 024, 025 and 026 (release run)
    * - R29
      - Sign-off fed the static drop at every M9 strap of the top (a source every 5.4 um over the whole die) and
        along the whole length of every stage's M6 pins. No chip feeds a block so. Fed at 50 um bumps and at the

@@ -329,5 +329,6 @@ list (exit 0).
 Commits 9757ee3, 145d04e and 05d98a9 changed make rules after release 1.2's release run (the ECO's copies of
 the revision's constraints and chain table, ``make`` running the ECO and its project checks, the spare cell check
 in ``make checks``). The ECO's targets ran one by one in the working build, but no ``make`` from a clean clone has
-run through them; release 1.2.1's release run, which would, is open.
+run through them here. Release 1.2.1's release run (record 026, commit cbb9016) then ran them all from a clean
+clone in one ``make`` with exit 0.
 

@@ -16,34 +16,37 @@ are in [doc/interface.rst](doc/interface.rst), and the chip's view of the block 
 
 ## Status
 
+Release 1.2.1 is commit cbb9016 (tag `v1.2.1`), the first late fix: release 1.2 with design review R28, the
+reset crossing between the ring and core domains, made in metal only on release 1.2's routed top of both
+revisions. Its release run, one `make SIGNOFF_FLAGS=--release` on a clean clone of cbb9016 with an empty
+`build/` and an empty HOME, rebuilt release 1.2's stage and both revisions byte for byte (final DEFs equal to
+release 1.2's release run, GDS equal layer by layer), made the ECO of both revisions, gave **SIGNOFF PASS** for
+`mau_stage`, `mau_top-base`, `mau_top-strip`, `mau_top-base-eco` and `mau_top-strip-eco`, passed every project
+check on all four top revisions, made the hand-off views of all four with the ECO's change list, and ended with
+exit 0 after 137 minutes (record 026).
+
+The fix is an RTL patch that make applies to a copy of the RTL (`eco/r28.patch`, record 021), and the ECO is a
+scripted stage on release 1.2's routed databases (`eco/r28_edits.tcl`, `eco/r28_layout.tcl`, `make
+signoff-eco`, record 024) that rewires 7 spare cells in each revision and adds, moves, resizes or removes no cell.
+Each ECO revision has a sign-off configuration of its own with a `[frozen]` table against release 1.2's routed
+layout (`base_layers`, `pins`, `pin_order`, `outline`), with `rtl` against the patched RTL and `equiv` against
+its fresh synthesis. The equivalence checker proves the fresh synthesis against the patched RTL and each routed
+ECO netlist against the fresh synthesis, and the mask comparison finds only M2 to M7 and V1 to V6 changed
+(records 025, 026). The block then no longer needs the chip's two reset-sequence rules, but it needs a core clock
+faster than four times the ring clock and both resets low together at power-up (specification, section Resets).
+
 Release 1.2 is commit cbd6569 (tag `v1.2`), the base for tapeout: both levels carry spare cells in their base
 layers (specification, section Spare cells), about 2% of each level's placed cells in clusters, with every
-logic cell within 30 um of a full cluster. Its `--record` runs (record 023) and its release run, one
-`make SIGNOFF_FLAGS=--release` on a clean clone of cbd6569 with an empty `build/` and an empty HOME, gave
-**SIGNOFF PASS** for `mau_stage`, `mau_top-base` and `mau_top-strip`, passed every project check that it ran and
-ended with exit 0 after 77 minutes, on layouts byte for byte those of the record runs (record 023). The spare
-cell check was left out of that run by a fault in the Makefile's order (fixed in 05d98a9) and passed when run by
-hand on the release build. Release 1.1.1 is commit f632f86 (tag `v1.1.1`, records 019 and 020); releases 1.0
-(4d88e1e), 1.0.1 (bc9812a) and 1.1 (91d3f99) keep their commits and tags.
+logic cell within 30 um of a full cluster. Its release run on a clean clone of cbd6569 gave SIGNOFF PASS for the
+stage and both revisions and exit 0 after 77 minutes (record 023); the spare cell check, which that run left out
+by a fault in the Makefile's order (fixed in 05d98a9), passed by hand there and passed inside `make checks` in
+release 1.2.1's run, which rebuilt release 1.2's layouts byte for byte from its own commit. Release 1.1.1 is commit f632f86 (tag `v1.1.1`, records 019 and 020);
+releases 1.0 (4d88e1e), 1.0.1 (bc9812a) and 1.1 (91d3f99) keep their commits and tags.
 
-The targets table below still gives release 1.1.1's figures, with their runs and commit; the release tables give
-release 1.2's and 1.2.1's sign-off figures beside them. With the spares, the base revision's tree is 44.7 ps wide at the slow
-corner (limit 45 ps), its hold buffers rose to 7,269 (20.0% of its cells, release 1.1.1: 16.4%), and the strip
-revision's setup slack fell to +46.2 ps; record 023 gives the causes.
-
-Release 1.2.1, the first late fix, is built and signed off but not yet released: its release run from a clean
-clone has not been made. It makes design review R28, the reset crossing between the ring and core domains, in
-metal only on release 1.2's routed top of both revisions. The fix is an RTL patch that make applies to a copy of
-the RTL (`eco/r28.patch`, record 021), and the ECO is a scripted stage on release 1.2's routed databases
-(`eco/r28_edits.tcl`, `eco/r28_layout.tcl`, `make signoff-eco`, record 024) that rewires 7 spare cells in each
-revision and adds, moves, resizes or removes no cell. Each ECO revision has a sign-off configuration of its own with
-a `[frozen]` table against release 1.2's routed layout (`base_layers`, `pins`, `pin_order`, `outline`), and its
-`--record` run gave **SIGNOFF PASS**, with `rtl` against the patched RTL and `equiv` against its fresh synthesis.
-The equivalence checker proves the fresh synthesis against the patched RTL and each routed ECO netlist against
-the fresh synthesis, the mask comparison finds only M2 to M7 and V1 to V6 changed (record 025), and the project
-checks pass on both ECO revisions, whose hand-off views carry the change list (`make handoff-eco`). The block then no longer needs the chip's two reset-sequence rules, but it
-needs a core clock faster than four times the ring clock and both resets low together at power-up
-(specification, section Resets). `make` now builds release 1.2's layouts and the ECO of both revisions.
+The targets table below gives release 1.2.1's figures from its release run. With the spares, the base
+revision's tree is 44.7 ps wide at the slow corner (limit 45 ps), its hold buffers rose to 7,269 (20.0% of its
+cells, release 1.1.1: 16.4%), and the strip revision's setup slack fell to +46.2 ps (record 023 gives the
+causes); the ECO moved setup by -0.7 and -0.5 ps and hold not at all.
 
 Nothing is open in sign-off. `signoff/pending` lists the project's own targets that release 1.2 misses, with
 their figures: the top's hold buffers against 5% of its cells, and the top's setup slack against release 1.0's
@@ -84,52 +87,58 @@ buffers fell by 217 and its setup slack by 22.4 ps. Record 019 gives the causes.
 
 Release 1.2.1 is release 1.2 with the ECO, so its stage is release 1.2's and only the top's figures differ. Masks
 are those that `make check-eco-masks` finds changed against release 1.2's GDS; cells are the placed cells with the
-spares, and power is sign-off's in the workload's window.
+spares, and power is sign-off's in the workload's window. Release 1.2.1's figures are those of its release run
+(record 026), which equal its `--record` runs' (record 025).
 
 | Revision | Release | Masks changed | Spare cells used | Placed cells | Setup, hold | Power | Run | Commit |
 |---|---|---|---|---|---|---|---|---|
 | `mau_top`, base | 1.2 | all (the base for tapeout) | 0 of 731 | 36,295 | +60.2, +10.4 ps | 356.2 mW | 023 | cbd6569 |
-| `mau_top`, base | 1.2.1 | 12: M2 to M7, V1 to V6 | 7 (1 flop, 6 gates) | 36,295 | +59.5, +10.4 ps | 356.1 mW | 024, 025 (`--record`) | 145d04e |
+| `mau_top`, base | 1.2.1 | 12: M2 to M7, V1 to V6 | 7 (1 flop, 6 gates) | 36,295 | +59.5, +10.4 ps | 356.1 mW | 024, 025, 026 | cbb9016 |
 | `mau_top`, strip | 1.2 | all (the base for tapeout) | 0 of 731 | 34,759 | +46.2, +9.4 ps | 356.9 mW | 023 | cbd6569 |
-| `mau_top`, strip | 1.2.1 | 12: M2 to M7, V1 to V6 | 7 (1 flop, 6 gates) | 34,759 | +45.6, +9.4 ps | 356.7 mW | 024, 025 (`--record`) | 145d04e |
+| `mau_top`, strip | 1.2.1 | 12: M2 to M7, V1 to V6 | 7 (1 flop, 6 gates) | 34,759 | +45.6, +9.4 ps | 356.7 mW | 024, 025, 026 | cbb9016 |
 
 ## Targets and results
 
 Sign-off's figures are at SS for setup and FF for hold, in both modes; the rest come from the project's checks
-(`make checks`, `make layout-stage`, `make top-clock`). Runs are named by their record in `runs/`. The figures of
-release 1.1.1 come from the `--record` runs of record 019 (commit f9b44d2) and the release run of record 020
-(commit f632f86), which gave the same figures on byte-identical layouts.
+(`make checks`, `make checks-eco-layout`, `make layout-stage`, `make top-clock`). Runs are named by their record
+in `runs/`. The figures are release 1.2.1's, from its release run (record 026, commit cbb9016, tag `v1.2.1`): the
+stage is release 1.2's, and the top's columns are the ECO revisions, which are release 1.2's revisions with the
+ECO in metal. Where a figure was measured on release 1.2's revisions only, the row says so; those layouts are the
+start of the ECO, rebuilt in the same run byte for byte as release 1.2's.
 
 | Target | Limit | `mau_stage` | `mau_top`, base | `mau_top`, strip | Run | Commit |
 |---|---|---|---|---|---|---|
-| Clock, `core_clk` | 943 ps at SS | setup +26.1 ps | +64.7 ps | +58.9 ps | 019, 020 | f632f86 |
-| Hold | met at FF | +9.0 ps | +10.5 ps | +9.3 ps | 019, 020 | f632f86 |
-| Flat timing, both netlists, both modes | met at SS and FF | | setup +19.1 ps, hold +0.5 ps | setup +19.6 ps, hold +9.0 ps | checks of 019, 020 | f632f86 |
-| Sustained throughput | 2.0 vectors a cycle | | 2.00 | 2.00 | workload runs of 019, 020 | f632f86 |
-| Latency, ingress to egress | at most 48 cycles | | 42 cycles | 42 cycles | workload runs of 019, 020 | f632f86 |
-| Issue decision | one cycle | | met, +191.0 ps | met, +187.2 ps | checks of 019, 020 | f632f86 |
-| Partition utilization | 56% | 56.02% | | | checks of 019, 020 | f632f86 |
-| Channel between stages | at most 10 um | | 8.04 um | 8.04 um | checks of 019, 020 | f632f86 |
-| SLVT share | at most 35% | 7.73% | 1.40% | 1.98% | checks of 019, 020 | f632f86 |
-| Static drop at the chip's feed | stage 1%, top 2% | 0.40% | 1.60% | 1.60% | 019, 020 | f632f86 |
-| Static drop, levels added | at most 3% a rail | | 1.96% | 1.97% | checks of 019, 020 | f632f86 |
-| Clock skew (project's script), registers moved on purpose aside, worst corner | at most 45 ps | 18.7 ps | 42.3 ps | 28.0 ps | layouts of 019, 020 | f632f86 |
-| Registers clocked early or late on purpose (project's script), group means at SS | within 47 ps of the mean | | -23.1 to +21.8 ps | -29.6 to +24.5 ps | layouts of 019, 020 | f632f86 |
-| Port skew (sign-off's) | 5% of the period, 47.15 ps | 9.4 ps | 34.2 ps | 34.4 ps | 019, 020 | f632f86 |
-| Die area | locked goals 19,150 and 135,050 um2; release goals 18,630, 129,950 and 116,810 um2 | 18,628.0 um2 | 129,948.0 um2 | 116,801.5 um2 | 019, 020 | f632f86 |
-| Outline | plan 620 x 205 um; strip at most nine tenths high | 109.512 x 170.100 um | 624.240 x 208.170 um | 624.240 x 187.110 um | 019, 020 | f632f86 |
-| Strip pins and partitions | as the base revision's | | | pass: 1,106 pins, 4 stage places, 11 layout inputs | checks of 019, 020 | f632f86 |
-| Strip logic and pin order | frozen against the base revision | | | 0 changes | 019, 020 | f632f86 |
-| Hold buffers | at most 5% of placed cells | 4.7% | 16.4% (open) | 15.3% (open) | 019, 020 | f632f86 |
-| Inverters after flops | at most one for four flops | one for 5.2 | one for 4.4 | one for 4.4 | 019, 020 | f632f86 |
-| Cells, synthesized | 24,000 a stage, about 14,000 top | 26,436 (over) | 22,747 (over) | 22,747 (over) | 019, 020 | f632f86 |
-| Cells, four stages and the top | about 110,000 placed | | 128,218 logic, 164,959 placed (over) | 128,218 logic, 165,326 placed (over) | 019, 020 | f632f86 |
-| Power, workload's steady window | reported | 75.7 mW (stage's own workload) | 355.7 mW | 357.3 mW | 019, 020 | f632f86 |
-| Line and branch coverage | at least 90% | 100% / 100% | 99.27% / 99.28% | 99.27% / 99.28% | 019, 020 | f632f86 |
-| Mutants caught | sign-off's bar | 30 of 30, control 19 of 20 (stage's own testbench) | 30 of 30, control 20 of 20 | as base | 019, 020 | f632f86 |
-| Scan chains flushed | every chain | 4 | 16 core and 1 ring | 16 core and 1 ring | checks of 019, 020 | f632f86 |
-| Hand-off timing in plain OpenSTA | equal to sign-off's | | equal, func SS setup +64.7 ps, FF hold +10.5 ps | equal, func SS setup +58.9 ps, FF hold +9.3 ps | handoff-timing of 020 | f632f86 |
-| RTL against the frozen RTL | proved equal | proved, one job | proved by its changed units | as base | 018 | 913963a |
+| Clock, `core_clk` | 943 ps at SS | setup +27.1 ps | +59.5 ps | +45.6 ps | 026 | cbb9016 |
+| Hold | met at FF | +9.9 ps | +10.4 ps | +9.4 ps | 026 | cbb9016 |
+| Flat timing, both netlists, both modes | met at SS and FF | | setup +13.0 ps, hold +10.3 ps | setup +13.0 ps, hold +6.8 ps | checks of 026 | cbb9016 |
+| Sustained throughput | 2.0 vectors a cycle | | 2.00 | 2.00 | workload runs of 026 | cbb9016 |
+| Latency, ingress to egress | at most 48 cycles | | 42 cycles | 42 cycles | workload runs of 026 | cbb9016 |
+| Issue decision | one cycle | | met, +137.6 ps | met, +142.7 ps | checks of 026 | cbb9016 |
+| Partition utilization | 56% | 55.85% | | | checks of 026 | cbb9016 |
+| Channel between stages | at most 10 um | | 8.04 um | 8.04 um | checks of 026 | cbb9016 |
+| SLVT share | at most 35% | 7.54% | 0.73% | 2.83% | checks of 026 | cbb9016 |
+| Static drop at the chip's feed | stage 1%, top 2% | 0.42% | 1.61% | 1.62% | 026 | cbb9016 |
+| Static drop, levels added | at most 3% a rail | | 2.036% | 2.041% | checks of 026 | cbb9016 |
+| Clock skew (project's script), registers moved on purpose aside, worst corner | at most 45 ps | 23.0 ps | 44.7 ps (release 1.2's revision) | 34.7 ps (release 1.2's revision) | layouts of 026 | cbb9016 |
+| Registers clocked early or late on purpose (project's script), group means at SS | within 47 ps of the mean | | -22.2 to +21.1 ps (release 1.2's revision) | -25.5 to +27.2 ps (release 1.2's revision) | layouts of 026 | cbb9016 |
+| Port skew (sign-off's) | 5% of the period, 47.15 ps | 9.6 ps | 34.0 ps | 28.7 ps | 026 | cbb9016 |
+| Die area | locked goals 19,150 and 135,050 um2; release goals 18,780, 131,350 and 118,130 um2 | 18,775.0 um2 | 131,345.4 um2 | 118,126.1 um2 | 026 | cbb9016 |
+| Outline | plan 620 x 205 um; strip at most nine tenths high | 110.376 x 170.100 um | 627.696 x 209.250 um | 627.696 x 188.190 um | 026 | cbb9016 |
+| Strip pins and partitions | as the base revision's | | | pass: 1,106 pins, 4 stage places, 11 layout inputs | checks of 026 | cbb9016 |
+| Strip logic and pin order | frozen against the base revision | | | 0 changes (release 1.2's strip revision) | 026 | cbb9016 |
+| ECO: base layers, pins, pin order, outline | frozen against release 1.2's routed revision | | 0 changes | 0 changes | 026 | cbb9016 |
+| ECO: masks changed | metal and via layers only | | 12: M2 to M7, V1 to V6 | 12: M2 to M7, V1 to V6 | 026 | cbb9016 |
+| Spare cells | about 2% a level, a full cluster within 30 um of every logic cell | 680, 2.05%, 16.1 um | 731, 2.01%, 29.2 um; 7 used by the ECO | 731, 2.10%, 26.4 um; 7 used by the ECO | checks of 026 | cbb9016 |
+| Hold buffers | at most 5% of placed cells | 3.6% | 20.0% (open) | 14.3% (open) | census of 023 (the ECO adds no cell) | cbd6569 |
+| Inverters after flops | at most one for four flops | one for 5.0 | one for 4.4 | one for 4.4 | census of 023 (the ECO adds no cell) | cbd6569 |
+| Cells, synthesized | 24,000 a stage, about 14,000 top | 26,436 (over) | 22,765 (over, the ECO's netlist) | 22,765 (over) | 026 | cbb9016 |
+| Cells, four stages and the top | about 110,000 placed | | 169,127 placed, 3,451 of them spares (over) | 167,591 placed, 3,451 of them spares (over) | 026 | cbb9016 |
+| Power, workload's steady window | reported | 75.6 mW (stage's own workload) | 356.1 mW | 356.7 mW | 026 | cbb9016 |
+| Line and branch coverage | at least 90% | 100% / 100% | 99.26% / 98.90% (patched RTL) | 99.26% / 98.90% | 026 | cbb9016 |
+| Mutants caught | sign-off's bar | 30 of 30, control 19 of 20 (stage's own testbench) | 30 of 30, control 20 of 20 | as base | 026 | cbb9016 |
+| Scan chains flushed | every chain | 4 | 16 core and 1 ring | 16 core and 1 ring | checks of 026 | cbb9016 |
+| Hand-off timing in plain OpenSTA | equal to sign-off's | | equal, func SS setup +59.5 ps, FF hold +10.4 ps | equal, func SS setup +45.6 ps, FF hold +9.4 ps | handoff-timing of 026 | cbb9016 |
+| RTL against the frozen RTL | proved equal | proved, one job | proved by its changed units (`rtl/`; the ECO's patched copy differs by R28 only) | as base | checks of 026 | cbb9016 |
 
 ## Closed and open
 
@@ -140,35 +149,34 @@ levels; hand-off views of both revisions with plain constraints (`make handoff`)
 partition check; whole sign-off of the stage and both revisions of the top with SIGNOFF PASS; every project
 check on both revisions, the clock trees within 45 ps included; coverage and mutants in CI; the stage at 56%,
 under its hold and inverter targets and above release 1.0's setup slack less 10 ps; the top under its inverter
-target; the RTL after the freeze proved equal to the frozen RTL at both levels.
+target; the RTL after the freeze proved equal to the frozen RTL at both levels; spare cells at both levels
+(release 1.2); the R28 fix in metal only on both revisions, signed off with `[frozen]` against release 1.2 and
+built with every check and hand-off view from a clean clone in one run (release 1.2.1).
 
 Open, and known weaknesses:
 
-* **No clean-clone make since the last make changes.** Commits 9757ee3 (the ECO copies the revision's
-  constraints and chain table), 145d04e (`make` runs the ECO, `checks-eco-layout`) and 05d98a9 (the spare cell
-  check back in `make checks`) changed make rules after release 1.2's release run. No `make` from a clean clone
-  has run since; release 1.2.1's release run is that run and is open. The ECO's targets were run one by one in
-  the working build (records 024 and 025).
-
-* **Hold buffers at the top.** The base revision holds 5,548 hold buffers, 16.4% of its cells, and the strip
-  revision 5,221 (15.3%), against a target of 5%, after seven layouts that tried the causes that record 015 found
-  (record 016, runs A to G) and the tree changes of record 019. What limits it: the top's tree is about 300 ps
-  deep at the fast corner, since it is balanced against the stages' own insertion delay, so the 5% derates open
-  some 30 ps between any two registers whose branches part near the root, and the port budgets count from the
+* **Hold buffers at the top.** Release 1.2's base revision holds 7,269 hold buffers, 20.0% of its cells, and
+  the strip revision 4,971 (14.3%), against a target of 5% (the ECO adds none), after seven layouts that tried
+  the causes that record 015 found (record 016, runs A to G) and the tree changes of record 019. The base
+  revision's figure also misses release 1.1.1's 16.4%: with the spares its first two stages' clock pins arrive
+  about 9 ps after the top's flops' mean (record 023), and no layout tried to restore that balance. What limits
+  it: the top's tree is about 300 ps deep at the fast corner, since it is balanced against the stages' own
+  insertion delay, so the 5% derates open some 30 ps between any two registers whose branches part near the root, and the port budgets count from the
   mean clock arrival with no credit for a common path. The ingress registers can move only 25 ps early inside
   sign-off's port skew, the front end's pipeline copies then carry the difference to the next register, and the
   SRAM write paths take twice the derate; in release 1.1.1's base revision the paths into the replay SRAMs
   alone take 1,343. The repair on the global routes puts in about as many buffers as the repair behind the tree.
   A shallower top tree, or stages with less insertion delay, is the next step.
-* **Setup below release 1.0 less 10 ps at the top.** The base revision's setup slack is +64.7 ps against
-  +87.9 ps in release 1.0, and the strip revision's +58.9 ps against +84.7 ps. Both worst paths run from
-  `egr_ready` into the egress occupancy counter and pending flags, a port path whose budget counts from the mean
-  clock arrival; hold repair made the port's input buffer a hold cell (HB3xp67, 91 ps at SS), since those
-  registers lie early in the tree. Both meet the clock. The stage's setup slack (+26.1 ps) is above release 1.0's
-  less 10 ps.
-* **Flat hold at the base revision's ingress.** Flat timing of the base revision with both netlists leaves
-  +0.5 ps of hold at FF on the ports into the skid registers, which the layout clocks 14 ps before the mean there
-  (release 1.1: +7.2 ps); sign-off's own hold at the top is +10.5 ps.
+* **Setup below release 1.0 less 10 ps at the top.** Release 1.2.1's setup slack is +59.5 ps at the base
+  revision against +87.9 ps in release 1.0, and +45.6 ps at the strip revision against +84.7 ps (release 1.2:
+  +60.2 and +46.2 ps). The worst paths run from `egr_ready` into the egress counters, a port path whose budget
+  counts from the mean clock arrival, behind a hold cell at the port (records 019 and 023; in release 1.2.1's
+  sign-off reports too, `egr_ready[0]` into `u_egress.occupancy[2]` at both revisions). Both meet the clock.
+  The stage's setup slack (+27.1 ps) is above release 1.0's less 10 ps.
+* **Flat hold.** Flat timing of both netlists leaves +10.3 ps of hold at FF at the base ECO revision and +6.8 ps
+  at the strip ECO revision (release 1.2's strip revision: +7.2 ps), against sign-off's +10.4 and +9.4 ps at the
+  top alone. The strip ECO revision's worst flat hold path runs from the port `ing_data1[234]` into its skid
+  register, one of the ingress registers that the layout clocks early on purpose (flat report of record 026).
 * **Power.** The block's power hardly moved from release 1.0.1: the SRAMs are 42% of a stage's own power and 32%
   of the top's in release 1.1.1, and the inverters and hold buffers that release 1.1 took out were 9% and 11%. The stage's own figure rose by 0.3 mW, because
   its lane outputs now carry the next stage's input load in sign-off.
@@ -194,6 +202,10 @@ Open, and known weaknesses:
   to 20.0% of its cells, with the first two stages' clock pins 9 ps after the top's flops' mean, and no layout
   tried to restore that balance. Sign-off's logic items raise no finding at the spares, so no configuration
   carries an `[[allow]]` entry for them: an entry that matches no finding fails sign-off.
+* **ECO revisions' project clock check.** `make top-clock` reads the tree step's log, which an ECO revision
+  does not have, so the project's skew figures are release 1.2's revisions'. The ECO rewired no clock net, but the
+  router may move clock wires beside the nets it routes again; sign-off's clock items passed on both ECO
+  revisions (16 of 16, record 026), and the project's own measurement of their trees was not made.
 * **Responses on a saturated ring.** A response waits for three idle cycles of `ring_in`, so passing traffic
   without such gaps holds it back indefinitely (design review R25).
 * **Supply feed.** The drop figures hold for the feed that the integration notes require: power bumps at 50 um
@@ -281,7 +293,7 @@ placed stage. It took 8 minutes (483 s) on a clean checkout of commit 145d04e wi
 | `model/` | The transaction-level reference model, the Murphi models and the SRAM simulation models |
 | `constraints/` | The SDC of each level, shared and by mode |
 | `flow/` | Floorplan, pins, power grid, scan, clock tree and repair scripts of each level |
-| `scripts/` | The project's own checks, each with a failing case in `tests/cases` |
+| `scripts/` | The project's own checks, each with a failing case in `tests/cases`, and `signoff_excerpts.py`, which writes `runs/signoff-excerpts.rst` from a release run's make log |
 | `signoff/` | Sign-off configurations and the locked limits |
 | `runs/` | The run table and a record of each run that decided something |
 | `doc/` | Specification, interface, integration notes and the design review |
