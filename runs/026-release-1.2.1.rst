@@ -63,7 +63,7 @@ layer the same. The ECO layouts of this run equal those of the ECO's record runs
 (record 025): ``6_final.def`` and ``eco_changes.tsv`` of ``base_eco`` and ``strip_eco`` equal byte for byte,
 and their GDS files 0 layers changed.
 
-Release 1.2's own tag was built once more after this run: see the last section.
+Release 1.2's own tag was built once more after this run (last section).
 
 The ECO in the run
 ------------------
@@ -128,4 +128,16 @@ folders, in both modes at SS and FF (16 sessions), gave sign-off's slack within 
 Release 1.2 from its tag
 ------------------------
 
-See the section below, added when that run ended.
+After this run, a clean clone checked out at tag ``v1.2`` (commit cbd6569), with ``build/`` and ``HOME`` empty
+folders, ran ``make SIGNOFF_FLAGS=--release`` once more, beside no other run::
+
+   SIGNOFF PASS mau_stage: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mau_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mau_top-strip: 31 passed; not applicable: antenna, rebuilt, faults
+   REVISIONS PASS 1106 signal pins (516 west, 516 east, 0 south, 74 north), 4 mau_stage instances and 11
+   layout inputs as in the base revision, die 627.696 x 188.190 um (base 209.250 um high)
+   MAKE EXIT 0 after 2927 s
+
+Its final DEFs of the stage and both revisions equal this release run's byte for byte (``cmp``). As at release
+1.2's own release run, that commit's ``make checks`` leaves out the spare cell check (the fault fixed in
+05d98a9), so this run did not make it either; the same DEFs pass it in release 1.2.1's run above.

@@ -40,7 +40,9 @@ layers (specification, section Spare cells), about 2% of each level's placed cel
 logic cell within 30 um of a full cluster. Its release run on a clean clone of cbd6569 gave SIGNOFF PASS for the
 stage and both revisions and exit 0 after 77 minutes (record 023); the spare cell check, which that run left out
 by a fault in the Makefile's order (fixed in 05d98a9), passed by hand there and passed inside `make checks` in
-release 1.2.1's run, which rebuilt release 1.2's layouts byte for byte from its own commit. Release 1.1.1 is commit f632f86 (tag `v1.1.1`, records 019 and 020);
+release 1.2.1's run, which rebuilt release 1.2's layouts byte for byte from its own commit. After it, a
+clean clone at tag `v1.2` ran `make SIGNOFF_FLAGS=--release` again: SIGNOFF PASS at all three, exit 0 after 49
+minutes, the same DEFs byte for byte (record 026). Release 1.1.1 is commit f632f86 (tag `v1.1.1`, records 019 and 020);
 releases 1.0 (4d88e1e), 1.0.1 (bc9812a) and 1.1 (91d3f99) keep their commits and tags.
 
 The targets table below gives release 1.2.1's figures from its release run. With the spares, the base
