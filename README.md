@@ -246,8 +246,8 @@ The test command, which CI runs from `.ci/run` on a clean checkout, is
 It runs each level's testbench (the stage's own and the top's), coverage and mutants through the sign-off
 command, the four-state reset simulation of the RTL, the stage through global placement with its flow check,
 equivalence of that netlist with the RTL, the early sign-off of both levels and the floorplan check of the
-placed stage. It took 8 minutes (483 s) on a clean checkout of commit 145d04e with an empty HOME, and 6 minutes
-(381 s) on commit 5b34d66, each beside other runs.
+placed stage. It took 6 minutes (386 s) on a clean checkout of commit cbb9016 with an empty HOME folder, beside
+release 1.2.1's release run, and 4 minutes (263 s) on commit 0304e3f with HOME unset.
 
 | Command | What it does |
 |---|---|
