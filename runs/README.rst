@@ -641,6 +641,14 @@ cause and the fix.
      - n/a
      - 0
      - release 1.2's layouts byte for byte; the ECO record runs' layouts byte for byte
+   * - make on cbd6569 (tag v1.2) again after release 1.2.1's run, stage, top base and top strip (026)
+     - GDS, sign-off ``--release``; make exit 0
+     - +27.1, +60.2, +46.2
+     - 0
+     - +9.9, +10.4, +9.4
+     - n/a
+     - 0
+     - release 1.2.1's start layouts, byte for byte
    * - spare flops on gated leaves where no free-running one is near, top base (023), not signed off
      - GDS, project clock check only
      - n/a
@@ -668,7 +676,7 @@ cause and the fix.
 
 Records 005 (RTL freeze), 006 (mutation survivors), 007 (project checks on bad inputs), 015 (hold buffers,
 inverters and power of release 1.0.1 by kind), 018 (release RTL against the frozen RTL) and 021 (reset crossing
-fix as an RTL patch) decided no layout, nor did 025 (the ECO's sign-off, proofs and mask comparison) or 026 (release 1.2.1's release run); the trial layouts of record 022 have the spare cells that release 1.2 turned on (record 023);
+fix as an RTL patch) decided no layout, nor did 025 (the ECO's sign-off, proofs and mask comparison); the trial layouts of record 022 have the spare cells that release 1.2 turned on (record 023);
 record 016 also holds the layouts that tried each idea, with their hold buffers.
 ``signoff-excerpts.rst`` holds the verdict lines of the last whole sign-off of each level and the project
 checks' summary lines, and ``signoff.csv`` the figures that sign-off recorded.

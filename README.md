@@ -12,7 +12,7 @@ are in [doc/interface.rst](doc/interface.rst), and the chip's view of the block 
 
 ![Routed mau_top, 628 x 209 um: the issue section and replay SRAMs in the west, four stages, the egress in the east](doc/images/mau_top.png)
 
-*The routed base revision of release 1.2, drawn by `flow/picture.tcl` (`make top-layout`) in release 1.2's release run (record 023, commit cbd6569), the strip revision's likewise. The stage's picture is `make pictures` on the routed stage of the record runs, whose DEF the release run gave byte for byte.*
+*The routed base revision of release 1.2, drawn by `flow/picture.tcl` (`make top-layout`) in release 1.2's release run (record 023, commit cbd6569), the strip revision's likewise. The stage's picture is `make pictures` on the routed stage of the record runs, whose DEF the release run gave byte for byte. Release 1.2.1's ECO layouts, which differ in 25 and 26 routed nets, are not pictured.*
 
 ## Status
 
@@ -163,8 +163,8 @@ Open, and known weaknesses:
   revision's figure also misses release 1.1.1's 16.4%: with the spares its first two stages' clock pins arrive
   about 9 ps after the top's flops' mean (record 023), and no layout tried to restore that balance. What limits
   it: the top's tree is about 300 ps deep at the fast corner, since it is balanced against the stages' own
-  insertion delay, so the 5% derates open some 30 ps between any two registers whose branches part near the root, and the port budgets count from the
-  mean clock arrival with no credit for a common path. The ingress registers can move only 25 ps early inside
+  insertion delay, so the 5% derates open some 30 ps between any two registers whose branches part near the
+  root, and the port budgets count from the mean clock arrival with no credit for a common path. The ingress registers can move only 25 ps early inside
   sign-off's port skew, the front end's pipeline copies then carry the difference to the next register, and the
   SRAM write paths take twice the derate; in release 1.1.1's base revision the paths into the replay SRAMs
   alone take 1,343. The repair on the global routes puts in about as many buffers as the repair behind the tree.
