@@ -3,7 +3,7 @@ module mau_command_unit (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
-  input  logic         ring_reset,               // ring domain
+  input  logic         ring_reset,               // ring domain, falls one ring cycle late
   input  logic         command_request,          // ring domain
   input  logic [3:0]   command_op,               // ring domain, held with command_request
   input  logic [15:0]  command_address,          // ring domain, held with command_request
@@ -80,7 +80,7 @@ module mau_command_unit (
   logic           completion_end;
 
   assign command_capture = request_seen && !command_acknowledge && !accepted
-                           && state == IDLE && !reset;
+                           && state == IDLE && !reset && !ring_in_reset;
   assign completion_raise = state == RESPOND && !completion_request && !acknowledge_seen && !reset;
   assign dropped_raise = state == IDLE && accepted && !completion_request && !acknowledge_seen;
   assign completion_end = completion_request && acknowledge_seen;
@@ -105,12 +105,13 @@ module mau_command_unit (
   end
 
   // HANDSHAKE FLAGS
+  // A request seen during a ring reset carries no command and is acknowledged without a copy.
+  // The acknowledge stays high until the completion handshake ends, so the node sends no
+  // command while one taken before its reset is still here.
   always_ff @(posedge clk) begin
-    if (both_reset) begin
-      command_acknowledge <= 1'b0;
-    end else if (command_capture) begin
+    if (command_capture || (ring_in_reset && request_seen)) begin
       command_acknowledge <= 1'b1;
-    end else if (!request_seen) begin
+    end else if (!request_seen && !accepted) begin
       command_acknowledge <= 1'b0;
     end
   end

@@ -55,7 +55,6 @@ module mau_ring_node (
   logic core_in_reset;
   logic acknowledge_seen;
   logic completion_seen;
-  logic both_reset;
 
   mau_synchronizer #(.WIDTH(1)) u_core_reset_sync (
     .clk      (clk),
@@ -74,9 +73,6 @@ module mau_ring_node (
     .async_in (completion_request),
     .sync_out (completion_seen)
   );
-
-  // The crossing flags survive a reset of this domain alone.
-  assign both_reset = reset && core_in_reset;
 
   // INPUT REGISTER
   // No reset, so the first cycle after a ring reset sees the true ring_in_valid.
@@ -341,7 +337,6 @@ module mau_ring_node (
 
   // COMMAND SENDER
   logic         outstanding;
-  logic         outstanding_stale;
   logic [3:0]   outstanding_op;
   logic [7:0]   outstanding_tag;
   logic         response_pending;
@@ -372,10 +367,10 @@ module mau_ring_node (
   assign command_address = ~command_address_n;
   assign command_data = ~command_data_n;
 
+  // A reset raises the request without a command. The core acknowledges it without a copy,
+  // so the next command waits until the core has let go of any command taken before.
   always_ff @(posedge clk) begin
-    if (both_reset) begin
-      command_request <= 1'b0;
-    end else if (command_send) begin
+    if (reset || command_send) begin
       command_request <= 1'b1;
     end else if (acknowledge_seen) begin
       command_request <= 1'b0;
@@ -394,10 +389,10 @@ module mau_ring_node (
   logic         ring_out_valid_q;
 
   assign completion_capture = completion_seen && !completion_acknowledge;
-  assign completion_kept = outstanding && !outstanding_stale && !reset;
+  assign completion_kept = outstanding && !reset;
 
   always_ff @(posedge clk) begin
-    if (both_reset) begin
+    if (reset) begin
       completion_acknowledge <= 1'b0;
     end else if (completion_capture) begin
       completion_acknowledge <= 1'b1;
@@ -406,20 +401,12 @@ module mau_ring_node (
     end
   end
 
+  // A completion that arrives after a reset finds no command outstanding and is discarded.
   always_ff @(posedge clk) begin
-    if (both_reset) begin
+    if (reset || completion_capture) begin
       outstanding <= 1'b0;
-      outstanding_stale <= 1'b0;
-    end else if (completion_capture) begin
-      outstanding <= 1'b0;
-      outstanding_stale <= 1'b0;
-    end else begin
-      if (command_send) begin
-        outstanding <= 1'b1;
-      end
-      if (reset && outstanding) begin
-        outstanding_stale <= 1'b1;
-      end
+    end else if (command_send) begin
+      outstanding <= 1'b1;
     end
   end
 

@@ -36,6 +36,7 @@ module mau_top (
   logic       core_reset_egress;
   logic       core_reset_command;
   logic       ring_reset;
+  logic       ring_reset_command;
   logic [3:0] stage_reset_n;
 
   mau_reset_sync u_core_reset_sync (
@@ -61,6 +62,12 @@ module mau_top (
 
   always_ff @(posedge ring_clk) begin
     ring_reset <= ring_reset_synced;
+  end
+
+  // The command unit's copy falls one ring cycle after the node leaves reset, so the core sees
+  // the node's request raised in reset while it still sees the reset.
+  always_ff @(posedge ring_clk) begin
+    ring_reset_command <= ring_reset_synced || ring_reset;
   end
 
   // FREEZE DISTRIBUTION
@@ -245,7 +252,7 @@ module mau_top (
     .clk                    (core_clk),
     .reset                  (core_reset_command),
     .scan_en                (scan_en),
-    .ring_reset             (ring_reset),
+    .ring_reset             (ring_reset_command),
     .command_request        (command_request),
     .command_op             (command_op),
     .command_address        (command_address),
