@@ -36,9 +36,6 @@ include tools/synth.mk
 include $(wildcard tools/eqcheck.mk tools/equivalence.mk)
 include tools/layout.mk
 -include tools/layout_top.mk
-include eco/eco.mk
--include tools/eco.mk
-include tools/eco_synth.mk
 -include tools/sim.mk
 -include model/model.mk
 
@@ -48,8 +45,8 @@ $(CURDIR)/$(TOP_SYNTH)/mau_top.v: $(TOP_SYNTH)/mau_top.v ;
 
 # ALL
 # Both levels with the top's base revision, then the strip revision of the top on the same stage, then the
-# metal-only ECO of release 1.2.1 on both revisions, then the hand-off views of all four revisions.
-all: signoff signoff-strip signoff-eco handoff-release
+# hand-off views of both revisions.
+all: signoff signoff-strip handoff-release
 
 # LINT
 lint: rtl-lint-tool
@@ -131,10 +128,6 @@ CHECKS_LAYOUT := check-flat-timing check-utilization check-channels check-vt-sha
 
 checks: $(CHECKS_LAYOUT) $(if $(filter 1,$(SPARE_CELLS)),check-spare-cells)
 
-# The same checks on an ECO revision, from its own sign-off run. The spare cell check is left out, since an ECO
-# uses up the spares of some clusters. The chain table and supply feed are the revision's, which the ECO keeps.
-checks-eco-layout: $(CHECKS_LAYOUT)
-
 # Cell models for the netlist simulations, from the kit's Liberty.
 $(CHECK_CELL_MODELS): scripts/cell_models.py
 	$(PYTHON) scripts/cell_models.py --output $@ $(addprefix --lef ,$(KIT_CELL_LEFS)) $(KIT_LIBERTY)
@@ -214,42 +207,6 @@ check-revisions:
 
 .PHONY: check-revisions
 
-# ECO MASKS
-# A metal-only ECO may change M1 to M9 and V1 to V9 of release 1.2's routed top, and no other layer. Each
-# revision's ECO GDS is compared with its start layer by layer, flat, with the layers named by the kit's
-# KLayout files. The GDS writer puts the DEF's regions on 31/0, a number that no kit file names, so the
-# check is given that name. The cases are written from MASK_CASE_GDS: the same layout streamed out again
-# must pass, one with an inverter moved by a site must fail, and one with a box on an unnamed layer must stop.
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
-MASK_BUILD := $(CHECKS_BUILD)/masks
-MASK_THREADS ?= 4
-MASK_LAYERS := --layer-properties $(KIT_DIR)/KLayout/asap7.lyp --technology $(KIT_DIR)/KLayout/asap7.lyt \
-  --annotation 31/0=REGIONS --threads $(MASK_THREADS)
-mask_gds = $(call layout_work,top)/results/asap7/mau_top/$(1)/6_final.gds
-MASK_CASE_GDS ?= $(call mask_gds,base)
-
-check-eco-masks-base check-eco-masks-strip: check-eco-masks-%:
-	$(KLAYOUT_PYTHON) scripts/gds_layers.py compare $(MASK_LAYERS) \
-	  --before $(call mask_gds,$*) --after $(call mask_gds,$*_eco)
-
-check-eco-masks: check-eco-masks-base check-eco-masks-strip
-
-check-eco-masks-cases:
-	mkdir -p $(MASK_BUILD)
-	for case in restreamed moved-cell unnamed-layer; do \
-	  $(KLAYOUT_PYTHON) scripts/gds_layers.py case $$case --input $(MASK_CASE_GDS) --output $(MASK_BUILD)/$$case.gds \
-	    || exit 1; \
-	done
-	status=0; for pair in restreamed:0 moved-cell:1 unnamed-layer:2; do \
-	  case=$${pair%%:*}; $(KLAYOUT_PYTHON) scripts/gds_layers.py compare $(MASK_LAYERS) --before $(MASK_CASE_GDS) \
-	    --after $(MASK_BUILD)/$$case.gds > $(MASK_BUILD)/$$case.log 2>&1; result=$$?; \
-	  grep -h '^GDS LAYERS' $(MASK_BUILD)/$$case.log; \
-	  if [ $$result = $${pair##*:} ]; then echo "CASE $$case exit $$result as expected"; \
-	  else echo "CASE $$case exit $$result, expected $${pair##*:}"; status=1; fi; \
-	done; exit $$status
-
-.PHONY: check-eco-masks check-eco-masks-base check-eco-masks-strip check-eco-masks-cases
-
 # FLOORPLAN OF THE PLACED STAGE
 floorplan-check: $(STAGE_PLACED_DEF)
 	CHECK_LEVEL=mau_stage CHECK_DEF=$(STAGE_PLACED_DEF) openroad -exit -no_splash scripts/check_floorplan.tcl \
@@ -274,7 +231,7 @@ check-flow: $(STAGE_PLACED_DEF)
 	grep -h -E '^(MISS|FLOW CHECK)' $(CHECKS_BUILD)/flow/*.log; \
 	exit $$status
 
-.PHONY: checks checks-eco-layout check-utilization check-channels check-vt-share check-ir check-bench-figures check-spare-cells check-flow
+.PHONY: checks check-utilization check-channels check-vt-share check-ir check-bench-figures check-spare-cells check-flow
 
 # SIGN-OFF
 # Both levels to GDS with their hand-off views and clock measurements, the stage's sign-off first since the
@@ -302,49 +259,21 @@ signoff-strip:
 	$(MAKE) --no-print-directory -k TOP_VARIANT=strip checks || touch build/signoff-strip.failed
 	@test ! -f build/signoff-strip.failed
 
-# ECO SIGN-OFF
-# Release 1.2.1's metal-only ECO of a revision, on the routed revision that signoff or signoff-strip left: the
-# ECO's netlist and its proof against the patched RTL, the ECO layout, the ECO's own sign-off configuration,
-# then the routed netlist's proof against the ECO's netlist and the mask check against the start.
-define eco_signoff
-signoff-$(1)-eco:
-	@mkdir -p build && rm -f build/signoff-$(1)-eco.failed
-	$$(MAKE) --no-print-directory eco-rtl equivalence-eco-synth || touch build/signoff-$(1)-eco.failed
-	$$(MAKE) --no-print-directory TOP_VARIANT=$(1) eco-layout || touch build/signoff-$(1)-eco.failed
-	$$(SIGNOFF) run signoff/$(2).toml $$(SIGNOFF_FLAGS) --out build/signoff/mau_top-$(1)-eco \
-	  || touch build/signoff-$(1)-eco.failed
-	$$(MAKE) --no-print-directory -k equivalence-eco-layout-$(1) check-eco-masks-$(1) \
-	  || touch build/signoff-$(1)-eco.failed
-	$$(MAKE) --no-print-directory -k TOP_VARIANT=$(1) TOP_SIGNOFF=build/signoff/mau_top-$(1)-eco checks-eco-layout \
-	  || touch build/signoff-$(1)-eco.failed
-	@test ! -f build/signoff-$(1)-eco.failed
-
-.PHONY: signoff-$(1)-eco
-endef
-$(eval $(call eco_signoff,base,mau_top_eco))
-$(eval $(call eco_signoff,strip,mau_top_strip_eco))
-
-signoff-eco: signoff-base-eco signoff-strip-eco
-
 # RELEASE HAND-OFF
-# After every sign-off run: the ECO revisions' views and chain files, the hand-off views of the two revisions
-# and of their ECOs (with the change list), and the plain timing session of each of the four against its
-# sign-off run. Each step is a recipe line of its own, so that make -n runs only the sub-makes.
-HANDOFF_RELEASE_REVISIONS = base strip base_eco strip_eco
-
+# After both sign-off runs: the hand-off views of the two revisions, and the plain timing session of each against
+# its sign-off run. Each step is a recipe line of its own, so that make -n runs only the sub-makes.
 handoff-release:
-	$(MAKE) --no-print-directory TOP_VARIANT=base_eco top-views top-scan-chains
-	$(MAKE) --no-print-directory TOP_VARIANT=strip_eco top-views top-scan-chains
-	$(MAKE) --no-print-directory handoff handoff-eco
-	$(MAKE) --no-print-directory handoff-timing HANDOFF_TIMING_REVISIONS="$(HANDOFF_RELEASE_REVISIONS)"
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-timing
 
-.PHONY: signoff-eco handoff-release
+.PHONY: handoff-release
 
 # CONTINUOUS INTEGRATION
-# The function of both levels and the top's RTL from unknown registers, the stage through global placement with
-# its flow check and its netlist proved against the RTL, the constraints of both levels, and the placed stage held
-# to its floorplan.
-ci: ci-function-stage ci-function-top check-reset-x-rtl check-flow equivalence-placed ci-early floorplan-check
+# The function of both levels and the top's RTL from unknown registers, the reset crossing bench on the RTL and
+# on the frozen RTL, which must fail, the stage through global placement with its flow check and its netlist
+# proved against the RTL, the constraints of both levels, and the placed stage held to its floorplan.
+ci: ci-function-stage ci-function-top check-reset-x-rtl sim-crossing sim-crossing-frozen check-flow equivalence-placed \
+  ci-early floorplan-check
 
 ci-function-stage:
 	$(SIGNOFF) run signoff/mau_stage.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci/mau_stage.function

@@ -2,14 +2,10 @@
 # Both revisions of the top, each with the stage, gathered from the layouts and their sign-off exports into
 # build/handoff/REVISION. Sign-off's run of each level must have read the layouts that are there now: its netlist
 # and parasitics are handed off. The constraints are written out plain, so that they read without the sign-off
-# procedures that the mode files source. The ECO of release 1.2.1 is handed off as revisions of its own
-# (base_eco, strip_eco), signed off in build/signoff/mau_top-base-eco and mau_top-strip-eco, with the ECO's
-# change list beside the views. Their views and chain file come from make top-views top-scan-chains with
-# TOP_VARIANT=base_eco or strip_eco, which make handoff-release runs before the hand-off of all four.
+# procedures that the mode files source.
 HANDOFF_BUILD := build/handoff
 HANDOFF_WORK := $(HANDOFF_BUILD)/work
 HANDOFF_REVISIONS := base strip
-HANDOFF_ECO_REVISIONS := base_eco strip_eco
 HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
 HANDOFF_CORNER_SPEF := slow:SS typical:TT fast:FF
@@ -97,21 +93,18 @@ handoff-$(1): handoff-stage-sdc handoff-$(1)-sdc
 	  cp $(STAGE_SIGNOFF)/parasitics/$$$$spef $(HANDOFF_BUILD)/$(1)/mau_stage_$$$$corner.spef || exit 1; \
 	done
 	cp $(HANDOFF_WORK)/$(1)/sdc/*.sdc $(HANDOFF_WORK)/mau_stage/*.sdc $(HANDOFF_BUILD)/$(1)/
-	$(if $(filter %_eco,$(1)),cp $(call handoff_results,$(1))/eco_changes.tsv $(HANDOFF_BUILD)/$(1)/)
 
 	$(PYTHON) scripts/handoff_manifest.py manifest $(HANDOFF_BUILD)/$(1)
 	ls -l $(HANDOFF_BUILD)/$(1)
 
 .PHONY: handoff-$(1) handoff-$(1)-sdc
 endef
-$(foreach revision,$(HANDOFF_REVISIONS) $(HANDOFF_ECO_REVISIONS),$(eval $(call handoff_revision,$(revision))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
-handoff-eco: $(addprefix handoff-,$(HANDOFF_ECO_REVISIONS))
-
 # Each step runs its own sessions side by side, so make runs the steps one at a time even under -j.
-.NOTPARALLEL: handoff handoff-eco $(addprefix handoff-,$(HANDOFF_REVISIONS) $(HANDOFF_ECO_REVISIONS))
+.NOTPARALLEL: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 # PLAIN TIMING SESSION
 # The top of each revision in OpenSTA from its hand-off folder alone and the kit's Liberty, each mode at the
@@ -127,4 +120,4 @@ handoff-timing:
 	  > $(HANDOFF_WORK)/timing/$$0/$$1.$$2.log 2>&1; status=$$?; \
 	  grep "^HANDOFF TIMING" $(HANDOFF_WORK)/timing/$$0/$$1.$$2.log | sed "s/^/$$0 /"; exit $$status'
 
-.PHONY: handoff handoff-eco handoff-stage-sdc handoff-timing
+.PHONY: handoff handoff-stage-sdc handoff-timing
