@@ -104,10 +104,12 @@ equivalence-placed: build/mau_stage/eqcheck/placed/pass
 .PHONY: equivalence-placed
 
 # RELEASE RTL AGAINST THE FROZEN RTL
-# The RTL of the freeze commit, taken from the history, is the reference. The working tree's RTL is written as
+# The RTL of the freeze commit, taken from the history, is the reference. The release's RTL is written as
 # generic gates with every register under its own name and polarity, so that eqcheck pairs the registers one to
 # one and finds those that the release holds inverted. A pass proves every output and the next state of every
-# register equal from any two states that agree on the pairs, the reset state among them.
+# register equal from any two states that agree on the pairs, the reset state among them. The units that the
+# fix of design review R28 changed are proved in two steps instead: release 1.2.1's RTL against the frozen RTL,
+# then the working tree's text against release 1.2.1's RTL with the R28 patch applied.
 FROZEN_RTL_COMMIT := f53d1cf
 FROZEN_BUILD := build/polarity_proof
 FROZEN_RTL_DIR := $(FROZEN_BUILD)/rtl_$(FROZEN_RTL_COMMIT)
@@ -166,10 +168,67 @@ $(FROZEN_BUILD)/mau_stage/pass: $(FROZEN_RTL_DIR)/extracted $(STAGE_RTL) tools/r
 	$(call frozen_job,mau_stage,core_clk,$(EQ_STAGE_MACROS),either)
 	$(call frozen_passed,3372)
 
+# RELEASE 1.2.1 WITH THE R28 PATCH
+# Release 1.2.1 signed off the R28 fix as a patch on a copy of its RTL. Its RTL and its patch are taken from
+# the history, the patch is applied as make applied it then, and every file of rtl/ must equal the patched copy
+# byte for byte, with no file more or less on either side.
+R28_COMMIT := cbb9016
+R28_PATCH := eco/r28.patch
+R28_FILES := rtl/mau_command_unit.sv rtl/mau_ring_node.sv rtl/mau_top.sv
+R28_BASE_DIR := $(FROZEN_BUILD)/rtl_$(R28_COMMIT)
+R28_PATCHED_DIR := $(FROZEN_BUILD)/rtl_$(R28_COMMIT)_r28
+r28_base_files = $(addprefix $(R28_BASE_DIR)/,$(1))
+
+$(R28_BASE_DIR)/extracted:
+	git cat-file -e $(R28_COMMIT)^{commit} \
+	  || { echo "commit $(R28_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(@D) && mkdir -p $(@D)
+	git archive $(R28_COMMIT) rtl | tar -x -C $(@D)
+	touch $@
+
+$(R28_PATCHED_DIR)/patched: $(R28_BASE_DIR)/extracted
+	rm -rf $(@D) && mkdir -p $(@D)
+	git show $(R28_COMMIT):$(R28_PATCH) > $(FROZEN_BUILD)/r28.patch
+	cp -r $(R28_BASE_DIR)/rtl $(@D)/rtl
+	patch --forward --batch --fuzz=0 --no-backup-if-mismatch -p1 -d $(@D) < $(FROZEN_BUILD)/r28.patch
+	touch $@
+
+# $(call r28_compare,DIR): DIR/rtl against the patched copy, file by file.
+define r28_compare
+status=0; equal=0; \
+for name in $$({ ls $(1)/rtl; ls $(R28_PATCHED_DIR)/rtl; } | sort -u); do \
+  if cmp -s $(1)/rtl/$$name $(R28_PATCHED_DIR)/rtl/$$name; then equal=$$((equal + 1)); \
+  else echo "rtl/$$name differs from release 1.2.1's RTL with the R28 patch, or is missing on one side"; status=1; fi; \
+done; \
+echo "$$equal files equal to release 1.2.1's RTL with the R28 patch"; exit $$status
+endef
+
+$(FROZEN_BUILD)/r28_text/pass: $(R28_PATCHED_DIR)/patched $(wildcard rtl/*)
+	mkdir -p $(@D)
+	$(call r28_compare,.)
+	touch $@
+
+# A copy of rtl/ with one character of the command unit changed must fail the comparison on that file alone.
+$(FROZEN_BUILD)/r28_text/case_edit/fails: $(R28_PATCHED_DIR)/patched $(wildcard rtl/*)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	sed -i -e 's/&& !ring_in_reset;/\&\& ring_in_reset;/' $(@D)/rtl/mau_command_unit.sv
+	! cmp -s rtl/mau_command_unit.sv $(@D)/rtl/mau_command_unit.sv || { echo "case edit: the edit did not apply"; exit 1; }
+	( $(call r28_compare,$(@D)) ) > $(@D)/compare.log; status=$$?; cat $(@D)/compare.log; \
+	  test $$status = 1 && test "$$(grep -c ' differs ' $(@D)/compare.log)" = 1 \
+	  && grep -q '^rtl/mau_command_unit.sv differs ' $(@D)/compare.log
+	touch $@
+
+rtl-r28-proof: $(FROZEN_BUILD)/r28_text/pass $(FROZEN_BUILD)/r28_text/case_edit/fails
+
+.PHONY: rtl-r28-proof
+
 # TOP, UNIT BY UNIT
 # Jobs on the whole top ran out of budget before they had paired the registers, so the top is proved unit by
-# unit. Its own text and every module outside the four units stay as frozen, which same_text holds, and each unit
-# is proved with its inputs free, so the proofs compose into one for the top.
+# unit. The issue section and the egress are proved from rtl/. The command unit and the ring node are proved
+# from release 1.2.1's RTL, to which rtl/ adds only the R28 patch. Every other module of the top, and the top's
+# own text before the patch, stays as frozen, which same_text holds. Each unit is proved with its inputs free, so
+# the proofs compose into one for the top.
 FROZEN_TOP_UNITS := mau_issue mau_egress mau_command_unit mau_ring_node
 FROZEN_UNIT_FILES := rtl/mau_issue.sv rtl/mau_front_end.sv rtl/mau_flow_hash.sv rtl/mau_scoreboard.sv \
   rtl/mau_egress.sv rtl/mau_command_unit.sv rtl/mau_ring_node.sv
@@ -177,19 +236,24 @@ FROZEN_PROVED_FILES := $(filter-out rtl/mau_clock_gate.sv,$(STAGE_RTL)) $(FROZEN
 FROZEN_INVERTED_mau_issue := 1640
 FROZEN_INVERTED_mau_egress := 512
 FROZEN_INVERTED_mau_command_unit := 128
+FROZEN_RELEASE_RTL_mau_issue = $(TOP_RTL)
+FROZEN_RELEASE_RTL_mau_egress = $(TOP_RTL)
+FROZEN_RELEASE_RTL_mau_command_unit = $(call r28_base_files,$(TOP_RTL))
+release_text = $(if $(filter $(R28_FILES),$(1)),$(call r28_base_files,$(1)),$(1))
 
-$(FROZEN_BUILD)/mau_top/same_text: $(FROZEN_RTL_DIR)/extracted $(TOP_RTL)
+$(FROZEN_BUILD)/mau_top/same_text: $(FROZEN_RTL_DIR)/extracted $(R28_BASE_DIR)/extracted $(TOP_RTL)
 	mkdir -p $(@D)
 	status=0; \
-	for file in $(filter-out $(FROZEN_PROVED_FILES),$(TOP_RTL)); do \
-	  cmp -s $$file $(FROZEN_RTL_DIR)/$$file || { echo "$$file differs from the frozen RTL"; status=1; }; \
+	for file in $(foreach file,$(filter-out $(FROZEN_PROVED_FILES),$(TOP_RTL)),$(file):$(call release_text,$(file))); do \
+	  cmp -s $${file#*:} $(FROZEN_RTL_DIR)/$${file%%:*} || { echo "$${file#*:} differs from the frozen RTL"; status=1; }; \
 	done; \
 	exit $$status
 	touch $@
 
-$(FROZEN_BUILD)/mau_top/%/pass: $(FROZEN_RTL_DIR)/extracted $(TOP_RTL) tools/rtl_gates.tcl tools/eqcheck_frozen.yaml
+$(FROZEN_BUILD)/mau_top/%/pass: $(FROZEN_RTL_DIR)/extracted $(R28_BASE_DIR)/extracted $(TOP_RTL) tools/rtl_gates.tcl \
+  tools/eqcheck_frozen.yaml
 	$(call frozen_reference,$*,$(call frozen_files,$(TOP_RTL)),$(EQ_TOP_MACROS))
-	$(call release_gates,$*,$(TOP_RTL),$(EQ_TOP_MACROS))
+	$(call release_gates,$*,$(FROZEN_RELEASE_RTL_$*),$(EQ_TOP_MACROS))
 	$(call frozen_job,$*,$(if $(filter mau_issue,$*),core_clk,clk),$(EQ_TOP_MACROS),either)
 	$(call frozen_passed,$(FROZEN_INVERTED_$*))
 
@@ -205,10 +269,10 @@ $(FROZEN_RING_ENABLES): $(FROZEN_RTL_DIR)/extracted tools/clock_gate_to_enable.p
 	mkdir -p $(@D)
 	$(PYTHON) tools/clock_gate_to_enable.py $(FROZEN_RTL_DIR)/rtl/mau_ring_node.sv $@ u_slot_gate
 
-$(FROZEN_BUILD)/mau_top/mau_ring_node/pass: $(FROZEN_RING_ENABLES) $(TOP_RTL) tools/rtl_gates.tcl \
+$(FROZEN_BUILD)/mau_top/mau_ring_node/pass: $(FROZEN_RING_ENABLES) $(R28_BASE_DIR)/extracted tools/rtl_gates.tcl \
   tools/eqcheck_frozen.yaml
 	$(call frozen_reference,mau_ring_node,$(frozen_ring_files))
-	$(call release_gates,mau_ring_node,$(TOP_RTL))
+	$(call release_gates,mau_ring_node,$(call r28_base_files,$(TOP_RTL)))
 	$(call frozen_job,mau_ring_node,clk,,either,"clock_gates: as_enables" "constants: {scan_en: 0}")
 	$(call frozen_passed,228)
 
@@ -218,8 +282,8 @@ $(FROZEN_BUILD)/ring_node_rewrite/pass: $(FROZEN_RING_ENABLES) tools/rtl_gates.t
 	$(call frozen_job,mau_ring_node,clk,,same,"clock_gates: as_enables")
 	$(call frozen_passed,0)
 
-$(FROZEN_BUILD)/mau_top/pass: $(FROZEN_BUILD)/mau_top/same_text $(FROZEN_BUILD)/ring_node_rewrite/pass \
-  $(foreach unit,$(FROZEN_TOP_UNITS),$(FROZEN_BUILD)/mau_top/$(unit)/pass)
+$(FROZEN_BUILD)/mau_top/pass: $(FROZEN_BUILD)/mau_top/same_text $(FROZEN_BUILD)/r28_text/pass \
+  $(FROZEN_BUILD)/ring_node_rewrite/pass $(foreach unit,$(FROZEN_TOP_UNITS),$(FROZEN_BUILD)/mau_top/$(unit)/pass)
 	touch $@
 
 # FAILING CASES
@@ -239,6 +303,6 @@ $(FROZEN_BUILD)/case_%/fails: $(FROZEN_RTL_DIR)/extracted $(STAGE_RTL) tools/rtl
 	test "$$(cat $(@D)/status)" = 1 && grep -q 'Verdict: NOT-EQUIVALENT' $(@D)/eqcheck.log && touch $@
 
 polarity-proof: $(FROZEN_BUILD)/mau_stage/pass $(FROZEN_BUILD)/mau_top/pass $(FROZEN_BUILD)/case_complement/fails \
-  $(FROZEN_BUILD)/case_bit/fails
+  $(FROZEN_BUILD)/case_bit/fails rtl-r28-proof
 
 .PHONY: polarity-proof

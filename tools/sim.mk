@@ -73,13 +73,12 @@ sim-stage: $(STAGE_SIM_BINARY)
 .PHONY: sim sim-one sim-poppy sim-stage
 
 # RESET CROSSING BENCH
-# tb/mau_reset_crossing_tb.sv in Poppy (four-state), on the ECO copy of the RTL, where it must pass, and on the
-# frozen RTL, where it must report the crossing fault, so sim-crossing-frozen fails if that run passes. sim-eco
-# runs every entry of the top-level bench on the ECO copy in Verilator, as sim does on the frozen RTL.
+# tb/mau_reset_crossing_tb.sv in Poppy (four-state), on rtl/, where it must pass, and on the frozen RTL from
+# the history, where it must report the crossing fault of design review R28, so sim-crossing-frozen fails if
+# that run passes.
 CROSSING_BENCH := tb/mau_reset_crossing_tb.sv
 CROSSING_MACROS := $(filter model/macros/%,$(SIM_FILES))
-FROZEN_RTL_FILES := $(filter rtl/%,$(SIM_FILES))
-ECO_RTL_FILES := $(addprefix $(ECO_BUILD)/,$(FROZEN_RTL_FILES))
+CROSSING_RTL_FILES := $(filter rtl/%,$(SIM_FILES))
 CROSSING_BUILD := $(SIM_BUILD)/crossing
 
 # $(call crossing_run,NAME,RTL FILES)
@@ -91,33 +90,12 @@ $(POPPY) sim $(2) $(CROSSING_MACROS) $(CROSSING_BENCH) --top mau_reset_crossing_
 grep -E '^(ERROR|scenarios|requests)' $(CROSSING_BUILD)/$(1).log | head -14
 endef
 
-sim-crossing: $(ECO_BUILD)/rtl.done $(CROSSING_BENCH)
-	$(call crossing_run,eco,$(ECO_RTL_FILES))
-	[ "$$($(call bench_verdict,$(CROSSING_BUILD)/eco.log))" = "BENCH PASS" ]
+sim-crossing: $(CROSSING_RTL_FILES) $(CROSSING_BENCH)
+	$(call crossing_run,rtl,$(CROSSING_RTL_FILES))
+	[ "$$($(call bench_verdict,$(CROSSING_BUILD)/rtl.log))" = "BENCH PASS" ]
 
-sim-crossing-frozen: $(FROZEN_RTL_FILES) $(CROSSING_BENCH)
-	$(call crossing_run,frozen,$(FROZEN_RTL_FILES))
+sim-crossing-frozen: $(FROZEN_RTL_DIR)/extracted $(CROSSING_BENCH)
+	$(call crossing_run,frozen,$(call frozen_files,$(CROSSING_RTL_FILES)))
 	[ "$$($(call bench_verdict,$(CROSSING_BUILD)/frozen.log))" = "BENCH FAIL" ]
 
-ECO_SIM_BUILD := $(SIM_BUILD)/eco
-ECO_SIM_BINARY := $(ECO_SIM_BUILD)/verilator/mau_top_tb
-ECO_SIM_FILES := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(SIM_FILES))
-
-$(ECO_SIM_BINARY): $(ECO_BUILD)/rtl.done $(filter-out rtl/%,$(SIM_FILES))
-	mkdir -p $(@D)
-	$(VERILATOR) --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module mau_top_tb -j $(SIM_THREADS) \
-	  $(ECO_SIM_FILES) --Mdir $(@D) -o $(@F) > $(ECO_SIM_BUILD)/verilator.log 2>&1 \
-	  || { tail -30 $(ECO_SIM_BUILD)/verilator.log; exit 1; }
-
-sim-eco: $(ECO_SIM_BINARY)
-	@failed=0; \
-	while read -r plusargs; do \
-	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',='); \
-	  $(ECO_SIM_BINARY) $$plusargs +period_ns=$(CORE_PERIOD_NS) > $(ECO_SIM_BUILD)/$$name.log 2>&1; \
-	  verdict=$$($(call bench_verdict,$(ECO_SIM_BUILD)/$$name.log)); \
-	  echo "$$plusargs: $$verdict"; \
-	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
-	done < <($(BENCH_PLUSARGS)); \
-	exit $$failed
-
-.PHONY: sim-crossing sim-crossing-frozen sim-eco
+.PHONY: sim-crossing sim-crossing-frozen
