@@ -6,28 +6,23 @@
 RUMUR ?= rumur
 MODEL_THREADS ?= 2
 MODEL_BUILD := build/model
-MODELS := issue_pipeline ring_crossing ring_crossing_eco
+MODELS := issue_pipeline ring_crossing
 
-# The ring model without the two rules on the reset sequence, with the core's synchronizer bound, once as the
-# frozen RTL, which must fail, and once with the reset ECO, which must pass.
-FAILING_MODELS := ring_crossing_free
+# The ring model with the crossing of the frozen RTL, which two rules on the chip's reset sequence protected up to
+# release 1.2.1. The model has no such rules, so this one must stop on an error.
+FAILING_MODELS := ring_crossing_frozen
 
-$(MODEL_BUILD)/ring_crossing_free.m: model/ring_crossing.m
+$(MODEL_BUILD)/ring_crossing_frozen.m: model/ring_crossing.m
 	mkdir -p $(@D)
-	sed -e 's/^  RESET_RULES: true;/  RESET_RULES: false;/' -e 's/^  CORE_SYNC_BOUND: false;/  CORE_SYNC_BOUND: true;/' \
-	  $< > $@
-	grep -q '^  RESET_RULES: false;' $@ && grep -q '^  CORE_SYNC_BOUND: true;' $@ || { rm -f $@; exit 1; }
-
-$(MODEL_BUILD)/ring_crossing_eco.m: $(MODEL_BUILD)/ring_crossing_free.m
-	sed 's/^  R28_FIX: false;/  R28_FIX: true;/' $< > $@
-	grep -q '^  R28_FIX: true;' $@ || { rm -f $@; exit 1; }
+	sed 's/^  R28_FIX: true;/  R28_FIX: false;/' $< > $@
+	grep -q '^  R28_FIX: false;' $@ || { rm -f $@; exit 1; }
 
 $(addprefix $(MODEL_BUILD)/,issue_pipeline.c ring_crossing.c): $(MODEL_BUILD)/%.c: model/%.m
 	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) is not installed (Debian package rumur)"; exit 1; }
 	mkdir -p $(@D)
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
 
-$(addprefix $(MODEL_BUILD)/,ring_crossing_free.c ring_crossing_eco.c): $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+$(MODEL_BUILD)/ring_crossing_frozen.c: $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) is not installed (Debian package rumur)"; exit 1; }
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
 

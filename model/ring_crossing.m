@@ -7,21 +7,20 @@
 --   modeled, and hop counts are reduced to "for this node" and "passing".
 -- * A synchronizer is a receiver's view of a level that follows the level after any
 --   delay, and the two clocks step in any order.
--- * Two reset assertions per run, of either domain, at any time. Each lasts at least
---   one cycle of its own clock. With RESET_RULES, two limits on their timing: reset
---   edges are further apart than a synchronizer delay, and when both domains are in
---   reset, neither reset ends before the crossing flags of both sides are clear.
---   Without the limit on reset counts a reset would always be a way out of a stuck
---   state, and the deadlock check would prove nothing.
--- * With CORE_SYNC_BOUND, the core's synchronizers show every change of a ring
---   signal, and the core has clocked on it, before the next ring edge (four core
---   periods, 3.8 ns, are shorter than one ring period). Changes made at the same ring
---   edge may still be seen in either order. The ring's synchronizers keep any delay.
--- * R28_FIX models the crossing after the reset ECO: a ring reset alone clears the
---   ring's flags and raises a request without a command, the core sees the ring reset
---   until one ring edge after it ends, acknowledges a request that it sees then without
---   copying it, keeps its acknowledge high until its completion handshake has ended,
---   and the node starts no command while it sees a completion request.
+-- * Two reset assertions per run, of either domain, in any order and overlap. Each
+--   lasts at least one cycle of its own clock. Without the limit on reset counts a
+--   reset would always be a way out of a stuck state, and the deadlock check would
+--   prove nothing.
+-- * The core's synchronizers show every change of a ring signal, and the core has
+--   clocked on it, before the next ring edge (four core periods, 3.8 ns, are shorter
+--   than one ring period). Changes made at the same ring edge may still be seen in
+--   either order. The ring's synchronizers keep any delay.
+-- * Every run starts with clean flags on both sides, so power-up is left out.
+-- * R28_FIX is the crossing of the RTL: a ring reset alone clears the ring's flags and
+--   raises a request without a command, the core sees the ring reset until one ring
+--   edge after it ends, acknowledges a request that it sees then without copying it,
+--   and keeps its acknowledge high until its completion handshake has ended. With
+--   R28_FIX false the model is the crossing of release 1.2, which fails here.
 -- * The core executes a command as a token that completes after any delay or is
 --   dropped by a core reset. The pipeline itself is left out.
 
@@ -30,9 +29,7 @@ const
   FRAME_FIFO_DEPTH: 2;
   BYPASS_DEPTH: 4;
   RESET_LIMIT: 2;                             -- reset assertions per run, both domains
-  RESET_RULES: true;
-  CORE_SYNC_BOUND: false;
-  R28_FIX: false;
+  R28_FIX: true;
 
 type
   RequestId: 0..REQUEST_COUNT - 1;
@@ -114,10 +111,7 @@ var
   ring_sees_core_reset: boolean;
   core_sees_ring_reset: boolean;
 
-  -- reset timing
   resets_left: 0..RESET_LIMIT;
-  ring_settled: boolean;                      -- ring clocked since the last reset event
-  core_settled: boolean;                      -- core clocked since the last reset event
 
 -- FUNCTIONS
 
@@ -194,30 +188,6 @@ end;
 
 -- RESETS
 
--- Reset edges are further apart than a synchronizer delay and a cycle of each clock,
--- so each side has seen and acted on one reset edge before the next.
-function resets_settled(): boolean;
-begin
-  return ring_settled & core_settled
-    & ring_sees_core_reset = core_reset & core_sees_ring_reset = ring_reset;
-end;
-
--- While both domains are in reset, neither reset ends before both sides have cleared
--- their crossing flags and every synchronizer shows the cleared levels.
-function overlap_done(): boolean;
-begin
-  return !command_request & !outstanding & !discard
-    & !command_ack & !accepted & !completion_request & !completion_ack
-    & !core_sees_command_request & !ring_sees_command_ack
-    & !ring_sees_completion_request & !core_sees_completion_ack;
-end;
-
-procedure reset_event();
-begin
-  ring_settled := false;
-  core_settled := false;
-end;
-
 -- A ring edge comes only after the core's synchronizers show the ring's last changes. The
 -- reset register's edges are left free, so that they can fall on the last clock's edge.
 function core_caught_up(): boolean;
@@ -227,10 +197,9 @@ begin
 end;
 
 rule "ring reset"
-  !ring_reset & (RESET_RULES -> resets_settled()) & resets_left > 0
+  !ring_reset & resets_left > 0
 ==>
 begin
-  reset_event();
   resets_left := resets_left - 1;
   ring_reset := true;
   ring_reset_sent := true;
@@ -247,10 +216,9 @@ begin
 end;
 
 rule "ring reset ends"
-  ring_reset & ring_reset_clocked & (RESET_RULES -> resets_settled() & (!core_reset | overlap_done()))
+  ring_reset & ring_reset_clocked
 ==>
 begin
-  reset_event();
   ring_reset := false;
   if !R28_FIX then
     ring_reset_sent := false;
@@ -259,10 +227,9 @@ begin
 end;
 
 rule "core reset"
-  !core_reset & (RESET_RULES -> resets_settled()) & resets_left > 0
+  !core_reset & resets_left > 0
 ==>
 begin
-  reset_event();
   resets_left := resets_left - 1;
   core_reset := true;
   core_reset_clocked := false;
@@ -270,10 +237,9 @@ begin
 end;
 
 rule "core reset ends"
-  core_reset & core_reset_clocked & (RESET_RULES -> resets_settled() & (!ring_reset | overlap_done()))
+  core_reset & core_reset_clocked
 ==>
 begin
-  reset_event();
   core_reset := false;
 end;
 
@@ -314,7 +280,6 @@ rule "sync core reset"
 ==>
 begin
   ring_sees_core_reset := core_reset;
-  ring_settled := false;
 end;
 
 rule "sync ring reset"
@@ -323,7 +288,6 @@ rule "sync ring reset"
 begin
   core_sees_ring_reset := ring_reset_sent;
   core_clocked_on_views := false;
-  core_settled := false;
 end;
 
 -- CORE CLOCK
@@ -333,7 +297,6 @@ ruleset token_done: boolean do
     !token_done | token_running
   ==>
   begin
-    core_settled := true;
     core_reset_clocked := true;
     core_clocked_on_views := true;
 
@@ -400,7 +363,7 @@ end;
 -- A host choice that does not apply in this cycle is taken in one form only.
 ruleset start: HostFrame; operation: Operation; stop: boolean do
   rule "ring clock"
-    (CORE_SYNC_BOUND -> core_caught_up())
+    core_caught_up()
     & (start = REQUEST_FRAME | operation = READ)
     & (start = REQUEST_FRAME -> sent < REQUEST_COUNT)
     & (host_phase != HOST_FREE -> start = NO_FRAME)
@@ -415,7 +378,6 @@ ruleset start: HostFrame; operation: Operation; stop: boolean do
     captured: boolean;
     waiting: boolean;
   begin
-    ring_settled := true;
     ring_reset_clocked := true;
 
     -- COMPLETION CAPTURE
@@ -471,8 +433,7 @@ ruleset start: HostFrame; operation: Operation; stop: boolean do
       completion_ack := false;
     end;
     if !ring_reset & !waiting & frame_count > 0
-       & !command_request & !ring_sees_command_ack & !response.valid
-       & (R28_FIX -> !ring_sees_completion_request) then
+       & !command_request & !ring_sees_command_ack & !response.valid then
       command_request := true;
       command := frame_fifo[0];
       -- a capture in the same cycle clears the flag that the new command sets
@@ -694,8 +655,6 @@ begin
   ring_sees_core_reset := false;
   core_sees_ring_reset := false;
   resets_left := RESET_LIMIT;
-  ring_settled := true;
-  core_settled := true;
 end;
 
 -- PROPERTIES
@@ -730,7 +689,7 @@ cover "data response on ring_out"
   output = OUT_RESPONSE;
 
 cover "core reset while the core still sees an ended ring reset"
-  RESET_RULES | core_reset & core_sees_ring_reset & !ring_reset & !ring_reset_sent;
+  core_reset & core_sees_ring_reset & !ring_reset & !ring_reset_sent;
 
 cover "both domains in reset, neither side seeing the other"
-  RESET_RULES | ring_reset & core_reset & !ring_sees_core_reset & !core_sees_ring_reset;
+  ring_reset & core_reset & !ring_sees_core_reset & !core_sees_ring_reset;
