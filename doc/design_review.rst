@@ -237,16 +237,17 @@ already in the specification or the interface specification, and every cover nam
        briefly that the core leaves reset still seeing a request the ring has withdrawn, and copies undefined
        data.
      - serious
-     - Release 1.2 and earlier: none in the RTL. The specification sets two rules on the chip's reset
-       sequence: a reset of both domains holds both ports low together for at least 30 ns, and otherwise the
-       two ports' edges lie at least 20 ns apart. Under these rules the Murphi ring model finds no error.
-       Release 1.2.1: a ring reset clears the node's crossing flags by itself and raises its request without a
-       command, which the core acknowledges without a copy, and the core's acknowledge stays high until its
-       completion handshake ends (``eco/r28.patch``, made in metal by ``eco/r28_edits.tcl``). It needs a core
-       clock faster than four times the ring clock.
-     - Murphi ring model, under the two rules; ring model of the fix without them (``ring_crossing_eco``) and
-       of the frozen RTL without them, which fails; ``tb/mau_reset_crossing_tb.sv`` (``make sim-crossing``,
-       ``make sim-crossing-frozen``, which fails); runs 021, 024, 025 and 026 (release run)
+     - Release 1.2 and earlier: none in the RTL, and two rules on the chip's reset sequence (30 ns of common
+       reset, otherwise 20 ns between the ports' edges), under which the Murphi ring model found no error.
+       Release 1.2.1 made the fix in metal on release 1.2's layouts. From release 1.3 it is in the RTL: a ring
+       reset clears the node's crossing flags by itself and raises its request without a command, which the
+       core acknowledges without a copy, and the core's acknowledge stays high until its completion handshake
+       ends. It needs a core clock faster than four times the ring clock and a power-up reset of both domains
+       together (specification, section Resets).
+     - Murphi ring model of the RTL without the rules (``ring_crossing``), and of the frozen crossing, which
+       fails (``ring_crossing_frozen``); ``tb/mau_reset_crossing_tb.sv`` in CI (``make sim-crossing``, and
+       ``make sim-crossing-frozen``, which fails); the RTL against release 1.2.1's patched copy (``make
+       rtl-r28-proof``); runs 021, 024 to 026 (release 1.2.1) and 027
    * - R29
      - Sign-off fed the static drop at every M9 strap of the top (a source every 5.4 um over the whole die) and
        along the whole length of every stage's M6 pins. No chip feeds a block so. Fed at 50 um bumps and at the

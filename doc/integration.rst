@@ -85,10 +85,12 @@ Rules for the chip
 
 The block relies on these rules of the chip, which no check inside the block enforces:
 
-* Reset sequence (design review R28). Release 1.2 relies on two rules: a reset of both domains holds
-  ``core_rst_n`` and ``ring_rst_n`` low together for at least 30 ns, and otherwise the edges of the two ports lie
-  at least 20 ns apart. Release 1.2.1 needs neither. It needs instead ``core_clk`` at more than four times the
-  frequency of ``ring_clk``, and both ports low together at power-up (specification, section Resets).
+* Clock ratio (design review R28). ``core_clk`` must run at more than four times the frequency of
+  ``ring_clk``, so that the core acts on a change of the reset crossing within one ring period.
+* Power-up reset (design review R28). ``core_rst_n`` and ``ring_rst_n`` must be low together at power-up, and
+  ``core_rst_n`` must stay low for at least 25 ns after ``ring_rst_n`` falls, so that the core clears its
+  crossing flags while it sees the ring reset. After power-up either reset may come alone, or both in any order
+  and overlap (specification, section Resets).
 * Ring gap (design review R25). The node sends a response only after three idle cycles of ``ring_in`` in a
   row, so the host must leave such a gap within the time it allows for an answer. Passing traffic with
   single idle gaps holds a response back for as long as it lasts.

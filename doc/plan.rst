@@ -309,10 +309,9 @@ synchronized request qualifies it.
 
 Both crossings are four-phase handshakes. The sender raises its request with the data and holds both until it
 sees the acknowledge, then drops the request. The receiver copies the data in the first cycle that it sees the
-request, raises the acknowledge and drops it when the request has fallen. The request and the acknowledge on
-either side are cleared only when both domains are in reset at once, and the held data has no reset, so a
-handshake that has begun always completes exactly once, whichever side resets. The flags that track a command,
-which obey the same rule, are described under Resets.
+request, raises the acknowledge and drops it when the request has fallen. The held data has no reset. What a
+reset of either domain does to the requests, the acknowledges and the flags that track a command is described
+under Resets.
 
 Command unit
 ------------
@@ -783,16 +782,28 @@ synchronizer samples it at least once. In ``test_mode``
 the synchronizers pass the port straight through.
 
 Two flags track the command in flight. The ring node's outstanding flag is set when a command starts to cross
-and cleared when its completion is copied. The core's accepted flag is set when it copies a command and
-cleared when the completion handshake ends. A ring reset while the outstanding flag is set marks the command
-stale. In release 1.2 these flags, the stale mark and the handshake registers of both crossings are cleared
-only when both domains are in reset at once. Each side learns of the other's reset through a synchronizer, so the chip's
-reset sequence must keep two rules, which the message model found necessary (section Model checking):
+and cleared when its completion is copied or the ring domain is reset. The core's accepted flag is set when it
+copies a command and cleared when the completion handshake ends. The core's acknowledge stays high from the
+copy until that handshake has ended, and the node sends a command only while it sees the acknowledge low.
 
-* A reset of both domains holds both ports low together for at least 30 ns, so that both sides clear their
-  flags and each synchronizer shows the cleared levels before either reset ends.
-* Otherwise the edges of the two reset ports lie at least 20 ns apart, more than a synchronizer's delay and one
-  cycle of each clock, so that neither side takes the other's reset for a reset of both.
+A ring reset clears the node's outstanding flag and completion acknowledge and raises its command request
+without a command. The core's copy of the ring reset (``ring_reset_command``) falls one ring cycle after the
+node leaves reset. While the core sees the ring reset, it copies no command and acknowledges the request
+without a copy, so the node's next command waits until the core has finished with any command it took before.
+A completion that reaches the node after its reset finds no command outstanding and is discarded. The core
+clears its accepted flag and completion when it is in reset and sees the ring reset.
+
+The two resets may come in any order, overlap and length that the pulse rule allows (design review R28). The
+chip must keep two rules, which the ring model assumes (section Model checking):
+
+* ``core_clk`` runs at more than four times the frequency of ``ring_clk``. A ring signal's change then reaches
+  the core's synchronizer and is acted on within four core periods (3.8 ns at 1.06 GHz), less than one ring
+  period.
+* At power-up both ports are low together, and ``core_rst_n`` stays low for at least 25 ns after ``ring_rst_n``
+  falls. The crossing's flags have no other start state, and the core clears them only while it is in reset
+  and sees the ring reset. That view reaches it at most four ring periods and four core periods (23.8 ns) after
+  the ring port falls: three ring edges in the synchronizer, one into ``ring_reset_command``, and four core
+  edges to synchronize and act on it.
 
 Core reset alone
 ----------------
@@ -839,63 +850,20 @@ Open transfers
    * - Command crossing, ring to core
      - The ring holds its request. If the core had not copied the command, it copies it after the reset. If
        it had, its acknowledge and accepted flag survive and the command is not copied again.
-     - The ring holds its request and data through its reset, and the core copies and executes the command.
+     - A command that the core has not copied by the time it sees the ring reset is lost. The core
+       acknowledges the request raised in reset without a copy.
    * - Command in the core (waiting for a token slot, in flight, or a mask drain)
      - Dropped. The accepted flag survives, so the core completes it with DROPPED and the node answers
        REFUSED. Writes done before the reset are erased by the sweep.
-     - Executed. Its completion is discarded because the command is stale.
+     - Executed. Its completion is discarded, since the node has no command outstanding.
    * - Completion crossing, core to ring
      - The core holds request, status and data through its reset, and the node answers normally.
-     - A completion not yet copied is copied after the reset and discarded as stale. One already copied is
-       lost with the node's state. The node's acknowledge survives, so no completion is copied twice.
+     - The completion is copied after the reset and discarded, once or, if the reset cleared the node's
+       acknowledge first, twice. No response leaves for it.
    * - Next command
-     - Crosses once the node has seen the dropped completion
-     - Crosses once the stale completion has arrived and been discarded
-
-Release 1.2.1
--------------
-
-From release 1.2.1 the crossing no longer relies on these rules (design review R28). The change is made in
-metal on release 1.2's layouts (run record 024), and the RTL change is ``eco/r28.patch``, which make applies to a
-copy of the RTL (run record 021):
-
-* The ring node clears its outstanding flag and completion acknowledge on every ring reset, and raises its
-  command request in reset instead of clearing it. A request raised in reset carries no command. The stale mark
-  is gone, since a completion that arrives after a ring reset finds no command outstanding and is discarded.
-* The core acknowledges a request that it sees during a ring reset without copying it, and copies no command
-  while it sees the ring reset.
-* The core's acknowledge stays high until its completion handshake has ended, so the node sends its next
-  command only after the core has let go of any command it took before the reset.
-* The core's copy of the ring reset (``ring_reset_command``) falls one ring cycle after the node leaves reset,
-  so that the core sees the request raised in reset while it still sees the reset.
-* The core still clears its accepted flag and completion when it is in reset and sees the ring reset.
-
-The block is then right under any order, overlap and length of the two resets that the pulse rule above
-allows, provided that ``core_clk`` runs at more than four times the frequency of ``ring_clk``. A ring signal's
-change then reaches the core's synchronizer and is acted on within four core periods (3.8 ns), less than one
-ring period. Both ports must be low together at power-up, since the crossing's flags have no other start
-state. The ring model checks the fixed crossing without the two rules (``ring_crossing_eco``), and
-``tb/mau_reset_crossing_tb.sv`` drives the reset orders that the rules excluded (``make sim-eco``,
-``make sim-crossing``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 38 38
-
-   * - Transfer, release 1.2.1
-     - Core reset alone
-     - Ring reset alone
-   * - Command crossing, ring to core
-     - As in release 1.2
-     - A command that the core has not copied is lost. The core acknowledges the request raised in reset
-       without a copy. A command already copied is executed.
-   * - Completion crossing, core to ring
-     - As in release 1.2
-     - The node copies the completion again after its reset and discards it, since no command is
-       outstanding.
-   * - Next command
-     - As in release 1.2
-     - Crosses once the core has dropped its acknowledge, after any completion handshake has ended
+     - Crosses once the node has seen the dropped completion and the core's acknowledge has fallen
+     - Crosses once the core has acknowledged the request raised in reset and finished any command it took
+       before
 
 Test
 ====
@@ -1049,9 +1017,10 @@ collide (``make model``, outside CI, about 3 minutes on two threads).
      - 42 s
    * - Ring and crossings
      - Three requests with tags, passing and unknown frames, short and long frames, a frame FIFO of 2 and a bypass
-       of 4 words, both four-phase crossings with free synchronizer delays, two resets of either domain
-     - 13,359,380
-     - 130 s
+       of 4 words, both four-phase crossings, the ring's synchronizers with free delays and the core's within one
+       ring period, two resets of either domain in any order and overlap
+     - 5,306,046
+     - 59 s
 
 The issue model checks per-flow order at every state write-back and at egress, one live vector per flow, no
 lost or duplicated vector, that a returning replay meets no live entry, the replay banks and the write buffer,
@@ -1070,13 +1039,18 @@ What the models found:
   The drain holds only ``ing_ready`` low, and the pair already taken is decided as usual.
 * An acknowledge that its own domain's reset clears lets the receiver copy a command, or a completion, twice.
   Both acknowledges survive a reset of their own domain.
-* Clearing the crossing flags when both domains are in reset races with the synchronizers. The reset sequence
-  rules of section Resets close it; the RTL relies on them.
+* Clearing the crossing flags only when both domains are in reset races with the synchronizers, because the two
+  sides can disagree on whether the resets overlapped. The core then copies a command that the node has
+  withdrawn (``command held while requested``). The crossing of section Resets lets a ring reset clear the
+  node's flags by itself, and the model of the crossing without that change (``ring_crossing_frozen``) stays in
+  ``make model`` as a case that must fail.
 * A response waits for three idle cycles of ``ring_in`` in a row. A host must leave such a gap within the time
   it allows for an answer; a ring saturated by passing frames holds responses back.
 
 What the models leave out: core reset and the sweep in the issue model, the ingress skid and hash stages, a
-release at the last stage, word contents other than kind and tag, real frame lengths and hop values. A run
+release at the last stage, word contents other than kind and tag, real frame lengths and hop values. The ring
+model starts every run with clean flags, so it leaves out power-up, and it leaves out a core clock slower than
+four times the ring clock. A run
 with the stages far enough apart that two vectors of one flow are in them together (5,182,806 states, 266 s)
 and one with three flows (3,164,060 states, 225 s) passed once and are too slow for ``make model``. The egress
 FIFO depth is only weakly covered, because two flows never fill it quickly.
