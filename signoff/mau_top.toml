@@ -12,11 +12,11 @@ def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
 # RESET COPIES
-# Each domain's registered reset, into a two-flop synchronizer of the other domain. The ECO gives the command
-# unit a copy of its own, so each configuration lists its registers.
+# Each domain's registered reset, into a two-flop synchronizer of the other domain. The command unit takes a
+# ring copy of its own (ring_reset_command), which falls one ring cycle after the node's.
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_reset_command", "ring_reset"]
+from = ["core_reset_command", "ring_reset_command"]
 reason = "each domain's registered reset copy, seen by the other to refuse frames and to clear the crossing flags"
 
 # OUTLINE OF RELEASE 1.2, SPARE CELLS COUNTED: 627.696 x 209.250 um, inside the locked goal
