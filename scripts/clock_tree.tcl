@@ -32,9 +32,9 @@ if { [info exists ::env(MACRO_OFFSET_LIMIT_PS)] } {
 }
 
 # SKEW_ON_PURPOSE names clock gates whose registers the layout clocks early or late on purpose (the top's
-# ingress and egress registers). Their registers are left out of the tree's skew, and each gate's group is
-# held instead to PURPOSE_OFFSET_LIMIT_PS from the other flops' mean, by default sign-off's 5% of the period
-# for registers on port paths.
+# ingress and egress registers), each by its cell or by the RTL's gate instance above the cell. Their
+# registers are left out of the tree's skew, and each gate's group is held instead to PURPOSE_OFFSET_LIMIT_PS
+# from the other flops' mean, by default sign-off's 5% of the period for registers on port paths.
 set purpose_gates {}
 if { [info exists ::env(SKEW_ON_PURPOSE)] } {
   set purpose_gates $::env(SKEW_ON_PURPOSE)
@@ -146,12 +146,34 @@ proc clock_gate_of { inst } {
   return ""
 }
 
-set failures 0
-foreach gate $purpose_gates {
-  if { [[ord::get_db_block] findInst $gate] == "NULL" } {
-    give_up "no clock gate $gate (SKEW_ON_PURPOSE)"
+# GATES MOVED ON PURPOSE
+# Each name must give exactly one clock-gating cell, itself or the one cell under its hierarchy.
+proc gate_cell { name } {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst != "NULL" } {
+    return [expr { [string match ICG* [[$inst getMaster] getName]] ? [list $name] : {} }]
   }
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match ICG* [[$inst getMaster] getName]] && [string first "$name." [$inst getName]] == 0 } {
+      lappend cells [$inst getName]
+    }
+  }
+  return $cells
 }
+
+set resolved {}
+foreach name $purpose_gates {
+  set cells [gate_cell $name]
+  if { [llength $cells] != 1 } {
+    give_up "SKEW_ON_PURPOSE names $name, which gives [llength $cells] clock gates, not one"
+  }
+  lappend resolved [lindex $cells 0]
+}
+set purpose_gates $resolved
+
+set failures 0
+set purpose_seen {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set flops {}
@@ -178,6 +200,7 @@ foreach clock [all_clocks] {
       set gate [clock_gate_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
       if { $gate in $purpose_gates } {
         dict lappend purpose $gate $latency
+        dict set purpose_seen $gate 1
       } else {
         lappend flops [list [get_full_name $pin] $latency]
       }
@@ -230,6 +253,12 @@ foreach clock [all_clocks] {
       puts [format "CLOCK FAIL %s %+.1f ps from the flops' mean at %s, over %g ps" $pin $offset $corner $macro_limit]
       incr failures
     }
+  }
+}
+
+foreach gate $purpose_gates {
+  if { ![dict exists $purpose_seen $gate] } {
+    give_up "$gate (SKEW_ON_PURPOSE) clocks no register"
   }
 }
 

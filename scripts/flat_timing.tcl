@@ -110,19 +110,100 @@ if {$with_parasitics} {
   }
 }
 
+# WORST PATHS
+# Each check's worst path is reported again alone in the full clock expansion, and its clock arrivals are read
+# from that report. The launch clock is on the line before the start (the register's clock pin, or the clock
+# network delay that an input's budget counts from), and the capture clock on the last line before the
+# uncertainty, pessimism, library margin or output budget. Both count from their own edge, so a setup path's
+# capture clock leaves out the period.
+proc report_value {line} {
+  if {![regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+(?:[\^v]\s+)?(.*)$} $line -> delay time words]} {
+    return {}
+  }
+  return [list $time [string trim $words]]
+}
+
+proc worst_path_line {end side mode corner check} {
+  set start [get_full_name [$end startpoint]]
+  set finish [get_full_name [$end endpoint]]
+  sta::redirect_string_begin
+  report_checks -path_delay $side -through [$end startpoint] -to [$end endpoint] \
+    -format full_clock_expanded -digits 3
+  set text [sta::redirect_string_end]
+
+  set rows {}
+  set section 0
+  set slack ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+slack} $line -> slack]} {
+      break
+    }
+    if {[regexp {data arrival time} $line]} {
+      set section 1
+      continue
+    }
+    set row [report_value $line]
+    if {$row ne {}} {
+      lappend rows [list $section {*}$row]
+    }
+  }
+  if {$slack eq "" || abs($slack - [sta::time_sta_ui [$end slack]]) > 0.05} {
+    error "its report from $start to $finish does not give its slack"
+  }
+
+  set edges {}
+  set launch ""
+  set capture ""
+  set previous ""
+  set path_delay 0
+  foreach row $rows {
+    lassign $row section time words
+    if {[regexp {^clock \S+ \((rise|fall) edge\)$} $words]} {
+      dict set edges $section $time
+    } elseif {[regexp {^(max|min)_delay$} $words]} {
+      set path_delay 1
+    } elseif {$section == 0 && $words eq "input external delay"} {
+      continue
+    } elseif {$section == 0 && [string first "$start " $words] == 0 && $launch eq ""} {
+      set launch $previous
+    } elseif {$section == 1 && $capture eq ""
+              && [regexp {^(clock uncertainty|clock reconvergence pessimism|library \S+ time|output external delay|data required time)} $words]} {
+      set capture $previous
+    }
+    set previous $time
+  }
+  set head [format "FLAT PATH %s %s %s slack %+.1f ps from %s to %s" $mode $corner $check $slack $start $finish]
+
+  # A crossing's delay bound leaves the clocks out.
+  if {$path_delay && [dict size $edges] == 0} {
+    return "$head, a path delay without clock latency"
+  }
+  if {$launch eq "" || $capture eq "" || ![dict exists $edges 0] || ![dict exists $edges 1]} {
+    error "its report from $start to $finish gives no launch or capture clock"
+  }
+  return [format "%s, launch clock %.1f ps, capture clock %.1f ps, pessimism removed %.1f ps" $head \
+    [expr {$launch - [dict get $edges 0]}] [expr {$capture - [dict get $edges 1]}] \
+    [expr {abs([sta::time_sta_ui [$end check_crpr]])}]]
+}
+
 # SLACK
 set stem $report_dir/$mode.$corner
 set failed 0
 set lines {}
+set path_lines {}
 foreach {side check} {max setup min hold} {
   set ends [sta::find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1]
   set total 0.0
   set failing 0
+  set worst_end ""
   foreach end $ends {
     set slack [$end slack]
     if {$slack < 0} {
       set total [expr {$total + $slack}]
       incr failing
+    }
+    if {$worst_end eq "" || $slack < [$worst_end slack]} {
+      set worst_end $end
     }
   }
   set worst_ps [expr {[llength $ends] ? [sta::time_sta_ui [sta::worst_slack_cmd $side]] : 0.0}]
@@ -133,11 +214,15 @@ foreach {side check} {max setup min hold} {
   if {[llength $ends] == 0} {
     lappend lines "FLAT $mode $corner $check: no timed endpoint"
     set failed 1
+  } elseif {[catch {lappend path_lines [worst_path_line $worst_end $side $mode $corner $check]} message]} {
+    lappend path_lines "FLAT $mode $corner $check: worst path not measured, $message"
+    set failed 1
   }
   if {$failing > 0} {
     set failed 1
   }
 }
+lappend lines {*}$path_lines
 foreach line $lines {
   puts $line
 }
