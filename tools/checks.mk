@@ -9,7 +9,9 @@ CHECK_SIM_THREADS ?= 4
 CHECK_SIM = $(CHECK_SIMULATOR) sim --timescale 1ns/1ps --threads $(CHECK_SIM_THREADS) --cache $(CHECKS_BUILD)/poppy
 
 # FLAT TIMING
-# Each mode at each corner in a session of its own, four side by side on one thread each.
+# Each mode at each corner in a session of its own, four side by side on one thread each. ASAP7 has one set
+# of RC rules, so a layout's own extraction can stand for both corners (FLAT_TOP_SPEF, FLAT_STAGE_SPEF).
+# The worst path of each check follows the slack lines.
 check-flat-timing:
 	mkdir -p $(CHECKS_BUILD)/flat
 	status=0; pids=; \
@@ -17,7 +19,8 @@ check-flat-timing:
 	  for corner in slow fast; do \
 	    spef=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac).spef; \
 	    TOP_NETLIST=$(TOP_FINAL_NETLIST) STAGE_NETLIST=$(STAGE_FINAL_NETLIST) \
-	      TOP_SPEF=$(TOP_PARASITICS)/$$spef STAGE_SPEF=$(STAGE_PARASITICS)/$$spef \
+	      TOP_SPEF=$(or $(FLAT_TOP_SPEF),$(TOP_PARASITICS)/$$spef) \
+	      STAGE_SPEF=$(or $(FLAT_STAGE_SPEF),$(STAGE_PARASITICS)/$$spef) \
 	      MODE_SDC=constraints/mau_top.$$mode.sdc MODE=$$mode CORNER=$$corner REPORT_DIR=$(CHECKS_BUILD)/flat \
 	      $(CHECK_TIMER) -exit -no_splash -threads 1 scripts/flat_timing.tcl \
 	      > $(CHECKS_BUILD)/flat/$$mode.$$corner.log 2>&1 & \
@@ -25,7 +28,8 @@ check-flat-timing:
 	  done; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -h '^FLAT' $(CHECKS_BUILD)/flat/*.log; \
+	grep -h '^FLAT' $(CHECKS_BUILD)/flat/*.log | grep -v '^FLAT PATH'; \
+	grep -h '^FLAT PATH' $(CHECKS_BUILD)/flat/*.log; \
 	exit $$status
 
 # ISSUE DECISION

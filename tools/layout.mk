@@ -150,13 +150,17 @@ layout-stage-check-final: layout-stage-final
 	  > $(call layout_work,stage)/check_final.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|ERROR)' $(call layout_work,stage)/check_final.log; exit $$status
 
-# Skew and insertion delay at each corner, on the extracted parasitics of the routed stage.
+# Skew and insertion delay at each corner, on the extracted parasitics of the routed stage. The top's
+# clock check runs the same measurement for the stage's insertion delay.
+STAGE_CLOCK_DEF ?= $(STAGE_RESULTS)/6_final.def
+STAGE_CLOCK_SPEF ?= $(STAGE_RESULTS)/6_final.spef
+stage_clock = CLOCK_DEF=$(STAGE_CLOCK_DEF) CLOCK_SPEF=$(STAGE_CLOCK_SPEF) \
+  CLOCK_SDC=constraints/mau_stage.func.sdc CLOCK_CORNER=$$corner \
+  $(OPENROAD) -exit -no_init $(LAYOUT_ROOT)/scripts/clock_tree.tcl
+
 layout-stage-clock: layout-stage-final
 	status=0; for corner in slow fast typical; do \
-	  CLOCK_DEF=$(STAGE_RESULTS)/6_final.def CLOCK_SPEF=$(STAGE_RESULTS)/6_final.spef \
-	    CLOCK_SDC=constraints/mau_stage.func.sdc CLOCK_CORNER=$$corner \
-	    $(OPENROAD) -exit -no_init $(LAYOUT_ROOT)/scripts/clock_tree.tcl \
-	    > $(call layout_work,stage)/clock_$$corner.log 2>&1 || status=1; \
+	  $(stage_clock) > $(call layout_work,stage)/clock_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(CLOCK|core_clk|  macro)' $(call layout_work,stage)/clock_$$corner.log; \
 	done; exit $$status
 

@@ -89,24 +89,30 @@ top-views: top-stage-views
 	ls -l $(TOP_VIEWS)
 
 # TOP CLOCK TREE
-# Skew and insertion delay of the routed top at each corner, on the top's extracted parasitics. A
-# stage's clock pin counts with the stage's own mean insertion delay at that corner added. The gates
-# that the clock tree step moved on purpose, by its log, are held to the port skew instead.
-TOP_CTS_LOG = $(TOP_WORK)/logs/asap7/mau_top/$(TOP_VARIANT)/4_1_cts.log
+# Skew and insertion delay of the routed top at each corner, from its DEF and extracted parasitics. A
+# stage's clock pin counts with the stage's mean insertion delay at that corner added, measured here on the
+# routed stage. The registers behind the gates that the layout clocks early or late on purpose, named by
+# their RTL instances, are held to the port skew instead. A DEF given as TOP_CLOCK_DEF is read as it is,
+# and without one the revision's final DEF is written first.
+TOP_CLOCK_SPEF ?= $(TOP_RESULTS)/6_final.spef
+TOP_CLOCK_REPORTS ?= $(TOP_WORK)
+TOP_CLOCK_ON_PURPOSE ?= u_issue.u_front_end.u_skid_gate u_issue.u_front_end.u_stage_gate u_egress.u_output_gate
 
-top-clock: top-def-6_final
-	test -f $(TOP_CTS_LOG)
-	purpose=$$(sed -n 's/^\(Early capture\|Late launch\): \([^ ]*\) ([0-9]* registers).*/\2/p' $(TOP_CTS_LOG)); \
+top-clock: $(if $(TOP_CLOCK_DEF),,top-def-6_final)
+	mkdir -p $(TOP_CLOCK_REPORTS)
 	status=0; for corner in slow fast typical; do \
-	  inside=$$(sed -n 's/^core_clk at '$$corner': .* mean \([0-9.]*\) ps.*/\1/p' $(call layout_work,stage)/clock_$$corner.log); \
-	  test -n "$$inside" || { echo "no stage insertion delay at $$corner"; exit 1; }; \
-	  SKEW_ON_PURPOSE="$$purpose" \
-	  BLOCK_INSERTION=mau_stage=$$inside CLOCK_DEF=$(TOP_RESULTS)/6_final.def CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  stage_log=$(TOP_CLOCK_REPORTS)/clock$(TOP_SUFFIX)_stage_$$corner.log; \
+	  $(stage_clock) > $$stage_log 2>&1; \
+	  inside=$$(sed -n 's/^core_clk at '$$corner': .* mean \([0-9.]*\) ps.*/\1/p' $$stage_log); \
+	  test -n "$$inside" || { grep '^CLOCK' $$stage_log; echo "CLOCK FAIL no stage insertion delay at $$corner"; exit 2; }; \
+	  echo "mau_stage $$(grep '^core_clk at' $$stage_log)"; \
+	  SKEW_ON_PURPOSE="$(TOP_CLOCK_ON_PURPOSE)" BLOCK_INSERTION=mau_stage=$$inside \
+	    CLOCK_DEF=$(or $(TOP_CLOCK_DEF),$(TOP_RESULTS)/6_final.def) CLOCK_SPEF=$(TOP_CLOCK_SPEF) \
 	    CLOCK_SDC=constraints/mau_top.func.sdc CLOCK_CORNER=$$corner \
 	    EXTRA_LEFS=$(STAGE_VIEWS)/mau_stage.lef EXTRA_LIBS=$(STAGE_VIEWS)/mau_stage_$$corner.lib \
 	    $(OPENROAD) -exit -no_init $(LAYOUT_ROOT)/scripts/clock_tree.tcl \
-	    > $(TOP_WORK)/clock$(TOP_SUFFIX)_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(CLOCK|core_clk|ring_clk|  macro|  on purpose)' $(TOP_WORK)/clock$(TOP_SUFFIX)_$$corner.log; \
+	    > $(TOP_CLOCK_REPORTS)/clock$(TOP_SUFFIX)_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(CLOCK|core_clk|ring_clk|  macro|  on purpose)' $(TOP_CLOCK_REPORTS)/clock$(TOP_SUFFIX)_$$corner.log; \
 	done; exit $$status
 
 .PHONY: top-views top-clock
