@@ -71,13 +71,13 @@ export SPARE_UNIT_CLUSTERS  = 1
 export SPARE_TABLE         ?=
 
 # CLOCK TREE
-# A tree of BUFx12f with its skew bounded, so the builder does not trade skew for slack.
+# A tree of SLVT BUFx12f and BUFx16f with its skew bounded, so the builder does not trade skew for slack.
 # Behind it the scan chains are linked again leaf by leaf, and timing is repaired once the
 # constraints are read again: see the hooks. Hold keeps 7 ps in hand, since flat timing of the
 # chip reads hold inside a block 4 to 6 ps worse and sign-off reads it about 1 ps under the flow.
 # The 10 ps of release 1.0 padded some 140 more ends, each with a buffer of its own.
 export PRE_CTS_TCL            = $(LEVEL_DIR)/clock_tree.tcl
-export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -max_skew 30
+export CTS_ARGS               = -buf_list "BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL" -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LEVEL_DIR)/after_tree.tcl
 export HOLD_SLACK_MARGIN      = 7

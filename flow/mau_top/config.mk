@@ -82,10 +82,12 @@ export SPARE_UNIT_CLUSTERS  = 2
 export SPARE_TABLE         ?= $(if $(filter strip,$(FLOW_VARIANT)),$(WORK_HOME)/results/asap7/mau_top/base/spare_cells.tsv)
 
 # CLOCK TREE
-# A tree of BUFx12f with its skew bounded. The stages' clock pins carry their own insertion delay
-# in their timing views, which the builder takes into the balance. Timing is repaired behind the
-# tree once the constraints are read again.
-export CTS_ARGS               = -buf_list BUFx12f_ASAP7_75t_L -max_skew 20
+# A tree of SLVT BUFx12f to BUFx24 with its skew bounded, from the clock pin in the middle of the
+# north edge. The stages' clock pins carry their own insertion delay in their timing views, which
+# the builder takes into the balance. Timing is repaired behind the tree once the constraints are
+# read again.
+export PRE_CTS_TCL            = $(LEVEL_DIR)/clock_tree.tcl
+export CTS_ARGS               = -buf_list "BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL" -max_skew 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LEVEL_DIR)/after_tree.tcl
 # A leaf of at most this many registers gets a delay buffer where that brings it nearer the mean.

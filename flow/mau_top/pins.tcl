@@ -93,7 +93,9 @@ foreach name $east_pins y [nearest_tracks $east_heights $tracks] {
 
 # NORTH EDGE
 # West to east: the ring node's pins over the west region, where the node sits, then the test
-# controls, core clock and reset, and each stage's four scan chains over that stage.
+# controls and the core reset, and each stage's four scan chains over that stage. The core clock
+# enters over the channel between the second and third stages, in the middle of the registers
+# that its tree reaches, so the tree starts where its branches split.
 set size [pin_size M5]
 set die_top [expr { [$die yMax] / double($dbu) - [lindex $size 1] / 2 }]
 proc place_north { block names west east size die_top } {
@@ -109,8 +111,13 @@ set region_middle [expr { ($region_west + $region_east) / 2 }]
 place_north $block [concat ring_clk ring_rst_n ring_in_valid [bus_bits ring_in 16] \
   ring_out_valid [bus_bits ring_out 16] scan_ring_in scan_ring_out] \
   [expr { $region_west + 5 }] [expr { $region_middle - 2 }] $size $die_top
-place_north $block { test_mode scan_en core_rst_n core_clk } \
+place_north $block { test_mode scan_en core_rst_n } \
   [expr { $region_middle + 2 }] [expr { $region_east - 5 }] $size $die_top
+
+set stage1 [[$block findInst u_stage1] getBBox]
+set stage2 [[$block findInst u_stage2] getBBox]
+place_pin -pin_name core_clk -layer M5 -pin_size $size \
+  -location [list [expr { ([$stage1 xMax] + [$stage2 xMin]) / 2.0 / $dbu }] $die_top]
 
 foreach stage { 0 1 2 3 } {
   set box [[$block findInst u_stage$stage] getBBox]
