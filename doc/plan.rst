@@ -632,11 +632,9 @@ Clocks and modes
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes. Registers that share an enable sit behind
 one ``mau_clock_gate``, whose test enable is ``scan_en``. In the frozen sections every register's clock passes a
-gate whose enable includes ``!freeze``. ``core_clk`` enters on the north edge. The top's tree is built of
-``BUFx12f`` buffers with its skew bounded to 20 ps, and feeds the west region, the east region and the four stage
-clock pins. The stages' timing views carry their own insertion delay, so the builder reaches each stage pin
-that much earlier, and the registers on both sides of a channel see the same edge. The ring clock
-tree stays in the node, in the north band over the two western stages. No clock is divided.
+gate whose enable includes ``!freeze``. ``core_clk`` enters in the middle of the north edge, over the channel
+between the second and third stages. The section Clock plan gives its trees. The ring clock tree stays in the
+node, in the north band over the two western stages. No clock is divided.
 
 Every path between the two clocks ends at a synchronizer's first flop or at a register that a synchronized
 request enables. Both kinds get a written ``set_max_delay -datapath_only`` of one ``core_clk`` period. Held
@@ -644,6 +642,108 @@ data then settles before the receiver can act on the request, which it sees at l
 first sampling it, and a synchronizer's wire leaves its first flop the whole cycle to settle. The two reset
 ports are asynchronous inputs with a ``set_max_delay`` of one period of their own clock and
 ``set_false_path -hold``, because their synchronizer stands next to the port.
+
+Clock plan
+==========
+
+Both levels balance ``core_clk`` to one edge: the top's tree reaches each stage's clock pin earlier by the
+stage's own insertion delay, which the stage's timing views carry, so the registers on both sides of a channel
+see the same edge. Every top path that starts or ends at a port, and every path between a stage and the top,
+then carries the 5% derates on the whole depth of the tree, with no common path to credit, so the depth
+costs hold delay at the fast corner and setup at the slow one.
+
+Release 1.2, as measured
+------------------------
+
+The figures below come from release 1.2's routed base revision, laid out again from its commit
+(``scripts/clock_levels.tcl`` for the levels, ``make top-clock`` for the means). An arrival is taken midway
+between the early and the late one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - Segment
+     - Cells
+     - SS
+     - FF
+   * - Top: clock port to a stage's clock pin
+     - 8 ``BUFx12f`` (LVT)
+     - 262 to 278 ps
+     - 165 to 177 ps
+   * - Stage: clock pin to the clock gates
+     - root and one or two ``BUFx12f``
+     - 103 ps
+     - 61 ps
+   * - Stage: clock gate
+     - ``ICGx2`` (LVT)
+     - 24 ps
+     - 13 ps
+   * - Stage: gate to registers
+     - two ``BUFx12f``
+     - 68 ps
+     - 41 ps
+   * - Stage registers, from the stage's pin
+     -
+     - 192.9 ps
+     - 114.3 ps
+   * - Top: clock port to the top's clock gates
+     - 8 to 10 ``BUFx12f``
+     - 340 ps
+     - 217 ps
+   * - Top: clock gate
+     - ``ICGx2``
+     - 23 ps
+     - 13 ps
+   * - Top: gate to registers
+     - three ``BUFx12f``
+     - 100 ps
+     - 60 ps
+   * - Top registers
+     -
+     - 461.0 ps
+     - 287.9 ps
+
+The top's tree was one binary tree over every sink of ``core_clk`` at the top: some 60 clock gates, 270
+free-running registers (the spare flops among them), eight banks and the four stage pins, spread over the whole
+628 um of the die. The builder roots such a tree in the middle of its sinks, and the clock port stood 190 um
+west of it, so every register paid for that wire and for eight levels of 25 to 35 ps before its first gate.
+The stage pins were reached through the same levels and then delayed to the top registers' arrival less the
+stage's 192.9 ps.
+
+Least insertion
+---------------
+
+The least insertion follows from the number of cell levels that each level's gates need and from the span
+that the clock must cross, with the kit's fastest clock cells. In the layouts of release 1.2 and the trials of
+release 1.3, a tree level of ``BUFx12f`` with its wire took 25 to 35 ps at SS in LVT and 22 to 28 ps in SLVT,
+and ``ICGx2`` took 24 ps in LVT and 20 ps in SLVT. A ``BUFx24`` drives about 150 um of M5 to M7 in 30 ps.
+
+* Stage (110 x 170 um, pin in the middle of the north edge). A root buffer and one level reach all of the
+  stage's gates within 110 um, the gate follows, and the largest gates (some 300 registers each over 60 um)
+  need two levels behind them, since one ``BUFx12f`` leaf drives at most 35 registers at the tree's slew. With
+  the port's own 22 ps, that is 22 + 4 x 25 + 20, about 145 ps at SS and 95 ps at FF.
+* Top (628 um wide, port in the middle of the north edge). The stage pins lie within 180 um of the port:
+  a root and one level, about 75 ps, and the stage's registers follow 145 ps later, about 220 ps. The top's
+  farthest registers (the west end of the west region) lie about 370 um from the port: a root and two levels
+  of 30 ps each with the port's 14 ps, about 105 ps to the region, then a regional level (25 ps), the gate
+  (20 ps) and three levels behind the largest gates (75 ps), about 225 ps.
+
+The least balanced insertion is therefore about 225 ps at SS and 150 ps at FF at the top, and 145 ps and 95 ps
+in a stage. It assumes SLVT clock buffers (``BUFx12f``, ``BUFx16f`` and ``BUFx24``) and gates, the top's clock
+routed on M4 to M7 and a stage's on M4 to M6, with the builder's non-default rule of double spacing on the
+upper levels. At FF the levels scale by about 0.65 of SS.
+
+Release 1.3
+-----------
+
+Release 1.3 builds the trees from the same builder with three changes at their causes: SLVT clock buffers and
+clock gates at both levels (``flow/mau_stage/clock_tree.tcl``, ``flow/mau_top/clock_tree.tcl``), the top's
+builder sized for M5 wires rather than the platform's estimate of 51 ohm/um, which made it place a buffer every
+50 to 100 um, and the clock port moved from 124 um to the middle of the north edge. A trunk laid out by hand
+along the north band, with the builder's trees below its taps, was tried and is not used: the builder does not
+balance trees that it is given by net, and with the trunk held its branches were 250 ps apart (record 028).
+The figures of the release layouts, against the least insertion above, are given in record 028.
 
 Timing budgets
 ==============
