@@ -9,27 +9,28 @@
 # north band, two such leaves of three and five registers came first, and the base revision's
 # tree spread 45.3 ps at the slow corner. A leaf of at most SMALL_LEAF_REGISTERS registers gets a
 # buffer in front of them, but only where that brings them nearer their clock's mean arrival at
-# the fast corner. A small leaf on a deep branch comes late instead, and in release 1.1's strip
-# revision the buffer put a lone register 29 ps after the mean and the tree 47 ps wide at the
-# slow corner. Macros alone on a leaf keep it, since the builder balances their own insertion
+# both the fast and the slow corner. A small leaf on a deep branch comes late instead: in release
+# 1.1's strip revision the buffer put a lone register 29 ps after the mean and the tree 47 ps wide
+# at the slow corner, and with the shallower trees of release 1.3 a buffer judged at the fast
+# corner alone took six egress registers from 13 ps before the mean at FF to 30 ps after it at SS. Macros alone on a leaf keep it, since the builder balances their own insertion
 # delay.
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc lone_arrival { pin } {
-  with_output_to_variable text { report_arrival -scene fast -digits 3 $pin }
+proc lone_arrival { pin { scene fast } } {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
   if { ![regexp {\(([a-z_]+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late] } {
     error "small leaves: no rising clock arrival at [get_full_name $pin]"
   }
   return [list $clock [expr { ($early + $late) / 2.0 }]]
 }
 
-proc leaf_arrival { pins } {
+proc leaf_arrival { pins { scene fast } } {
   set sum 0.0
   foreach pin $pins {
-    lassign [lone_arrival $pin] clock arrival
+    lassign [lone_arrival $pin $scene] clock arrival
     set sum [expr { $sum + $arrival }]
   }
   return [list $clock [expr { $sum / [llength $pins] }]]
@@ -74,12 +75,18 @@ foreach entry $small_leaves {
     dict set means $clock [mean_clock_arrival $clock fast]
   }
   set mean [dict get $means $clock]
+  if { ![dict exists $means $clock,slow] } {
+    dict set means $clock,slow [mean_clock_arrival $clock slow]
+  }
+  set slow_mean [dict get $means $clock,slow]
+  set slow_before [lindex [leaf_arrival $pins slow] 1]
   set first [get_full_name [lindex $pins 0]]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins \
     -buffer_name clock_delay_$delayed -net_name clock_delay_net_$delayed
   estimate_parasitics -placement
   set after [lindex [leaf_arrival $pins] 1]
-  if { abs($after - $mean) < abs($before - $mean) } {
+  set slow_after [lindex [leaf_arrival $pins slow] 1]
+  if { abs($after - $mean) < abs($before - $mean) && abs($slow_after - $slow_mean) < abs($slow_before - $slow_mean) } {
     puts [format "Small leaf: %d registers with %s delayed, %.1f to %.1f ps, %s mean %.1f ps" \
       [llength $pins] $first $before $after $clock $mean]
     incr delayed
