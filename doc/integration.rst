@@ -229,11 +229,12 @@ are given by their centre's x, at y = 187.062 um, where the base revision has th
      - M5
      - 2
      - x = 64.332, 65.820
-   * - ``test_mode``, ``scan_en``, ``core_rst_n``, ``core_clk``
+   * - ``test_mode``, ``scan_en``, ``core_rst_n``
      - north
      - M5
-     - 4
-     - x = 78.396, 93.228, 108.444, 123.708
+     - 3
+     - spread evenly over the east half of the west region, where these three and ``core_clk`` sat at x = 78.396
+       to 123.708 before release 1.3
    * - ``scan_in[3:0]``, then ``scan_out[3:0]``
      - north
      - M5
@@ -244,6 +245,11 @@ are given by their centre's x, at y = 187.062 um, where the base revision has th
      - M5
      - 8
      - x = 292.236 to 306.108, 310.668 to 324.108
+   * - ``core_clk``
+     - north
+     - M5
+     - 1
+     - in the middle of the north edge, over the channel between the second and third stages
    * - ``scan_in[11:8]``, then ``scan_out[11:8]``
      - north
      - M5
