@@ -1,7 +1,7 @@
 Release 1.0.1
 =============
 
-Release 1.0.1 is commit bc9812a (tag ``v1.0.1``). It differs from release 1.0 in three ways: ``make signoff``
+Release 1.0.1 is commit bc9812a. It differs from release 1.0 in three ways: ``make signoff``
 checks the supply feed of the base revision that it built and ``make signoff-strip`` that of the strip
 revision, the layout rules no longer redo a layout when only its inputs' dates change, and the stage is signed
 off with its own testbench (record 013) and the record rows of that run.

@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit 91d3f99 (tag ``v1.1``). It keeps the function of release 1.0.1 and takes out most of the
+Release 1.1 is commit 91d3f99. It keeps the function of release 1.0.1 and takes out most of the
 inverters after flops and a good part of the hold buffers at their causes, with the stage refitted to 56% and
 the top around it (records 015 and 016). ``runs/signoff.csv`` holds the rows of whole ``--record`` runs of the
 same layouts.
@@ -100,7 +100,7 @@ tree.
 Not run
 -------
 
-Releases 1.0 and 1.0.1 were not built again; their commits and tags are unchanged.
+Releases 1.0 and 1.0.1 (commits 4d88e1e and bc9812a) were not built again.
 
 Hand-off
 --------

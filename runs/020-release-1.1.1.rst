@@ -1,7 +1,7 @@
 Release 1.1.1
 =============
 
-Release 1.1.1 is commit f632f86 (tag ``v1.1.1``). It keeps the RTL, constraints and outline of release 1.1 and
+Release 1.1.1 is commit f632f86. It keeps the RTL, constraints and outline of release 1.1 and
 changes three steps behind the clock trees (record 019): a lone register is delayed only where that brings it
 nearer the mean, the top's ingress gates climb the tree by timed steps, and the stage's register files are
 clocked one tree buffer earlier with its setup repaired to an 8 ps margin. ``make checks`` also runs the proof of
@@ -95,7 +95,7 @@ sign-off run has read that file, and ``signoff run --only lock`` passes with it.
 Not run
 -------
 
-Releases 1.0, 1.0.1 and 1.1 were not built again; their commits and tags are unchanged.
+Releases 1.0, 1.0.1 and 1.1 (commits 4d88e1e, bc9812a and 91d3f99) were not built again.
 
 Hand-off
 --------

@@ -169,7 +169,7 @@ Two figures moved by more than the spares explain:
 Release run
 -----------
 
-A clean clone of cbd6569 (tag ``v1.2``), with ``build/`` a link to an empty folder and ``HOME`` an empty folder,
+A clean clone checked out at commit cbd6569, with ``build/`` a link to an empty folder and ``HOME`` an empty folder,
 ran one command::
 
     make SIGNOFF_FLAGS=--release

@@ -1,8 +1,8 @@
 Release 1.2.1: the release run
 ==============================
 
-Release 1.2.1 is commit cbb9016 (tag ``v1.2.1``): release 1.2 (commit cbd6569, record 023) with the metal-only
-ECO of design review R28 on both revisions of the top (records 021, 024 and 025). Between the two tags only make
+Release 1.2.1 is commit cbb9016: release 1.2 (commit cbd6569, record 023) with the metal-only
+ECO of design review R28 on both revisions of the top (records 021, 024 and 025). Between the two commits only make
 rules, the ECO's scripts and configurations, and documents changed:
 
 * 9757ee3: the ECO copies the revision's constraints and chain table beside its results
@@ -63,7 +63,7 @@ layer the same. The ECO layouts of this run equal those of the ECO's record runs
 (record 025): ``6_final.def`` and ``eco_changes.tsv`` of ``base_eco`` and ``strip_eco`` equal byte for byte,
 and their GDS files 0 layers changed.
 
-Release 1.2's own tag was built once more after this run (last section).
+Release 1.2's own commit was built once more after this run (last section).
 
 The ECO in the run
 ------------------
@@ -125,10 +125,10 @@ views, netlists, parasitics at three corners, plain constraints and manifest; th
 written and read back with equal slack. The plain timing session on each of the four revisions' hand-off
 folders, in both modes at SS and FF (16 sessions), gave sign-off's slack within 0.001 ps.
 
-Release 1.2 from its tag
-------------------------
+Release 1.2 from its commit
+---------------------------
 
-After this run, a clean clone checked out at tag ``v1.2`` (commit cbd6569), with ``build/`` and ``HOME`` empty
+After this run, a clean clone checked out at commit cbd6569 (release 1.2), with ``build/`` and ``HOME`` empty
 folders, ran ``make SIGNOFF_FLAGS=--release`` once more, beside no other run::
 
    SIGNOFF PASS mau_stage: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

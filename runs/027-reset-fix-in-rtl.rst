@@ -4,7 +4,7 @@ Reset crossing fix in the RTL
 Release 1.2.1 carried the fix of design review R28 as a metal-only ECO on release 1.2's layouts. Its RTL change
 was a patch that make applied to a copy of the RTL, since the frozen design's RTL had to stay as it was for its
 database to be rebuilt (records 021 and 024 to 026). Release 1.3 is a new base-layer spin, so the fix goes into
-``rtl/`` itself and the ECO flow leaves the main line. It stays buildable from commit cbb9016 (tag ``v1.2.1``).
+``rtl/`` itself and the ECO flow leaves the main line. It stays buildable from commit cbb9016 (release 1.2.1).
 
 The patch was applied to ``rtl/`` unchanged (commit 9a533ee): the command unit, the ring node and
 ``mau_top.sv``. ``rtl/`` is therefore byte for byte the copy that release 1.2.1 signed off. No synthesis,

@@ -641,7 +641,7 @@ cause and the fix.
      - n/a
      - 0
      - release 1.2's layouts byte for byte; the ECO record runs' layouts byte for byte
-   * - make on cbd6569 (tag v1.2) again after release 1.2.1's run, stage, top base and top strip (026)
+   * - make on cbd6569 (release 1.2) again after release 1.2.1's run, stage, top base and top strip (026)
      - GDS, sign-off ``--release``; make exit 0
      - +27.1, +60.2, +46.2
      - 0

@@ -2,11 +2,11 @@ Sign-off excerpts
 =================
 
 The verdict lines and check summaries of release 1.2.1's release run (record 026): one ``make
-SIGNOFF_FLAGS=--release`` on a clean clone of commit cbb9016 (tag ``v1.2.1``), with ``build/`` and HOME empty
-folders. It signed off the stage, both revisions of the top (release 1.2's layouts, rebuilt) and both ECO
-revisions, each with ``signoff run --release``, which compares its figures with ``runs/signoff.csv``; each sign-off
-run's notes are left out. Among the project checks, the two NOT-EQUIVALENT verdicts are the RTL proof's two cases
-that must fail (record 018): make fails if either passes.
+SIGNOFF_FLAGS=--release`` on a clean clone of commit cbb9016, with ``build/`` and HOME empty folders. It signed off
+the stage, both revisions of the top (release 1.2's layouts, rebuilt) and both ECO revisions, each with ``signoff
+run --release``, which compares its figures with ``runs/signoff.csv``; each sign-off run's notes are left out.
+Among the project checks, the two NOT-EQUIVALENT verdicts are the RTL proof's two cases that must fail (record
+018): make fails if either passes.
 
 This file is written by ``scripts/signoff_excerpts.py`` from that run's make log.
 
