@@ -117,6 +117,73 @@ if { $delayed > 0 } {
   detailed_placement
 }
 
+# STAGE CLOCK PINS
+# The builder balances the stages' pins at the slow corner, where a stage's SLVT tree takes 1.55
+# times its fast-corner delay against about 1.43 for the top's own tree with its long wires, so a
+# pin that comes early at both corners, as the third stage's did by 9 ps at SS and 18 ps at FF in
+# the first layout of release 1.3, gets a delay buffer where that brings it nearer the mean at both
+# corners. The stage's insertion delay at each corner is its own clock check's figure on the
+# routed stage.
+proc stage_insertion { corner } {
+  set log [file join $::env(STAGE_VIEWS) .. layout clock_$corner.log]
+  if { [catch { open $log } handle] } {
+    error "stage clock pins: cannot read $log"
+  }
+  set text [read $handle]
+  close $handle
+  if { ![regexp {core_clk at [a-z]+: [0-9]+ flops, .* mean ([0-9.]+) ps} $text -> mean] } {
+    error "stage clock pins: no mean insertion delay in $log"
+  }
+  return $mean
+}
+
+set ::stage_inside [dict create fast [stage_insertion fast] slow [stage_insertion slow]]
+set ::stage_mean [dict create fast [mean_clock_arrival core_clk fast] slow [mean_clock_arrival core_clk slow]]
+proc stage_offset { pin corner } {
+  lassign [lone_arrival $pin $corner] clock arrival
+  return [expr { $arrival + [dict get $::stage_inside $corner] - [dict get $::stage_mean $corner] }]
+}
+
+set stage_delays 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "mau_stage" } {
+    continue
+  }
+  set pin [get_pins [$inst getName]/core_clk]
+  set fast_before [stage_offset $pin fast]
+  set slow_before [stage_offset $pin slow]
+  set old_net [[$inst findITerm core_clk] getNet]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pin \
+    -buffer_name clock_stage_delay_$stage_delays -net_name clock_stage_delay_net_$stage_delays
+  estimate_parasitics -placement
+  set fast_after [stage_offset $pin fast]
+  set slow_after [stage_offset $pin slow]
+  if { abs($fast_after) < abs($fast_before) && abs($slow_after) < abs($slow_before) } {
+    puts [format "Stage clock pin: %s delayed, %+.1f to %+.1f ps from the mean at FF, %+.1f to %+.1f ps at SS" \
+      [$inst getName] $fast_before $fast_after $slow_before $slow_after]
+    incr stage_delays
+    continue
+  }
+  set iterm [$inst findITerm core_clk]
+  set buffer_net [$iterm getNet]
+  foreach candidate [$buffer_net getITerms] {
+    if { [$candidate isOutputSignal] } {
+      set buffer [$candidate getInst]
+    }
+  }
+  $iterm disconnect
+  $iterm connect $old_net
+  [$buffer findITerm A] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffer_net
+  estimate_parasitics -placement
+  puts [format "Stage clock pin: %s kept, %+.1f ps from the mean at FF, %+.1f ps at SS (%+.1f and %+.1f ps with a buffer)" \
+    [$inst getName] $fast_before $slow_before $fast_after $slow_after]
+}
+if { $stage_delays > 0 } {
+  detailed_placement
+}
+
 source [file join [file dirname [info script]] early_capture.tcl]
 source [file join [file dirname [info script]] scan_reorder.tcl]
 source [file join [file dirname [info script]] .. repair_after_tree.tcl]
