@@ -122,8 +122,9 @@ if { $delayed > 0 } {
 # times its fast-corner delay against about 1.43 for the top's own tree with its long wires, so a
 # pin that comes early at both corners, as the third stage's did by 9 ps at SS and 18 ps at FF in
 # the first layout of release 1.3, gets a delay buffer where that brings it nearer the mean at both
-# corners. The stage's insertion delay at each corner is its own clock check's figure on the
-# routed stage.
+# corners. A BUFx4 on the stage's pin took 27 ps at SS against 16 ps at FF, so the larger sizes of
+# STAGE_DELAY_CELLS are tried too. The stage's insertion delay at each corner is its own clock
+# check's figure on the routed stage.
 proc stage_insertion { corner } {
   set log [file join $::env(STAGE_VIEWS) .. layout clock_$corner.log]
   if { [catch { open $log } handle] } {
@@ -144,27 +145,7 @@ proc stage_offset { pin corner } {
   return [expr { $arrival + [dict get $::stage_inside $corner] - [dict get $::stage_mean $corner] }]
 }
 
-set stage_delays 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] != "mau_stage" } {
-    continue
-  }
-  set pin [get_pins [$inst getName]/core_clk]
-  set fast_before [stage_offset $pin fast]
-  set slow_before [stage_offset $pin slow]
-  set old_net [[$inst findITerm core_clk] getNet]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pin \
-    -buffer_name clock_stage_delay_$stage_delays -net_name clock_stage_delay_net_$stage_delays
-  estimate_parasitics -placement
-  set fast_after [stage_offset $pin fast]
-  set slow_after [stage_offset $pin slow]
-  if { abs($fast_after) < abs($fast_before) && abs($slow_after) < abs($slow_before) } {
-    puts [format "Stage clock pin: %s delayed, %+.1f to %+.1f ps from the mean at FF, %+.1f to %+.1f ps at SS" \
-      [$inst getName] $fast_before $fast_after $slow_before $slow_after]
-    incr stage_delays
-    continue
-  }
-  set iterm [$inst findITerm core_clk]
+proc remove_stage_delay { iterm old_net } {
   set buffer_net [$iterm getNet]
   foreach candidate [$buffer_net getITerms] {
     if { [$candidate isOutputSignal] } {
@@ -177,8 +158,47 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $buffer_net
   estimate_parasitics -placement
-  puts [format "Stage clock pin: %s kept, %+.1f ps from the mean at FF, %+.1f ps at SS (%+.1f and %+.1f ps with a buffer)" \
-    [$inst getName] $fast_before $slow_before $fast_after $slow_after]
+}
+
+# Each size of buffer is tried, and the one that leaves the pin nearest the mean at the worse corner
+# stays, if it brings the pin nearer at both.
+set stage_delays 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "mau_stage" } {
+    continue
+  }
+  set pin [get_pins [$inst getName]/core_clk]
+  set iterm [$inst findITerm core_clk]
+  set old_net [$iterm getNet]
+  set fast_before [stage_offset $pin fast]
+  set slow_before [stage_offset $pin slow]
+  set best ""
+  set best_worse [expr { max(abs($fast_before), abs($slow_before)) }]
+  foreach cell $::env(STAGE_DELAY_CELLS) {
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -buffer_name clock_stage_delay_$stage_delays -net_name clock_stage_delay_net_$stage_delays
+    estimate_parasitics -placement
+    set fast_after [stage_offset $pin fast]
+    set slow_after [stage_offset $pin slow]
+    remove_stage_delay $iterm $old_net
+    set worse [expr { max(abs($fast_after), abs($slow_after)) }]
+    if { abs($fast_after) < abs($fast_before) && abs($slow_after) < abs($slow_before) && $worse < $best_worse } {
+      set best [list $cell $fast_after $slow_after]
+      set best_worse $worse
+    }
+  }
+  if { $best == "" } {
+    puts [format "Stage clock pin: %s kept, %+.1f ps from the mean at FF, %+.1f ps at SS" \
+      [$inst getName] $fast_before $slow_before]
+    continue
+  }
+  lassign $best cell fast_after slow_after
+  insert_buffer -buffer_cell $cell -load_pins $pin \
+    -buffer_name clock_stage_delay_$stage_delays -net_name clock_stage_delay_net_$stage_delays
+  estimate_parasitics -placement
+  puts [format "Stage clock pin: %s delayed by %s, %+.1f to %+.1f ps from the mean at FF, %+.1f to %+.1f ps at SS" \
+    [$inst getName] $cell $fast_before $fast_after $slow_before $slow_after]
+  incr stage_delays
 }
 if { $stage_delays > 0 } {
   detailed_placement

@@ -92,6 +92,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LEVEL_DIR)/after_tree.tcl
 # A leaf of at most this many registers gets a delay buffer where that brings it nearer the mean.
 export SMALL_LEAF_REGISTERS   = 6
+# Buffers that may delay a stage's clock pin towards the top registers' mean (after_tree.tcl).
+export STAGE_DELAY_CELLS      = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 # The front end's ingress registers take their clock up to EARLY_CAPTURE_PS before the mean
 # arrival at the fast corner, and none of them more than EARLY_CAPTURE_SLOW_PS before it at the
 # slow corner, where the tree spreads 1.6 to 1.8 times as wide. The egress data registers take
