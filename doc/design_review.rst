@@ -5,7 +5,7 @@ Kalisz-MAU design review
 The plan was read against the requirements by reviewers who had no part in writing it. They worked concrete
 cases through it and recomputed its budgets, and each row below is a fault shown by a failing case. Rows R1
 to R13 come from that review. R14 to R19 come from a second reading of the plan, R20 to R26 from a reading
-of the specification with its RTL interfaces, R27 from simulation of the RTL, R28 from the Murphi models, R29 to R32 from a reading of the signed-off layouts against the chip's supply and its hand-off, R33 to R39 from the measurements and layouts of release 1.1's area and power recovery (run records 015 to 017), R40 and R41 from the clock trees of release 1.1.1 (run record 019), and R42 and R43 from the spare cells of release 1.2 (run records 022 and 023). Every fix named here is
+of the specification with its RTL interfaces, R27 from simulation of the RTL, R28 from the Murphi models, R29 to R32 from a reading of the signed-off layouts against the chip's supply and its hand-off, R33 to R39 from the measurements and layouts of release 1.1's area and power recovery (run records 015 to 017), R40 and R41 from the clock trees of release 1.1.1 (run record 019), R42 and R43 from the spare cells of release 1.2 (run records 022 and 023), and R44 to R51 from a review of the clock plan of release 1.3 (specification, section Clock plan) by a reviewer who had only the requirements and the plan. Every fix named here is
 already in the specification or the interface specification, and every cover named here exists.
 
 .. list-table::
@@ -371,3 +371,64 @@ already in the specification or the interface specification, and every cover nam
      - minor
      - Spare flops stay sinks of the tree, which buffers them as any other flop (R42 for its spread).
      - sign-off ``clocks``, run 023
+   * - R44
+     - The plan's spare cells assume that release 1.2 is the base for tapeout and that a late fix costs metal
+       masks only, while release 1.3 changes the clock cells' threshold, every tree and the clock port, so
+       its base layers, pin file and timing views all differ from release 1.2's.
+     - minor
+     - Release 1.3 is a new base-layer release that replaces release 1.2 as the base for tapeout; the chip
+       takes its new pin file and views (specification, sections Clock plan and Spare cells).
+     - hand-off of both revisions in the release run, run 029
+   * - R45
+     - The least insertion counted gated registers only. Free-running registers, the spare flops among them,
+       that stand next to the clock port are reached in three levels, about 156 ps before a 225 ps mean at SS,
+       and the stage has such clusters too.
+     - minor
+     - The builder balances every sink, free-running ones included, and the step behind the top's tree
+       delays a small leaf only where that brings it nearer the mean at both corners; the clock check holds
+       every register, spares included, to 45 ps at each corner at both levels.
+     - project clock check (``make top-clock``, ``make layout-stage-clock``), runs 028 and 029
+   * - R46
+     - The plan blamed release 1.2's depth partly on a root in the middle of the sinks, far from the port, but
+       did not say where release 1.3's root stands; in the middle of the sinks it would again lie some 100 to
+       160 um from the new port.
+     - minor
+     - The builder's root buffer stands beside the port (its input arrives 4 to 6 ps after the port in the
+       trial layouts), and the plan says so.
+     - ``scripts/clock_levels.tcl`` on the routed top, run 028
+   * - R47
+     - The spans of the least insertion did not match the plan's geometry: the port was placed two ways, the
+       stage pins lie 214 to 217 um from it rather than 180, and the top's farthest registers 575 um rather
+       than 370, which needs four hops rather than three.
+     - minor
+     - The port is fixed at x = 368.9 um and the least insertion is worked with Manhattan distances: about
+       230 ps at SS at the top and 148 ps in a stage.
+     - specification, section Clock plan; run 028 compares the layouts with it
+   * - R48
+     - The FF scaling of 0.65 did not match the plan's own table (0.54 to 0.64), and the stage pins can be
+       balanced against the top at one corner only, since the stage's tree and the top's scale differently.
+     - minor
+     - FF figures use the ratios measured on release 1.3's trial layouts (0.64 in a stage, 0.70 at the top);
+       the builder balances at SS, and the step behind the top's tree delays a stage's pin only where that
+       helps at both corners.
+     - project clock check at SS and FF, runs 028 and 029
+   * - R49
+     - The port budget table gives the time left inside before the 5% derates, which take about 11 to 17 ps
+       of each port's budget at SS on the new tree.
+     - minor
+     - The specification says that the figures come before the derates and gives their size; sign-off's
+       ``ports`` and slack items apply them.
+     - sign-off ``ports`` and ``slack``, run 029
+   * - R50
+     - The ring clock's tree was said to stay in the north band over the two western stages, which does not
+       hold in the strip revision, where the ring node stands in the north 40 um of the west region.
+     - minor
+     - The text gives both revisions.
+     - project clock check of the strip revision, run 029
+   * - R51
+     - The plan gave no shift timing for the chain hops from a stage's last flop to the top's first, so an
+       early leaf at the top could miss hold on those hops unchecked.
+     - minor
+     - Both levels carry a ``shift`` mode in their constraints; sign-off times every chain link in it at each
+       level and flat timing times the hops across the hierarchy, and the specification says so.
+     - sign-off ``slack`` in ``shift`` and ``make check-flat-timing``, run 029

@@ -634,7 +634,8 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes. Registers th
 one ``mau_clock_gate``, whose test enable is ``scan_en``. In the frozen sections every register's clock passes a
 gate whose enable includes ``!freeze``. ``core_clk`` enters in the middle of the north edge, over the channel
 between the second and third stages. The section Clock plan gives its trees. The ring clock tree stays in the
-node, in the north band over the two western stages. No clock is divided.
+node, in the north band over the two western stages in the base revision and in the north 40 um of the west
+region in the strip revision. No clock is divided.
 
 Every path between the two clocks ends at a synchronizer's first flop or at a register that a synchronized
 request enables. Both kinds get a written ``set_max_delay -datapath_only`` of one ``core_clk`` period. Held
@@ -717,22 +718,30 @@ Least insertion
 The least insertion follows from the number of cell levels that each level's gates need and from the span
 that the clock must cross, with the kit's fastest clock cells. In the layouts of release 1.2 and the trials of
 release 1.3, a tree level of ``BUFx12f`` with its wire took 25 to 35 ps at SS in LVT and 22 to 28 ps in SLVT,
-and ``ICGx2`` took 24 ps in LVT and 20 ps in SLVT. A ``BUFx24`` drives about 150 um of M5 to M7 in 30 ps.
+``ICGx2`` took 24 ps in LVT and 20 ps in SLVT, and a ``BUFx24`` drove about 150 um of M5 to M7 in 30 ps. The
+clock port sits at x = 368.9 um, in the middle of the channel between the second and third stages, and the
+tree's root buffer stands beside it. Distances below are Manhattan, from the port.
 
-* Stage (110 x 170 um, pin in the middle of the north edge). A root buffer and one level reach all of the
-  stage's gates within 110 um, the gate follows, and the largest gates (some 300 registers each over 60 um)
-  need two levels behind them, since one ``BUFx12f`` leaf drives at most 35 registers at the tree's slew. With
-  the port's own 22 ps, that is 22 + 4 x 25 + 20, about 145 ps at SS and 95 ps at FF.
-* Top (628 um wide, port in the middle of the north edge). The stage pins lie within 180 um of the port:
-  a root and one level, about 75 ps, and the stage's registers follow 145 ps later, about 220 ps. The top's
-  farthest registers (the west end of the west region) lie about 370 um from the port: a root and two levels
-  of 30 ps each with the port's 14 ps, about 105 ps to the region, then a regional level (25 ps), the gate
-  (20 ps) and three levels behind the largest gates (75 ps), about 225 ps.
+* Stage (110 x 170 um, pin in the middle of its north edge). A root buffer and one level reach all of the
+  stage's gates, which lie within 200 um of the pin, the gate follows, and the largest gates (some 300
+  registers each over 60 um) need two levels behind them, since one ``BUFx12f`` leaf drives at most 35
+  registers at the tree's slew. With the 22 ps that the stage's timing gives its clock port, that is
+  22 + 28 + 28 + 20 + 2 x 25, about 148 ps at SS.
+* Top. The stage pins lie 214 to 217 um from the port: the root and one level, about 75 ps with the port's own
+  14 ps, and the stage's registers follow 148 ps later, about 223 ps. The top's farthest registers, at the
+  south-west corner of the west region, lie 575 um away: four hops of about 150 um (134 ps with the port),
+  the gate (20 ps) and three levels behind the largest gates (75 ps), about 229 ps. The free-running
+  registers, the spare flops among them, need no gate, so the tree delays them to the same mean.
 
-The least balanced insertion is therefore about 225 ps at SS and 150 ps at FF at the top, and 145 ps and 95 ps
-in a stage. It assumes SLVT clock buffers (``BUFx12f``, ``BUFx16f`` and ``BUFx24``) and gates, the top's clock
-routed on M4 to M7 and a stage's on M4 to M6, with the builder's non-default rule of double spacing on the
-upper levels. At FF the levels scale by about 0.65 of SS.
+The least balanced insertion is therefore about 230 ps at SS at the top and 148 ps in a stage. At FF a level
+takes 0.64 of its SS delay in a stage's short-wired SLVT tree and 0.70 in the top's, as the trial layouts of
+release 1.3 measured (104.9 against 163.2 ps, 238.1 against 339.8 ps), which gives about 160 ps at the top
+and 95 ps in a stage. The two ratios differ, so a stage balanced against the top at SS comes about 7 ps early
+at FF. The builder balances at SS, and the step behind the top's tree delays a stage's pin only where that
+brings it nearer the top registers' mean at both corners. Every register, the spare flops included, is held by
+the clock check to the project's 45 ps at each corner. The figures assume SLVT clock buffers (``BUFx12f``,
+``BUFx16f`` and ``BUFx24``) and gates, the top's clock routed on M4 to M7 and a stage's on M4 to M6, with the
+builder's non-default rule of double spacing on the upper levels.
 
 Release 1.3
 -----------
@@ -740,7 +749,9 @@ Release 1.3
 Release 1.3 builds the trees from the same builder with three changes at their causes: SLVT clock buffers and
 clock gates at both levels (``flow/mau_stage/clock_tree.tcl``, ``flow/mau_top/clock_tree.tcl``), the top's
 builder sized for M5 wires rather than the platform's estimate of 51 ohm/um, which made it place a buffer every
-50 to 100 um, and the clock port moved from 124 um to the middle of the north edge. A trunk laid out by hand
+50 to 100 um, and the clock port moved from x = 123.7 um to x = 368.9 um. Release 1.3 is a new base-layer
+release: it replaces release 1.2 as the base for tapeout, and the chip takes its new pin file, abstracts and
+timing views. A trunk laid out by hand
 along the north band, with the builder's trees below its taps, was tried and is not used: the builder does not
 balance trees that it is given by net, and with the trunk held its branches were 250 ps apart (record 028).
 The figures of the release layouts, against the least insertion above, are given in record 028.
@@ -774,7 +785,9 @@ driver and a 4 fF load.
      - 2.5 ns output
      - 2,472 ps
 
-No path runs combinationally from an input port to an output port. ``ing_ready`` and ``egr_valid`` leave
+The figures left inside come before the 5% derates, which at SS take 5% of the capturing clock's depth from
+an input's budget and 5% of the launching clock's from an output's, about 17 ps each on release 1.3's tree of
+about 340 ps. No path runs combinationally from an input port to an output port. ``ing_ready`` and ``egr_valid`` leave
 registers through one AND with the domain reset (and, for ``ing_ready``, with the issue section's freeze
 copy). ``egr_ready`` reaches only a two-level term and the output register's clock gate, which spares it the
 fan-out of 512 data flops.
@@ -974,12 +987,16 @@ stage ``s``'s chain ``c`` and then top registers, so each stage's scan inputs st
 RTL, and one ring chain from ``scan_ring_in`` to
 ``scan_ring_out``. No chain crosses between the domains. A core chain holds about 2,017 flops (1,505 of a
 stage and about 512 of the top), the ring chain 1,281, so one load takes about 20 us at 100 MHz. In
-``shift`` every clock gate opens through ``scan_en`` and the reset synchronizers pass their ports.
+``shift`` every clock gate opens through ``scan_en`` and the reset synchronizers pass their ports. Both levels
+have a ``shift`` mode in their constraints, so every link of a chain, the hops from a stage's last flop to the
+top's first among them, is timed for hold at FF by sign-off at each level and by flat timing across the
+hierarchy.
 
 Spare cells
 ===========
 
-Release 1.2 is the base for tapeout, so a late fix must cost metal masks only. Each level therefore carries
+Each release from 1.2 on is a base for tapeout (release 1.3 replaces release 1.2), so a late fix must cost
+metal masks only. Each level therefore carries
 clusters of unused cells in its base layers, of the kinds that its netlist uses most. The first fix planned
 is at the top, around the ring node, the command unit and the reset synchronizers, so those units get clusters
 of their own beside them.
