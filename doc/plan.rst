@@ -728,14 +728,16 @@ tree's root buffer stands beside it. Distances below are Manhattan, from the por
   registers at the tree's slew. With the 22 ps that the stage's timing gives its clock port, that is
   22 + 28 + 28 + 20 + 2 x 25, about 148 ps at SS.
 * Top. The stage pins lie 214 to 217 um from the port: the root and one level, about 75 ps with the port's own
-  14 ps, and the stage's registers follow 148 ps later, about 223 ps. The top's farthest registers, at the
-  south-west corner of the west region, lie 575 um away: four hops of about 150 um (134 ps with the port),
-  the gate (20 ps) and three levels behind the largest gates (75 ps), about 229 ps. The free-running
-  registers, the spare flops among them, need no gate, so the tree delays them to the same mean.
+  14 ps, and the stage's registers follow 148 ps later, about 223 ps. The top's farthest clock gates, in the
+  south-west corner of the west region, lie 575 um away: four hops of about 150 um, 134 ps with the port.
+  The largest gates each clock 1,000 to 2,000 registers spread over up to 200 um, which takes a level to
+  cross that span and three more to fan out to leaves of 35, about 95 ps behind the gate's 20 ps. The top's
+  registers therefore come about 250 ps after the port. The free-running registers, the spare flops among
+  them, need no gate, so the tree delays them to the same mean.
 
-The least balanced insertion is therefore about 230 ps at SS at the top and 148 ps in a stage. At FF a level
-takes 0.64 of its SS delay in a stage's short-wired SLVT tree and 0.70 in the top's, as the trial layouts of
-release 1.3 measured (104.9 against 163.2 ps, 238.1 against 339.8 ps), which gives about 160 ps at the top
+The least balanced insertion is therefore about 250 ps at SS at the top and 148 ps in a stage. At FF a level
+takes 0.64 of its SS delay in a stage's short-wired SLVT tree and 0.70 in the top's, as the layouts of
+release 1.3 measured (104.9 against 163.2 ps, 236.5 against 337.9 ps), which gives about 175 ps at the top
 and 95 ps in a stage. The two ratios differ, so a stage balanced against the top at SS comes about 7 ps early
 at FF. The builder balances at SS, and the step behind the top's tree delays a stage's pin only where that
 brings it nearer the top registers' mean at both corners. Every register, the spare flops included, is held by
@@ -751,10 +753,15 @@ clock gates at both levels (``flow/mau_stage/clock_tree.tcl``, ``flow/mau_top/cl
 builder sized for M5 wires rather than the platform's estimate of 51 ohm/um, which made it place a buffer every
 50 to 100 um, and the clock port moved from x = 123.7 um to x = 368.9 um. Release 1.3 is a new base-layer
 release: it replaces release 1.2 as the base for tapeout, and the chip takes its new pin file, abstracts and
-timing views. A trunk laid out by hand
-along the north band, with the builder's trees below its taps, was tried and is not used: the builder does not
-balance trees that it is given by net, and with the trunk held its branches were 250 ps apart (record 028).
-The figures of the release layouts, against the least insertion above, are given in record 028.
+timing views. Behind the tree, a small leaf or a stage's pin takes a delay buffer only where that brings it
+nearer the mean at both corners.
+
+A trunk laid out by hand along the north band, with the builder's trees below its taps and behind the gates
+and the taps balanced by delay buffers, was tried and is not used. Its gates came no earlier than the
+builder's own (294 against 284 ps at the gates before routing), since four hops of wire across the west
+region cost what the builder's levels do. The release's layouts come to 337.9 ps at SS and 236.5 ps at FF at
+the top, 35% over the least insertion, and to 163.2 and 104.9 ps in a stage, 10% over. The gap at the top
+lies in front of the gates (record 028).
 
 Timing budgets
 ==============
