@@ -401,8 +401,9 @@ already in the specification or the interface specification, and every cover nam
        stage pins lie 214 to 217 um from it rather than 180, and the top's farthest registers 575 um rather
        than 370, which needs four hops rather than three.
      - minor
-     - The port is fixed at x = 368.9 um and the least insertion is worked with Manhattan distances: about
-       230 ps at SS at the top and 148 ps in a stage.
+     - The port is fixed at x = 368.9 um and the least insertion is worked with Manhattan distances and the
+       four levels behind the largest gates that the layouts showed: about 250 ps at SS at the top and 148 ps
+       in a stage.
      - specification, section Clock plan; run 028 compares the layouts with it
    * - R48
      - The FF scaling of 0.65 did not match the plan's own table (0.54 to 0.64), and the stage pins can be
