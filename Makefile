@@ -311,4 +311,25 @@ pictures:
 	  test $$status -eq 0 -a -s $(PICTURE_BUILD)/mau_stage.png || { tail -5 $(PICTURE_BUILD)/mau_stage.log; exit 1; }
 	magick $(PICTURE_BUILD)/mau_stage.png -dither None -colors 32 PNG8:doc/images/mau_stage.png
 
-.PHONY: worst-paths pictures
+# The core clock's tree level by level at the slow and the fast corner, for the specification's clock plan:
+# the stage alone, then the top's revision with the stage's views. Each cell on the way to a stage pin and to
+# the earliest, median and latest register, with its arrival, fanout and span.
+CLOCK_LEVELS_BUILD := build/clock_levels
+
+clock-levels:
+	mkdir -p $(CLOCK_LEVELS_BUILD)
+	for corner in slow fast; do \
+	  CLOCK_DEF=$(call layout_results,stage)/6_final.def CLOCK_SPEF=$(call layout_results,stage)/6_final.spef \
+	    CLOCK_SDC=constraints/mau_stage.func.sdc CLOCK_CORNER=$$corner \
+	    $(OPENROAD) -exit -no_init scripts/clock_levels.tcl > $(CLOCK_LEVELS_BUILD)/mau_stage_$$corner.log 2>&1 \
+	    || { grep LEVELS $(CLOCK_LEVELS_BUILD)/mau_stage_$$corner.log; exit 1; }; \
+	  CLOCK_DEF=$(TOP_RESULTS)/6_final.def CLOCK_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    CLOCK_SDC=constraints/mau_top.func.sdc CLOCK_CORNER=$$corner \
+	    EXTRA_LEFS=$(STAGE_VIEWS)/mau_stage.lef EXTRA_LIBS=$(STAGE_VIEWS)/mau_stage_$$corner.lib \
+	    $(OPENROAD) -exit -no_init scripts/clock_levels.tcl \
+	    > $(CLOCK_LEVELS_BUILD)/mau_top$(TOP_SUFFIX)_$$corner.log 2>&1 \
+	    || { grep LEVELS $(CLOCK_LEVELS_BUILD)/mau_top$(TOP_SUFFIX)_$$corner.log; exit 1; }; \
+	done
+	grep -h -E '^(==|blocks|flops)' $(CLOCK_LEVELS_BUILD)/*.log
+
+.PHONY: worst-paths pictures clock-levels
