@@ -182,4 +182,5 @@ puts $handle [join $lines "\n"]
 close $handle
 
 source [file join [file dirname [info script]] state_bank_clock.tcl]
+source [file join [file dirname [info script]] config_clock.tcl]
 source [file join [file dirname [info script]] .. repair_after_tree.tcl]

@@ -84,6 +84,10 @@ export HOLD_SLACK_MARGIN      = 7
 # The register files' gates take their clock from further up the tree, up to this much before
 # the flops' mean at the slow corner, inside the 30 ps that the clock check allows a macro.
 export STATE_BANK_EARLY_PS    = 24
+# The configuration's gates take their clock from further up the tree in the same way, for the paths
+# from the profile registers into the action units (config_clock.tcl).
+export CONFIG_GATE_PATTERN    = ^u_config\.
+export CONFIG_EARLY_PS        = 24
 # Repair stops at the margin, so the state unit's path ended 17 ps above it at sign-off however
 # early the bank was clocked. A margin of 8 ps carries it past 1.0's slack less 10 ps.
 export SETUP_SLACK_MARGIN     = 8
