@@ -89,8 +89,10 @@ export STATE_BANK_EARLY_PS    = 24
 export CONFIG_GATE_PATTERN    = ^u_config\.
 export CONFIG_EARLY_PS        = 24
 # Repair stops at the margin, so the state unit's path ended 17 ps above it at sign-off however
-# early the bank was clocked. A margin of 8 ps carries it past 1.0's slack less 10 ps.
-export SETUP_SLACK_MARGIN     = 8
+# early the bank was clocked. Flat timing of the top reads the stage's paths from the configuration
+# into the action results 25 to 28 ps worse than the stage alone does, and with a margin of 8 ps left
+# them +1.8 ps in release 1.3's first layouts; a margin of 30 ps gave +27.8 ps flat for 2% more cells.
+export SETUP_SLACK_MARGIN     = 30
 
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

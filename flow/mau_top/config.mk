@@ -113,9 +113,10 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
-# Hold is repaired again on the extracted routes, with a smaller margin than after the tree.
+# Hold is repaired again on the extracted routes. With a margin of 4 ps, flat timing of release 1.3's
+# first layouts left the ingress ports +1.2 to +2.5 ps at FF, against release 1.2's +10.3 ps.
 export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_repair.tcl
-export ROUTED_HOLD_MARGIN    = 4
+export ROUTED_HOLD_MARGIN    = 12
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl
