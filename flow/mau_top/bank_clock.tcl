@@ -86,8 +86,14 @@ foreach bank $banks {
   }
   set gated [[$gate findITerm GCLK] getNet]
 
-  # The bank's own branch from the gate, then delay in front of it.
+  # The bank's own branch from the gate, then delay in front of it. The branch buffer stands beside the
+  # gate, so that the gate's own tree sees one input and a short wire; placed at the bank, its long input
+  # wire on the gate's net delayed the whole tree behind the issue section's gate and spread the top's
+  # registers 100 ps at SS.
+  set dbu [$block getDefUnits]
+  lassign [$gate getLocation] gate_x gate_y
   insert_buffer -buffer_cell $::env(BANK_CLOCK_CELL) -load_pins $clock_pin \
+    -location [list [expr { double($gate_x) / $dbu }] [expr { double($gate_y) / $dbu }]] \
     -buffer_name clock_bank_$count -net_name clock_bank_net_$count
   set branch [bank_driver [$clock_iterm getNet]]
   [$branch findITerm A] disconnect
@@ -97,6 +103,7 @@ foreach bank $banks {
   set delays 0
   while { [bank_arrival $clock_pin] < $flop_mean - $::env(BANK_EARLY_PS) && $delays < 12 } {
     insert_buffer -buffer_cell $::env(BANK_DELAY_CELL) -load_pins $branch_pin \
+      -location [list [expr { double($gate_x) / $dbu }] [expr { double($gate_y) / $dbu }]] \
       -buffer_name clock_bank_delay_${count}_$delays -net_name clock_bank_delay_net_${count}_$delays
     estimate_parasitics -placement
     incr delays
