@@ -205,6 +205,5 @@ if { $stage_delays > 0 } {
 }
 
 source [file join [file dirname [info script]] early_capture.tcl]
-source [file join [file dirname [info script]] bank_clock.tcl]
 source [file join [file dirname [info script]] scan_reorder.tcl]
 source [file join [file dirname [info script]] .. repair_after_tree.tcl]

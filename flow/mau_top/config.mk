@@ -103,12 +103,6 @@ export STAGE_DELAY_CELLS      = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_AS
 export EARLY_CAPTURE_PS       = 25
 export EARLY_CAPTURE_SLOW_PS  = 36
 export LATE_LAUNCH_BUFFERS    = 2
-# Each replay queue bank takes a branch of its own from its gate, delayed to within BANK_EARLY_PS
-# before the mean at SS, where its inputs' hold gains and BANK_SETUP_PS of setup stays (bank_clock.tcl).
-export BANK_CLOCK_CELL        = BUFx12f_ASAP7_75t_SL
-export BANK_DELAY_CELL        = BUFx2_ASAP7_75t_R
-export BANK_EARLY_PS          = 20
-export BANK_SETUP_PS          = 40
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
