@@ -107,10 +107,11 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
-# Hold is repaired again on the extracted routes. With a margin of 4 ps, flat timing of release 1.3's
-# first layouts left the ingress ports +1.2 to +2.5 ps at FF, against release 1.2's +10.3 ps.
+# Hold is repaired again on the extracted routes, with a smaller margin than after the tree. The 4 ps
+# leave the ingress ports +1.2 to +2.5 ps at FF in flat timing of release 1.3's layouts; a margin of
+# 12 ps gave +10.8 ps but 1,191 more hold buffers, 18.0% of the base revision's cells.
 export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_repair.tcl
-export ROUTED_HOLD_MARGIN    = 12
+export ROUTED_HOLD_MARGIN    = 4
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_report.tcl
