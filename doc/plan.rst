@@ -737,7 +737,7 @@ tree's root buffer stands beside it. Distances below are Manhattan, from the por
 
 The least balanced insertion is therefore about 250 ps at SS at the top and 148 ps in a stage. At FF a level
 takes 0.64 of its SS delay in a stage's short-wired SLVT tree and 0.70 in the top's, as the layouts of
-release 1.3 measured (104.9 against 163.2 ps, 236.5 against 337.9 ps), which gives about 175 ps at the top
+release 1.3 measured (104.9 against 163.7 ps, 247.4 against 356.7 ps), which gives about 175 ps at the top
 and 95 ps in a stage. The two ratios differ, so a stage balanced against the top at SS comes about 7 ps early
 at FF. The builder balances at SS, and the step behind the top's tree delays a stage's pin only where that
 brings it nearer the top registers' mean at both corners. Every register, the spare flops included, is held by
@@ -759,9 +759,10 @@ nearer the mean at both corners.
 A trunk laid out by hand along the north band, with the builder's trees below its taps and behind the gates
 and the taps balanced by delay buffers, was tried and is not used. Its gates came no earlier than the
 builder's own (294 against 284 ps at the gates before routing), since four hops of wire across the west
-region cost what the builder's levels do. The release's layouts come to 337.9 ps at SS and 236.5 ps at FF at
-the top, 35% over the least insertion, and to 163.2 and 104.9 ps in a stage, 10% over. The gap at the top
-lies in front of the gates (record 028).
+region cost what the builder's levels do. The release's layouts come to 356.7 ps at SS and 247.4 ps at FF at
+the base revision's top and 333.4 and 231.5 ps at the strip revision's, 33 to 43% over the least insertion,
+and to 163.7 and 104.9 ps in a stage, 10 to 11% over. The gap at the top lies in front of the gates, in the
+builder's binary levels, which neither its settings nor the hand-laid trunk shortened (record 028).
 
 Timing budgets
 ==============
