@@ -673,6 +673,23 @@ cause and the fix.
      - n/a
      - not run
      - the entry matches no finding; no configuration carries one
+   * - clock tree trials of release 1.3, stage and top base (028): SLVT cells, port moved, hand-laid trunk, bank
+       branches, hold margins
+     - GDS or clock tree step, project clock check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - top mean 461.0 to 334.5 to 356.7 ps at SS; hold buffers 15.2 to 21.8%; trunk and bank branches dropped
+   * - release 1.3 layouts, cbd2d39, stage, top base and strip (028), ``--record``
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +44.5, +109.3, +58.9
+     - 0
+     - +10.0, +9.8, +10.7
+     - n/a
+     - 0
+     - 5,354.6 um2 stage cells (56.05%); top hold buffers 15.2% and 12.8%
 
 Records 005 (RTL freeze), 006 (mutation survivors), 007 (project checks on bad inputs), 015 (hold buffers,
 inverters and power of release 1.0.1 by kind), 018 (release RTL against the frozen RTL) and 021 (reset crossing

@@ -45,10 +45,10 @@ Such a clone builds the release again: release 1.2's layouts came out byte for b
        a sign-off configuration of its own
      - 021, 024, 025, 026
    * - 1.3
-     - (commit to come), in progress
+     - d49594e
      - Release 1.2's function with the R28 fix in the RTL, new core clock trees with the core clock pin in the
-       middle of the north edge, and the metal-only ECO flow taken off the main line
-     - 027, 028 (to come)
+       middle of the north edge, and the metal-only ECO flow taken off the main line; a new base for tapeout
+     - 027, 028, 029
 
 Release 1.3
 -----------
@@ -80,6 +80,11 @@ is now in ``rtl/`` itself (record 027). What changes against release 1.2.1:
 * The chip's two old rules on the reset sequence give way to two new ones: ``core_clk`` faster than four times
   ``ring_clk``, and both resets low together at power-up, with ``core_rst_n`` low for at least 25 ns after
   ``ring_rst_n`` falls (integration notes, section Rules for the chip).
+* The stage repairs setup to a 30 ps margin, and its configuration's clock gates take their clock from further
+  up the tree. The top's small leaves and stage pins take delay buffers only where both corners gain.
+
+Release 1.2.1 was not built again for release 1.3; its commit cbb9016 is unchanged since its release run
+(record 026).
 
 Releases 1.0.1 to 1.2
 ---------------------
@@ -147,11 +152,9 @@ and 263 s on commit 0304e3f with HOME unset.
 Pictures
 --------
 
-The pictures in ``doc/images`` are release 1.2's. ``mau_top.png`` and ``mau_top_strip.png`` show the routed
-base and strip revisions, drawn by ``flow/picture.tcl`` (``make top-layout``) in release 1.2's release run
-(record 023, commit cbd6569). ``mau_stage.png`` is ``make pictures`` on the routed stage of release 1.2's
-``--record`` runs, whose DEF the release run gave byte for byte. Release 1.2.1's ECO layouts, which differ from
-release 1.2's in 25 and 26 routed nets, are not pictured.
+The pictures in ``doc/images`` are release 1.3's. ``mau_top.png`` and ``mau_top_strip.png`` show the routed
+base and strip revisions, drawn by ``flow/picture.tcl`` (``make top-layout``) in the layouts of record 028
+(commit cbd2d39), and ``mau_stage.png`` is ``make pictures`` on the routed stage of the same runs.
 
 RTL after the freeze
 --------------------
