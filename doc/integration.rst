@@ -107,28 +107,28 @@ Outline and placement
      - Size or origin (um)
      - Orientation
    * - ``mau_top`` die
-     - 624.240 x 208.170
+     - 627.696 x 209.250
      -
    * - ``mau_top`` core
-     - (1.080, 1.080) to (623.160, 207.090)
+     - (1.080, 1.080) to (626.616, 208.170)
      -
    * - ``mau_stage`` die
-     - 109.512 x 170.100
+     - 110.376 x 170.100
      -
    * - ``u_stage0``
      - (136.080, 1.088)
      - N
    * - ``u_stage1``
-     - (253.632, 1.088)
+     - (254.496, 1.088)
      - N
    * - ``u_stage2``
-     - (371.136, 1.088)
+     - (372.864, 1.088)
      - N
    * - ``u_stage3``
-     - (488.640, 1.088)
+     - (491.232, 1.088)
      - N
 
-The stages end 171.188 um above the south edge and keep a 2.16 um halo above that, below 187.353 um, the
+The stages end 171.188 um above the south edge and keep a 2.16 um halo above that, below 188.325 um, the
 north tenth of the outline. The channels between stages are 8.04 um wide.
 
 Release 1.1 refitted this outline. Its stages synthesize to fewer cells (registers that hold their
@@ -138,7 +138,8 @@ narrower and, at a third of its width, 4.050 um lower. The stage keeps its heigh
 pins' order and edges; the top keeps its regions, its channels, the stages' order and every pin's order and
 edge. West and east pins keep their coordinates. North pins left of the first stage keep theirs, and each
 stage's scan pins move west with the stage. Releases 1.0 and 1.0.1 had a stage of 112.536 x 170.100 um and a
-top of 636.336 x 212.220 um (strip 636.336 x 190.890 um).
+top of 636.336 x 212.220 um (strip 636.336 x 190.890 um). Release 1.2 widened the stage by 0.864 um for its
+spare cells, and the top followed; release 1.3 keeps that outline.
 
 Pins
 ====
@@ -162,18 +163,18 @@ with the edge. Its hand-off folder is ``build/handoff/strip``.
      - Size or origin (um)
      - Orientation
    * - ``mau_top`` die
-     - 624.240 x 187.110
+     - 627.696 x 188.190
      -
    * - ``mau_top`` core
-     - (1.080, 1.080) to (623.160, 186.030)
+     - (1.080, 1.080) to (626.616, 187.110)
      -
    * - ``u_stage0`` to ``u_stage3``
      - as in the base revision
      - N
 
 The pins by group, from the routed DEF (``make handoff`` prints the same summary). West and east pins are
-given by their centre's y, at x = 0.048 um on the west edge and x = 624.192 um on the east edge. North pins
-are given by their centre's x, at y = 187.062 um, where the base revision has them at y = 208.122 um.
+given by their centre's y, at x = 0.048 um on the west edge and x = 627.648 um on the east edge. North pins
+are given by their centre's x, at y = 188.142 um, where the base revision has them at y = 209.202 um.
 
 .. list-table::
    :header-rows: 1
@@ -233,18 +234,17 @@ are given by their centre's x, at y = 187.062 um, where the base revision has th
      - north
      - M5
      - 3
-     - spread evenly over the east half of the west region, where these three and ``core_clk`` sat at x = 78.396
-       to 123.708 before release 1.3
+     - x = 80.748, 101.052, 121.356
    * - ``scan_in[3:0]``, then ``scan_out[3:0]``
      - north
      - M5
      - 8
-     - x = 174.684 to 188.556, 193.116 to 206.556
+     - x = 175.452 to 188.940, 193.596 to 207.084
    * - ``scan_in[7:4]``, then ``scan_out[7:4]``
      - north
      - M5
      - 8
-     - x = 292.236 to 306.108, 310.668 to 324.108
+     - x = 293.436 to 307.356, 312.012 to 325.500
    * - ``core_clk``
      - north
      - M5
@@ -254,12 +254,12 @@ are given by their centre's x, at y = 187.062 um, where the base revision has th
      - north
      - M5
      - 8
-     - x = 409.788 to 423.804, 428.028 to 441.996
+     - x = 411.804 to 425.724, 430.380 to 443.868
    * - ``scan_in[15:12]``, then ``scan_out[15:12]``
      - north
      - M5
      - 8
-     - x = 527.628 to 541.068, 545.724 to 559.548
+     - x = 530.172 to 544.092, 548.748 to 562.236
 
 Power
 =====
@@ -333,8 +333,8 @@ Clocks and resets
 
 ``core_clk`` (943 ps) and ``ring_clk`` (5 ns) are unrelated and enter on the north edge. In ``shift`` both run
 at 10 ns. The top's tree is balanced against the stages' own insertion delay, so that registers on both sides
-of a channel see the same edge. The insertion delays below come from the routed tops of release 1.2's record
-runs, record 023 (``make top-clock``), the base revision first and the strip revision after it. The top's
+of a channel see the same edge. The insertion delays below come from the routed tops of release 1.3's record
+runs, record 028 (``make top-clock``), the base revision first and the strip revision after it. The top's
 registers that the layout clocks early or late on purpose (the ingress skid and stage registers, the egress
 output registers) are left out of the first row; their groups lie within 30 ps of the mean at SS.
 
@@ -347,17 +347,17 @@ output registers) are left out of the first row; their groups lie within 30 ps o
      - TT
      - FF
    * - ``core_clk``, top registers
-     - 430 to 475 ps, 425 to 460 ps
-     - 330 to 363 ps, 323 to 349 ps
-     - 272 to 300 ps, 266 to 287 ps
+     - 338 to 377 ps, 312 to 346 ps
+     - 273 to 299 ps, 248 to 276 ps
+     - 237 to 258 ps, 215 to 241 ps
    * - ``core_clk``, stage registers (pin and inside)
-     - 455 to 471 ps, 444 to 446 ps
-     - 342 to 355 ps, 333 to 336 ps
-     - 279 to 291 ps, 271 to 274 ps
+     - 357 to 374 ps, 336 to 343 ps
+     - 280 to 293 ps, 263 to 267 ps
+     - 240 to 251 ps, 225 to 227 ps
    * - ``ring_clk``
-     - 221 to 236 ps, 187 to 212 ps
-     - 166 to 177 ps, 140 to 159 ps
-     - 134 to 144 ps, 114 to 130 ps
+     - 229 to 247 ps, 201 to 223 ps
+     - 181 to 193 ps, 161 to 175 ps
+     - 156 to 166 ps, 141 to 151 ps
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and synchronized inside. The chip's reset
 sequence must keep the rules under Rules for the chip.
