@@ -249,7 +249,7 @@ are given by their centre's x, at y = 188.142 um, where the base revision has th
      - north
      - M5
      - 1
-     - in the middle of the north edge, over the channel between the second and third stages
+     - x = 368.868, in the middle of the channel between the second and third stages
    * - ``scan_in[11:8]``, then ``scan_out[11:8]``
      - north
      - M5
