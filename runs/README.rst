@@ -690,6 +690,14 @@ cause and the fix.
      - n/a
      - 0
      - 5,354.6 um2 stage cells (56.05%); top hold buffers 15.2% and 12.8%
+   * - make on d49594e (release 1.3), stage, top base and strip and the hand-off (029)
+     - GDS, sign-off ``--release``; make exit 0
+     - +44.5, +109.3, +58.9
+     - 0
+     - +10.0, +9.8, +10.7
+     - n/a
+     - 0
+     - the record runs' layouts, byte for byte
 
 Records 005 (RTL freeze), 006 (mutation survivors), 007 (project checks on bad inputs), 015 (hold buffers,
 inverters and power of release 1.0.1 by kind), 018 (release RTL against the frozen RTL) and 021 (reset crossing

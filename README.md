@@ -12,7 +12,9 @@ once and placed four times. A 16-bit register ring on its own clock carries conf
 ## Status
 
 Release 1.3 (commit d49594e) takes the R28 reset fix into the RTL (record 027) and rebuilds the core clock's
-trees (record 028, specification section Clock plan). Its release run is record 029. Release 1.2.1 (commit
+trees (record 028, specification section Clock plan). It is signed off: its release run gave SIGNOFF PASS at
+the stage and both revisions, every project check passed and make ended with exit 0 (record 029), with the
+targets below that `signoff/pending` lists still missed. Release 1.2.1 (commit
 cbb9016) is the last release before it, and still builds from its own commit with the metal-only ECO flow,
 which has left the main line. Every release is listed in [runs/releases.rst](runs/releases.rst).
 
@@ -50,7 +52,8 @@ rest. The table gives the run and commit of each figure.
 ## Closed and open
 
 Closed: the specification, models, RTL, testbenches and the flow of both levels and revisions to GDS and
-hand-off, with sign-off and every project check passed at the record runs. `signoff/pending` lists the
+hand-off, with sign-off and every project check passed in the release run (record 029), whose layouts are
+the record runs' byte for byte. `signoff/pending` lists the
 project's own targets that the release misses. Open, and known weaknesses:
 
 * **Clock insertion** (`clock_levels`): 33 to 43% over the least at the top; the builder's binary levels in
