@@ -138,7 +138,9 @@ Faults met on the way
 * Flat hold was +1.2 to +2.5 ps at FF on the ingress ports into the skid registers, since the top's repair on
   the routed wires stops at its 4 ps margin. A margin of 12 ps gave +10.8 ps of flat hold but 1,191 more hold
   buffers (6,347, 18.0% of the base revision's cells). With it, hold margins of 4 and 0 ps behind the tree in
-  place of 10 gave 20.0% and 18.8%, since the repair on the routed wires then added the rest. Raising the
+  place of 10 gave 20.0% and 18.8%, since the repair on the routed wires then added the rest. With the routed
+  margin at 4 ps, a margin of 6 ps behind the tree saved 287 hold buffers in one layout (16.5% against 17.2%)
+  and was not kept, since it saved too little to matter against the builder's variation between layouts. Raising the
   early capture's bounds to 35 ps at FF and 40 ps at SS changed nothing, because the step moves a gate a whole
   tree buffer at a time. The margin stays at 4 ps, release 1.1.1's hold-buffer figure being the harder bound.
 

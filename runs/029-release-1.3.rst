@@ -80,7 +80,11 @@ Release 1.2.1 was not built again; its commit is unchanged since record 026.
 Not checked
 -----------
 
-* CI ran on a clean checkout of commit d49594e with ``HOME`` unset and passed in 470 s; later commits change
-  documents only.
+* CI ran on a clean checkout of commit d49594e with ``HOME`` unset and passed in 470 s. Later commits change
+  documents, and ``.ci/run``, which now also names git and tar and fetches the whole history of a shallow
+  checkout, since the crossing bench takes the frozen RTL from the freeze commit.
+* ``flow/mau_stage/config_clock.tcl`` repeats the climb of ``state_bank_clock.tcl``, and
+  ``scripts/clock_levels.tcl`` repeats the view loading of ``scripts/clock_tree.tcl``. They were left as the
+  release ran them.
 * The figures of the layouts before repair (hold census) come from the layout's own reports and were not
   compared with sign-off.

@@ -682,6 +682,46 @@ cause and the fix.
      - n/a
      - not run
      - top mean 461.0 to 334.5 to 356.7 ps at SS; hold buffers 15.2 to 21.8%; trunk and bank branches dropped
+   * - hand-laid core clock trunk held in place, top base (028), clock tree step failed
+     - clock tree step
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 250 ps of skew and 358 ps of clock slew at a register; the trunk is not used
+   * - first top base layout of release 1.3 (028), project clock check FAIL
+     - GDS, project clock check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - skew 45.1 ps at SS from a small leaf buffered at FF alone; 6,579 hold buffers (18.5%)
+   * - stage with its configuration gates up to 40 ps early (028), project clock check FAIL
+     - GDS, project clock check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - the stage's tree 57.7 ps wide at SS; the bound stays at 24 ps
+   * - top base with a clock branch of its own for each replay queue bank (028), project clock check FAIL
+     - GDS, project clock check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - top registers 100.3 ps apart at SS and 21.5% hold buffers; the step is removed
+   * - top base with a 12 ps hold margin on the routed wires (028), not signed off
+     - GDS, project clock check, flat timing
+     - +27.8 (flat)
+     - 0
+     - +10.8 (flat)
+     - n/a
+     - not run
+     - 6,347 hold buffers, 18.0%, over release 1.1.1's 16.4%; the margin stays at 4 ps
    * - release 1.3 layouts, cbd2d39, stage, top base and strip (028), ``--record``
      - GDS, whole sign-off, SIGNOFF PASS
      - +44.5, +109.3, +58.9

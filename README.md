@@ -38,7 +38,7 @@ rest. The table gives the run and commit of each figure.
 | SLVT share | at most 35% | 8.91% | 3.08% | 3.56% | checks of 028 | cbd2d39 |
 | Static drop, levels added | at most 3% a rail | | 2.049% | 2.054% | checks of 028 | cbd2d39 |
 | Clock skew (project's script), registers moved on purpose aside, worst corner | at most 45 ps | 29.9 ps | 39.2 ps | 34.9 ps | 028 | cbd2d39 |
-| Stage clock pins from the top registers' mean, SS | balanced | | +0.2 to +17.2 ps | +2.2 to +9.4 ps | 028 | cbd2d39 |
+| Stage clock pins from the top registers' mean, SS | balanced | | +0.2 to +17.2 ps (open) | +2.2 to +9.4 ps | 028 | cbd2d39 |
 | Outline | plan 620 x 205 um; strip at most nine tenths high | 110.376 x 170.100 um | 627.696 x 209.250 um | 627.696 x 188.190 um | 028 | cbd2d39 |
 | Strip pins and partitions | as the base revision's | | | pass: 1,106 pins, 4 stage places, 11 layout inputs | checks of 028 | cbd2d39 |
 | Spare cells | about 2% a level, a full cluster within 30 um of every logic cell | 680, 2.02%, 16.1 um | 731, 2.15%, 29.2 um | 731, 2.18%, 26.4 um | checks of 028 | cbd2d39 |
