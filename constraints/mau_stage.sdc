@@ -32,14 +32,16 @@ set_max_transition 150 $lane_loads
 
 # LANE PORTS
 # A stage's output registers drive its east pins across the 8 um channel straight into the next stage's input
-# registers. Of the 915 ps left after setup uncertainty each stage keeps 450 ps and the channel wire 15 ps, so 465 ps
-# lie outside every lane port, and outside release_out and scan_in, which also run register to register.
+# registers. The specification (Timing budgets, Ports of the stage) keeps 415 ps inside on each side and about
+# 15 ps for the channel, and leaves the other 70 ps of the 915 ps after setup uncertainty to the skew between
+# neighbouring stages and the derates between a stage and the top. So 500 ps lie outside every lane port, and
+# outside release_out and scan_in, which also run register to register.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set lane_inputs [get_ports {in_valid* in_token* in_data0* in_data1* scan_in*}]
 set lane_outputs [get_ports {out_valid* out_token* out_data0* out_data1* release_out*}]
-set_input_delay {*}$core_edge -max 465 $lane_inputs
-set_output_delay {*}$core_edge -max 465 $lane_outputs
+set_input_delay {*}$core_edge -max 500 $lane_inputs
+set_output_delay {*}$core_edge -max 500 $lane_outputs
 
 # Every lane input but scan_in comes from a register, of the stage before or of the top's issue logic, and in
 # flat timing of the chip reaches the pin at least 37 ps (data) and 78 ps (valid and token) after the stage's
@@ -55,12 +57,12 @@ set_output_delay {*}$core_edge -min -50 [get_ports {out_valid* out_token*}]
 set_output_delay {*}$core_edge -min 0 [get_ports release_out*]
 
 # CONTROL AND SCAN PORTS
-# freeze and core_rst_n leave registers in the top's north band and run along it to all four stages. The top keeps
-# 350 ps for clock-to-output and that wire, and the stage spreads them to its clock gates and control registers in
-# the other 565 ps. scan_en and scan_out pass through the top between its ports (380 ps in, 425 ps out) and the
-# stage's north pins, with 170 ps more for the top's wires.
+# freeze and core_rst_n leave registers in the top's north band above each stage's pin. The specification gives
+# the top 300 ps for clock-to-output and that wire, and the stage the other 615 ps to spread them to its clock
+# gates and control registers. scan_en and scan_out pass through the top between its ports (380 ps in, 425 ps
+# out) and the stage's north pins, with 170 ps more for the top's wires.
 set control_inputs [get_ports {freeze core_rst_n}]
-set_input_delay {*}$core_edge -max 350 $control_inputs
+set_input_delay {*}$core_edge -max 300 $control_inputs
 set_input_delay {*}$core_edge -min 0 $control_inputs
 set_input_delay {*}$core_edge -max 550 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]

@@ -19,11 +19,12 @@ name = "shift"
 sdc = ["constraints/mau_stage.shift.sdc"]
 
 # PORT BUDGETS
-# Derived from the top's budgets and floorplan in the constraints, in every mode. The lane ports' least
-# delays follow the earliest arrival that flat timing of the chip measured (see the constraints).
+# The specification's budgets (Timing budgets, Ports of the stage), as in the constraints, in every mode.
+# The lane ports' least delays follow the earliest arrival that flat timing of the chip measured (see the
+# constraints).
 [[timing.port]]
 name = ["freeze", "core_rst_n"]
-input_ns = [0.0, 0.350]
+input_ns = [0.0, 0.300]
 
 [[timing.port]]
 name = "scan_en"
@@ -35,26 +36,26 @@ output_ns = [0.0, 0.595]
 
 [[timing.port]]
 name = ["in_data0*", "in_data1*"]
-input_ns = [0.025, 0.465]
+input_ns = [0.025, 0.500]
 
 [[timing.port]]
 name = ["in_valid*", "in_token*"]
-input_ns = [0.060, 0.465]
+input_ns = [0.060, 0.500]
 
 [[timing.port]]
 name = ["out_data0*", "out_data1*"]
-output_ns = [-0.015, 0.465]
+output_ns = [-0.015, 0.500]
 load_ff = 16.0
 
 [[timing.port]]
 name = ["out_valid*", "out_token*"]
-output_ns = [-0.050, 0.465]
+output_ns = [-0.050, 0.500]
 load_ff = 16.0
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.465]
-output_ns = [0.0, 0.465]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
