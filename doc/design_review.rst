@@ -207,9 +207,9 @@ already in the specification or the interface specification, and every cover nam
        differ from those issued in the last ``D`` cycles. The conflicts run measures the shared-index case.
      - testbench run workload
    * - R25
-     - A response leaves about 10 passing words queued. Passing traffic with single idle gaps then enters as
-       fast as it leaves, the bypass FIFO never empties, and the next response waits as long as that traffic
-       lasts while further frames for the node are refused.
+     - A response leaves about 10 passing words queued. Passing frames of up to 12 words with single idle
+       gaps, or up to 11 words with two, then enter as fast as they leave, the bypass FIFO never empties, and
+       the next response waits as long as that traffic lasts while further frames for the node are refused.
      - minor
      - None in the block. Nothing is lost and refused frames are retried, and only the host's own traffic
        keeps the ring that full. The interface specification states the wait.

@@ -88,12 +88,13 @@ The block relies on these rules of the chip, which no check inside the block enf
 * Clock ratio (design review R28). ``core_clk`` must run at more than four times the frequency of
   ``ring_clk``, so that the core acts on a change of the reset crossing within one ring period.
 * Power-up reset (design review R28). ``core_rst_n`` and ``ring_rst_n`` must be low together at power-up, and
-  ``core_rst_n`` must stay low for at least 25 ns after ``ring_rst_n`` falls, so that the core clears its
-  crossing flags while it sees the ring reset. After power-up either reset may come alone, or both in any order
-  and overlap (specification, section Resets).
+  ``core_rst_n`` must stay low for at least four ring periods and four core periods after ``ring_rst_n`` falls
+  (25 ns at the rated clocks), so that the core clears its crossing flags while it sees the ring reset. After
+  power-up either reset may come alone, or both in any order and overlap (specification, section Resets).
 * Ring gap (design review R25). The node sends a response only after three idle cycles of ``ring_in`` in a
-  row, so the host must leave such a gap within the time it allows for an answer. Passing traffic with
-  single idle gaps holds a response back for as long as it lasts.
+  row, where each word of a passing frame past its 11th counts as idle, so the host must leave such a gap
+  within the time it allows for an answer (interface specification, The node). Passing frames of up to 12
+  words with single idle gaps, or up to 11 words with two, hold a response back for as long as they last.
 * Supply feed. The chip's grid must feed the block's straps as given in section Supply feed.
 
 Outline and placement

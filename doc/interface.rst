@@ -184,8 +184,8 @@ Ports of mau_stage
    * - ``core_rst_n``
      - in
      - 1
-     - Synchronous reset, active low, from a register of the top. The tables are swept for 256 cycles after it
-       rises.
+     - Synchronous reset, active low, from a register of the top. The tables are swept in the 256 unfrozen
+       cycles after it rises, and no slot may be shown on ``in_*`` in those cycles.
    * - ``freeze``
      - in
      - 1
@@ -303,7 +303,8 @@ Top registers (target 0xF)
      - ``DIVERT_COUNT``
      - ro
      - 0
-     - Vectors diverted to a replay queue since the core domain left reset, wrapping at 2^32
+     - Vectors written into a replay queue since the core domain left reset, each counted with that write,
+       wrapping at 2^32
 
 Stage registers (targets 0 to 3)
 --------------------------------
@@ -579,16 +580,28 @@ The node
 * A frame for this node (hop 0) is judged in the idle cycle that ends it. It is accepted into the frame FIFO
   of 4 entries if an entry was free at its header and the node does not see the core in reset. Otherwise it
   is refused, and a REFUSED frame takes its place in the stream of passing frames.
-* A frame for this node that ends short, runs long or has an unknown command gets no response.
-* An entry of the frame FIFO is freed when its command starts to cross into the core. One command is in the
-  core at a time, and DONE, DATA and the REFUSED of a dropped command leave in acceptance order. A REFUSED
-  for a full FIFO or a core reset can leave before the responses of frames accepted earlier.
+* A frame for this node that ends short, runs long or has an unknown command gets no response, also while the
+  frame FIFO is full or the core is in reset.
+* An entry of the frame FIFO is freed when its command starts to cross into the core. The next command starts
+  to cross no earlier than the cycle in which the previous response's last word is on ``ring_out``. One
+  command is in the core at a time, and DONE, DATA and the REFUSED of a dropped command leave in acceptance
+  order. A REFUSED for a full FIFO or a core reset can leave before the responses of frames accepted earlier.
 * A passing frame keeps its words and order, with the hop decremented unless it is 15. A passing frame of
   more than 11 words is forwarded as its first 11 words.
 * ``ring_out`` carries at least one idle cycle after each frame, and exactly one while passing words are
   queued. A response starts only when no passing word is queued or arriving and the output was idle in the
   cycle before, so it never cuts a passing frame. A pending response therefore needs three idle cycles of
-  ``ring_in`` in a row. The host must leave such a gap on the ring within the time it allows for an answer.
+  ``ring_in`` in a row, where each word of a passing frame past its 11th, which the node does not forward,
+  counts as idle. The host must leave such a gap on the ring within the time it allows for an answer.
+* With the block idle and ``ring_in`` leaving that gap, the first word of a response is on ``ring_out`` at most
+  9 ring cycles (45 ns at the rated clocks) after the request's idle cycle on ``ring_in`` starts for a command
+  that completes at once, and at most 16 ring cycles (80 ns) for a stage command. The command starts to
+  cross 3 ring cycles after the idle cycle starts. The core copies it at the third core edge after the
+  request rises and raises its completion 2 core cycles after the copy (41 for a stage command), and the
+  response's first word leaves at the third ring edge after the node first samples the completion. A late
+  sample at either synchronizer adds one edge of its clock, which the figures include. A wait for a token
+  slot adds up to 78 core cycles, a mask write's drain the cycles until the block is drained (3 core cycles
+  with the block idle), and a freeze every frozen cycle, each rounded up to whole ring cycles.
 
 Order and timing at the ports
 =============================
@@ -632,7 +645,8 @@ Where requests meet
    * - A token and a returning replay
      - The token goes only in a cycle with no replay due on either lane, and the pair waits in that cycle. A
        token that has waited 39 cycles makes conflicting vectors wait instead of being diverted, so it goes
-       within 78 unfrozen cycles of its request.
+       within 78 unfrozen cycles of its request, or of the sweep's end for a token requested during the
+       sweep.
    * - A table write or read and a lookup of the same entry
      - Ordered by issue slot. A vector issued after the token sees the written entry, one issued before sees
        the old one. A read returns the entry as it stands in the token's slot.
@@ -653,22 +667,30 @@ Where requests meet
      - The write replaces both entries in its slot. Updates of vectors issued before it are overwritten, later
        ones apply on top.
    * - A frame for this node while the frame FIFO is full
-     - Refused, with REFUSED in the frame's place on ``ring_out``
+     - Refused, with REFUSED in the frame's place on ``ring_out``. A frame that ends short, runs long or has an
+       unknown command gets no response.
    * - A frame for this node while the core domain is in reset
-     - Refused. A frame ending within about 4 ring cycles of the reset's start or end may instead be accepted,
-       and is then executed after the sweep.
+     - Refused. The node judges a frame by the core's reset at the ring edge that starts the frame's idle
+       cycle on ``ring_in`` and acts two ring cycles later, and the core's reset follows ``core_rst_n`` by
+       three or four core edges. A frame whose idle cycle starts between two ring cycles before
+       ``core_rst_n`` falls and one ring cycle after it may therefore be accepted although the core is in
+       reset, and is then executed after the sweep. One whose idle cycle starts between two ring cycles
+       before ``core_rst_n`` rises and one ring cycle after it may be refused although the core has left
+       reset. A frame that ends short, runs long or has an unknown command gets no response.
    * - A frame arriving while the ring domain is in reset, or running when the reset ends
      - Lost without a response. A header after at least one idle cycle, which may be the last cycle of the
        reset, starts a frame normally.
    * - A command in the core during a reset of either domain
      - As the specification, section Resets, gives. A command dropped by a core reset is answered REFUSED, and
        one whose node was reset gets no response.
-   * - A command waiting while the sweep runs
-     - Held until the sweep ends, so the sweep never erases a write answered DONE
+   * - A stage command waiting while the sweep runs
+     - Held until the sweep ends, so the sweep never erases a write answered DONE. Top register commands are
+       not held.
    * - A response and passing frames
      - The response waits until no passing word is queued and the input is idle, and passing words queue
        behind it. A backlog left by one response drains only in extra idle cycles of ``ring_in``, so under
-       passing traffic with single idle gaps the next response waits as long as that traffic lasts.
+       passing frames of up to 12 words with single idle gaps, or up to 11 words with two, the next response
+       waits as long as that traffic lasts.
    * - A ``FLOW_KEY_MASK`` write while vectors are in flight
      - ``ing_ready`` falls, the vectors already taken issue under the old mask, and the mask changes once no
        vector or diverted vector of the old mask is left in the front end, the scoreboard or the replay

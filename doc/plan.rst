@@ -73,7 +73,9 @@ and skid registers belong to a frozen section and are not clocked then.
 
 The first hash stage applies ``FLOW_KEY_MASK`` to the 224 field bits and reduces the key to four partial
 CRC sums. The second folds them into the flow index. The vector data travels beside its index through both
-stages. The index and the mask are defined in the interface specification, section Flow index.
+stages. The index and the mask are defined in the interface specification, section Flow index. Each
+front-end register takes the pair behind it in every cycle in which it is empty or its own pair moves on, so
+a pair behind a waiting pair is decided in the cycle after that pair is consumed.
 
 Issue scoreboard
 ----------------
@@ -220,8 +222,9 @@ update and no release.
 
 After a core reset each stage writes zero into all 256 entries of both tables and all 128 state entries of
 both lanes, in 256 cycles. No lookup meets an unwritten entry, because the top holds ``ing_ready`` low and
-holds tokens for ``SWEEP_CYCLES = 264`` cycles after its own reset ends. The stages leave reset one cycle
-after the top, so the first slot reaches a stage at least six cycles after its sweep has finished.
+holds tokens for ``SWEEP_CYCLES = 264`` cycles after its own reset ends. The stages leave reset in the same
+cycle as the top (section Resets), so the sweep writes in the first 256 unfrozen cycles after the reset ends
+and the earliest slot, a token, is on stage 0's inputs in the 266th.
 
 Egress
 ------
@@ -569,11 +572,12 @@ Buffers and queues
        input and output registers. At most 12 words are ever queued.
    * - Frame FIFO
      - 4 frames
-     - A command takes about 100 to 120 ns through both crossings and the pipeline, while a two-word read
-       arrives every 15 ns. Four frames cover a burst, and the rest are refused and retried.
+     - A stage command takes up to 80 ns from its request to its response (interface specification, The
+       node), while a two-word read arrives every 15 ns. Four frames cover a burst, and the rest are refused
+       and retried.
    * - Sweep hold
      - 264 cycles
-     - 256 sweep cycles, one cycle of stage reset delay and margin
+     - 256 sweep cycles and 8 cycles of margin
 
 Floorplan
 =========
@@ -892,15 +896,15 @@ from the sustained workload's activity once it runs.
 Resets
 ======
 
-Each reset port feeds a ``mau_reset_sync`` in the top. The domain is in reset from two or three of its clock
-edges after the port falls until two or three edges after it rises, and the registered output resets the
+Each reset port feeds a ``mau_reset_sync`` in the top. The domain is in reset from three or four of its clock
+edges after the port falls until three or four edges after it rises, and the registered output resets the
 domain synchronously through one level of registered copies, one for each region of the die (issue section,
 egress, command unit, each stage, ring node), so no reset net crosses the die inside a cycle. All copies switch
 in the same cycle, so the top and the four stages leave reset together. ``ing_ready``, ``egr_valid`` and ``ring_out_valid`` are
 gated by their domain's reset right before the port, so no port accepts or offers a transfer while the logic
 behind it is in reset. A reset pulse must be longer than one period of its domain's clock, so that the
-synchronizer samples it at least once. In ``test_mode``
-the synchronizers pass the port straight through.
+synchronizer samples it at least once. In ``test_mode`` the synchronizers pass the port straight through, so
+the domain enters and leaves reset at the first edge after the port changes.
 
 Two flags track the command in flight. The ring node's outstanding flag is set when a command starts to cross
 and cleared when its completion is copied or the ring domain is reset. The core's accepted flag is set when it
@@ -920,11 +924,11 @@ chip must keep two rules, which the ring model assumes (section Model checking):
 * ``core_clk`` runs at more than four times the frequency of ``ring_clk``. A ring signal's change then reaches
   the core's synchronizer and is acted on within four core periods (3.8 ns at 1.06 GHz), less than one ring
   period.
-* At power-up both ports are low together, and ``core_rst_n`` stays low for at least 25 ns after ``ring_rst_n``
-  falls. The crossing's flags have no other start state, and the core clears them only while it is in reset
-  and sees the ring reset. That view reaches it at most four ring periods and four core periods (23.8 ns) after
-  the ring port falls: three ring edges in the synchronizer, one into ``ring_reset_command``, and four core
-  edges to synchronize and act on it.
+* At power-up both ports are low together, and ``core_rst_n`` stays low for at least four ring periods and four
+  core periods after ``ring_rst_n`` falls (25 ns at the rated clocks). The crossing's flags have no other start
+  state, and the core clears them only while it is in reset and sees the ring reset. That view reaches it at
+  most four ring periods and four core periods (23.8 ns) after the ring port falls: three ring edges in the
+  synchronizer, one into ``ring_reset_command``, and four core edges to synchronize and act on it.
 
 Core reset alone
 ----------------
@@ -959,8 +963,11 @@ Open transfers
        rows are lost.
      - No effect
    * - Frame arriving for this node
-     - Refused while the node sees the core in reset. A frame that ends within about 4 ring cycles of the
-       core reset's start or end may instead be accepted, and then waits for the sweep to end.
+     - Refused while the node sees the core in reset. A frame whose idle cycle on ``ring_in`` starts between
+       two ring cycles before ``core_rst_n`` falls and one ring cycle after it may be accepted although the
+       core is in reset, and then waits for the sweep. One whose idle cycle starts between two ring cycles
+       before ``core_rst_n`` rises and one ring cycle after it may be refused although the core has left
+       reset (interface specification, Where requests meet).
      - Lost without a response
    * - Frames in the frame FIFO
      - Kept, and executed after the sweep
@@ -973,9 +980,10 @@ Open transfers
        it had, its acknowledge and accepted flag survive and the command is not copied again.
      - A command that the core has not copied by the time it sees the ring reset is lost. The core
        acknowledges the request raised in reset without a copy.
-   * - Command in the core (waiting for a token slot, in flight, or a mask drain)
+   * - Command in the core, from the core's copy until the core raises its completion
      - Dropped. The accepted flag survives, so the core completes it with DROPPED and the node answers
-       REFUSED. Writes done before the reset are erased by the sweep.
+       REFUSED, also for a top register command that a core reset meets in the 2 cycles after its copy.
+       Writes done before the reset are erased by the sweep.
      - Executed. Its completion is discarded, since the node has no command outstanding.
    * - Completion crossing, core to ring
      - The core holds request, status and data through its reset, and the node answers normally.
@@ -985,6 +993,10 @@ Open transfers
      - Crosses once the node has seen the dropped completion and the core's acknowledge has fallen
      - Crosses once the core has acknowledged the request raised in reset and finished any command it took
        before
+
+A command is in the core for 2 core cycles after its copy when it completes at once, until one cycle after the
+mask changes for a ``FLOW_KEY_MASK`` write, and until 2 cycles after its token's row leaves stage 3 for a stage
+command (41 cycles after the copy with no wait or freeze).
 
 Test
 ====
@@ -1169,8 +1181,9 @@ What the models found:
   withdrawn (``command held while requested``). The crossing of section Resets lets a ring reset clear the
   node's flags by itself, and the model of the crossing without that change (``ring_crossing_frozen``) stays in
   ``make model`` as a case that must fail.
-* A response waits for three idle cycles of ``ring_in`` in a row. A host must leave such a gap within the time
-  it allows for an answer; a ring saturated by passing frames holds responses back.
+* A response waits for three idle cycles of ``ring_in`` in a row, where each word of a passing frame past its
+  11th counts as idle. A host must leave such a gap within the time it allows for an answer, since passing
+  frames of up to 12 words with single idle gaps, or up to 11 words with two, hold responses back.
 
 What the models leave out: core reset and the sweep in the issue model, the ingress skid and hash stages, a
 release at the last stage, word contents other than kind and tag, real frame lengths and hop values. The ring
