@@ -1,0 +1,33 @@
+include = ["signoff/mau_top.limits.toml", "signoff/mau_top.common.toml", "signoff/mau_top.feed.toml"]
+name = "mau_top-base-eco"
+design = "build/eco/design.json"
+
+[vars]
+layout = "build/mau_top/layout/results/asap7/mau_top/base_eco"
+stage_layout = "build/mau_stage/layout/results/asap7/mau_stage/base"
+
+[files]
+synth = "build/eco/synth/mau_top.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# METAL-ONLY ECO OF RELEASE 1.2
+# The reset crossing fix is made from spare cells on release 1.2's routed base revision. The cells, their places,
+# fill and taps, the pins and the outline stay as they are, so that only the metal and via masks change.
+[frozen]
+start = "build/mau_top/layout/results/asap7/mau_top/base/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "release 1.2.1 rewires spare cells of release 1.2's routed base revision and keeps its base layers, pins and outline"
+
+# RESET COPIES
+# Each domain's registered reset, into a two-flop synchronizer of the other domain. The command unit takes a
+# ring copy of its own (ring_reset_command), which falls one ring cycle after the node's.
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset_command", "ring_reset_command"]
+reason = "each domain's registered reset copy, seen by the other to refuse frames and to clear the crossing flags"
+
+# OUTLINE OF RELEASE 1.2, SPARE CELLS COUNTED: 627.696 x 209.250 um, inside the locked goal
+[[goal]]
+figure = "die_area_um2"
+max = 131350
