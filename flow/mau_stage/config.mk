@@ -23,12 +23,14 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY  = fake.*
 
 # FLOORPLAN
-# The core is one lane's macro column plus a north band of full-width rows tall, and as wide
-# as the routed stage needs at the target utilization: see the floorplan hook. Rows stop a
+# The core is one lane's macro column plus a north band of full-width rows tall. Its width
+# stays release 1.2's (STAGE_CORE_WIDTH), around which the top is laid out, and the floorplan
+# hook reports the width that the target utilization alone would give. Rows stop a
 # site short of every macro. The macros' widths are no whole number of sites, so a row that
 # starts at the next site would leave its rails 0.01 um from the macros' M1 and M2 obstruction,
 # under the spacing rule.
 export CORE_UTILIZATION  = 56
+export STAGE_CORE_WIDTH  = 108.216
 export STAGE_CELL_GROWTH = 1.13
 export STAGE_NORTH_BAND  = 6.0
 export CORE_MARGIN       = 1.08

@@ -87,6 +87,15 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
   set core_width [expr { $sites * $site_width }]
 }
 
+# FIXED WIDTH
+# The top's floorplan, pins and supply feed are laid around one stage outline, so a stage built
+# again keeps that width and is judged by the utilization it then takes.
+set needed_width $core_width
+if { [info exists ::env(STAGE_CORE_WIDTH)] && $::env(STAGE_CORE_WIDTH) != "" } {
+  set sites [expr { int(round($::env(STAGE_CORE_WIDTH) / $site_width)) }]
+  set core_width [expr { $sites * $site_width }]
+}
+
 # The east column mirrors the west one on the M5 tracks that reach the SRAM pins: with the
 # core's left and right edges adding up to twice the track offset, modulo the pitch, every
 # pin of either column lies as far from its nearest track. Where the east pins did not, the
@@ -118,3 +127,5 @@ puts [format "Stage outline: cells %.1f um2 (%.1f um2 grown), spares %.1f um2, m
   $cell_area $grown_area $spare_area $macro_area [expr { $taps * $tap_area }]]
 puts [format "Stage outline: column %.2f um, core %.3f x %.3f um (%d rows), die %s" \
   $column_height $core_width $core_height $rows $::env(DIE_AREA)]
+puts [format "Stage outline: %.3f um wide at %g%% utilization, %.2f%% estimated in the width used" \
+  $needed_width [expr { 100.0 * $utilization }] [expr { 100.0 * $used_area / ($core_width * $core_height) }]]
