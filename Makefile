@@ -231,6 +231,18 @@ check-flow: $(STAGE_PLACED_DEF)
 	grep -h -E '^(MISS|FLOW CHECK)' $(CHECKS_BUILD)/flow/*.log; \
 	exit $$status
 
+# PORT SLACK OF THE STAGE
+# The routed stage's worst setup and hold slack on its lane, control and release ports against the
+# specification's budgets, at SS and FF, one corner a session.
+stage-port-slack:
+	mkdir -p $(CHECKS_BUILD)/port_slack
+	for corner in slow fast; do \
+	  CORNER=$$corner RESULTS=$(call layout_results,stage) WORK_DIR=$(CHECKS_BUILD)/port_slack \
+	    openroad -exit -no_splash -threads 1 scripts/port_slack.tcl > $(CHECKS_BUILD)/port_slack/$$corner.log 2>&1 \
+	    || { tail -n 5 $(CHECKS_BUILD)/port_slack/$$corner.log; exit 1; }; \
+	  grep '^PORT SLACK' $(CHECKS_BUILD)/port_slack/$$corner.log; \
+	done
+
 .PHONY: checks check-utilization check-channels check-vt-share check-ir check-bench-figures check-spare-cells check-flow
 
 # SIGN-OFF
