@@ -140,7 +140,7 @@ pins' order and edges; the top keeps its regions, its channels, the stages' orde
 edge. West and east pins keep their coordinates. North pins left of the first stage keep theirs, and each
 stage's scan pins move west with the stage. Releases 1.0 and 1.0.1 had a stage of 112.536 x 170.100 um and a
 top of 636.336 x 212.220 um (strip 636.336 x 190.890 um). Release 1.2 widened the stage by 0.864 um for its
-spare cells, and the top followed; release 1.3 keeps that outline.
+spare cells, and the top followed; release 1.3 and the layouts of record 030 keep that outline.
 
 Pins
 ====
@@ -334,10 +334,10 @@ Clocks and resets
 
 ``core_clk`` (943 ps) and ``ring_clk`` (5 ns) are unrelated and enter on the north edge. In ``shift`` both run
 at 10 ns. The top's tree is balanced against the stages' own insertion delay, so that registers on both sides
-of a channel see the same edge. The insertion delays below come from the routed tops of release 1.3's record
-runs, record 028 (``make top-clock``), the base revision first and the strip revision after it. The top's
+of a channel see the same edge. The insertion delays below come from the routed tops of record 030's record
+run (commit 745e035, ``make top-clock``), the base revision first and the strip revision after it. The top's
 registers that the layout clocks early or late on purpose (the ingress skid and stage registers, the egress
-output registers) are left out of the first row; their groups lie within 30 ps of the mean at SS.
+output registers) are left out of the first row; their groups lie within 32 ps of the mean at SS.
 
 .. list-table::
    :header-rows: 1
@@ -348,17 +348,17 @@ output registers) are left out of the first row; their groups lie within 30 ps o
      - TT
      - FF
    * - ``core_clk``, top registers
-     - 338 to 377 ps, 312 to 346 ps
-     - 273 to 299 ps, 248 to 276 ps
-     - 237 to 258 ps, 215 to 241 ps
+     - 313 to 345 ps, 301 to 331 ps
+     - 249 to 273 ps, 244 to 268 ps
+     - 216 to 235 ps, 212 to 237 ps
    * - ``core_clk``, stage registers (pin and inside)
-     - 357 to 374 ps, 336 to 343 ps
-     - 280 to 293 ps, 263 to 267 ps
-     - 240 to 251 ps, 225 to 227 ps
+     - 335 to 349 ps, 323 to 329 ps
+     - 263 to 271 ps, 254 to 258 ps
+     - 225 to 230 ps, 218 to 221 ps
    * - ``ring_clk``
-     - 229 to 247 ps, 201 to 223 ps
-     - 181 to 193 ps, 161 to 175 ps
-     - 156 to 166 ps, 141 to 151 ps
+     - 195 to 208 ps, 173 to 193 ps
+     - 154 to 162 ps, 140 to 151 ps
+     - 131 to 139 ps, 122 to 130 ps
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and synchronized inside. The chip's reset
 sequence must keep the rules under Rules for the chip.

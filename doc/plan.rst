@@ -546,6 +546,9 @@ complement, so a stage synthesizes to 26,436 cells and the top to 22,747. The st
 stage from the smaller netlist at 56% utilization, 109.512 x 170.100 um, and the top followed it: 624.240 x
 208.170 um, and 624.240 x 187.110 um for the strip revision. The stages end at 171.188 um and their halo at
 173.348 um, below the north tenth (187.353 um). Placed cells are given in the README for each release.
+At the stage's port budgets of section Timing budgets the stage synthesizes to 26,798 cells. It keeps release
+1.2's outline of 110.376 x 170.100 um at 56.19% utilization (record 030), so that the top's floorplan, pins and
+supply feed stay as they are.
 
 Buffers and queues
 ------------------

@@ -738,6 +738,23 @@ cause and the fix.
      - n/a
      - 0
      - the record runs' layouts, byte for byte
+   * - make on 71e4815, stage at the specification's port budgets (030), stopped
+     - stage sign-off FAIL (outline goal), top not signed off
+     - +55.3
+     - 0
+     - +10.3
+     - n/a
+     - 0
+     - stage 110.808 um wide, die 18,848 um2 over the 18,780 goal; top 629.424 x 210.060 um
+   * - make on 745e035, stage at the specification's port budgets, stage and top base and strip (030),
+       ``--record``
+     - GDS, whole sign-off, SIGNOFF PASS; make exit 0
+     - +54.4, +111.7, +109.0
+     - 0
+     - +12.2, +4.8, +10.3
+     - n/a
+     - 0
+     - 5,379.4 um2 stage cells (56.19%); top hold buffers 15.0% and 16.7%
 
 Records 005 (RTL freeze), 006 (mutation survivors), 007 (project checks on bad inputs), 015 (hold buffers,
 inverters and power of release 1.0.1 by kind), 018 (release RTL against the frozen RTL) and 021 (reset crossing
