@@ -134,6 +134,8 @@ the partial registers into the index registers, 683). There the front end's skid
 clock 10 to 12 ps before the registers' mean at FF, against 1 to 2 ps in the base revision. The top's worst flat hold path is now
 ``ring_in[6]`` into the ring node's input register at +4.2 ps in the base revision.
 
+``signoff-excerpts.rst`` holds the run's verdict lines and the project checks' summary lines.
+
 Not done and open
 -----------------
 
@@ -143,3 +145,7 @@ Not done and open
   the top's clock tree power rose in both revisions against release 1.2 (5.037 and 4.589 mW). Both are in
   ``signoff/pending``.
 * Flat hold at the base revision stays under release 1.2's +10.3 ps.
+* The files of release 1.2.1's ECO that came back into the tree (``eco/``, its sign-off configurations,
+  ``scripts/gds_layers.py`` and five files in ``tools/``) are byte for byte those of commit cbb9016 and were not
+  run here. Their repeated code (two similar blocks in ``eco/r28_edits.tcl``, and parts of
+  ``scripts/gds_layers.py`` shaped like ``scripts/scan_flush.py`` and ``scripts/handoff_gds.py``) stays as it ran.
