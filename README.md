@@ -117,6 +117,7 @@ The Makefile names the other targets (`synth`, `layout-stage`, `top-layout`, `to
 
 [doc/](doc/) holds the specification (`plan.rst`), the interface, the integration notes and the design review.
 [runs/README.rst](runs/README.rst) holds the run table and a record of each run that decided something, and
-[runs/signoff-excerpts.rst](runs/signoff-excerpts.rst) the verdict lines of the last whole sign-off (record 030). The RTL (`rtl/`, one
-module per file), `tb/`, `model/`, `constraints/`, `flow/` and `signoff/` have folders of their own. The
-project's checks are in `scripts/`, each with a failing case in `tests/cases/`.
+[runs/signoff-excerpts.rst](runs/signoff-excerpts.rst) the verdict lines of the last whole sign-off (record
+030). The RTL (`rtl/`, one module per file), `tb/`, `model/`, `constraints/`, `flow/` and `signoff/` have
+folders of their own. The project's checks are in `scripts/`, each with a failing case in `tests/cases/`.
+`scripts/port_slack.tcl` reports slack and judges nothing.
