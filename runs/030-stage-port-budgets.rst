@@ -136,6 +136,15 @@ clock 10 to 12 ps before the registers' mean at FF, against 1 to 2 ps in the bas
 
 ``signoff-excerpts.rst`` holds the run's verdict lines and the project checks' summary lines.
 
+Make from a clean clone after the last rule change
+--------------------------------------------------
+
+Commit f0311e5 added the ``stage-port-slack`` rule after the record run. A plain ``make`` on a clean clone of
+bee83ac, beside the lock, then gave SIGNOFF PASS for the stage (29 passed), the base revision (30) and the
+strip revision (31), each with its ``record`` item comparing the figures with ``runs/signoff.csv``, every project
+check and the hand-off of both revisions, **MAKE EXIT 0 after 7327 s**. Its three final DEFs are byte for byte
+those of the record run (``cmp``).
+
 Not done and open
 -----------------
 

@@ -755,6 +755,14 @@ cause and the fix.
      - n/a
      - 0
      - 5,379.4 um2 stage cells (56.19%); top hold buffers 15.0% and 16.7%
+   * - make on bee83ac, stage, top base and strip and the hand-off (030)
+     - GDS, whole sign-off with the record comparison, SIGNOFF PASS; make exit 0
+     - +54.4, +111.7, +109.0
+     - 0
+     - +12.2, +4.8, +10.3
+     - n/a
+     - 0
+     - record run's layouts, byte for byte
 
 Records 005 (RTL freeze), 006 (mutation survivors), 007 (project checks on bad inputs), 015 (hold buffers,
 inverters and power of release 1.0.1 by kind), 018 (release RTL against the frozen RTL) and 021 (reset crossing

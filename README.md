@@ -14,7 +14,8 @@ once and placed four times. A 16-bit register ring on its own clock carries conf
 The main line builds the stage to the specification's port budgets, 500 ps outside the lane ports and 300 ps
 outside `freeze` and `core_rst_n` (record 030). Its record run on commit 745e035 gave SIGNOFF PASS at the stage
 and both revisions, every project check passed and make ended with exit 0, with the targets below that
-`signoff/pending` lists still missed. Commits after 745e035 add a report target and documents only. No release
+`signoff/pending` lists still missed. A plain make on a clean clone of bee83ac, after the last rule change,
+passed the same way (exit 0) with the same layouts byte for byte. No release
 has been made of it: release 1.3 (commit d49594e, record 029) is the last release, signed off to the earlier
 stage budgets of 465 and 350 ps. Release 1.2.1's metal-only ECO of R28 (`eco/`, its sign-off
 configurations and the ECO files in `tools/`) stays in the tree outside the build and CI, and runs only at
