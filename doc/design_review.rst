@@ -208,8 +208,10 @@ already in the specification or the interface specification, and every cover nam
      - testbench run workload
    * - R25
      - A response leaves about 10 passing words queued. Passing frames of up to 12 words with single idle
-       gaps, or up to 11 words with two, then enter as fast as they leave, the bypass FIFO never empties, and
-       the next response waits as long as that traffic lasts while further frames for the node are refused.
+       gaps, or up to 11 words with two, with no frame for this node among them, then enter as fast as they
+       leave, the bypass FIFO never empties, and the next response waits as long as that traffic lasts. The
+       node forwards no word of a frame for this node, so such frames among them drain the backlog and let
+       the response leave.
      - minor
      - None in the block. Nothing is lost and refused frames are retried, and only the host's own traffic
        keeps the ring that full. The interface specification states the wait.

@@ -91,10 +91,12 @@ The block relies on these rules of the chip, which no check inside the block enf
   ``core_rst_n`` must stay low for at least four ring periods and four core periods after ``ring_rst_n`` falls
   (25 ns at the rated clocks), so that the core clears its crossing flags while it sees the ring reset. After
   power-up either reset may come alone, or both in any order and overlap (specification, section Resets).
-* Ring gap (design review R25). The node sends a response only after three idle cycles of ``ring_in`` in a
-  row, where each word of a passing frame past its 11th counts as idle, so the host must leave such a gap
-  within the time it allows for an answer (interface specification, The node). Passing frames of up to 12
-  words with single idle gaps, or up to 11 words with two, hold a response back for as long as they last.
+* Ring gap (design review R25). The node sends a response only after three cycles of ``ring_in`` in a row
+  that carry no word that the node forwards, the last of them idle: idle cycles, words of frames for this
+  node and words of a passing frame past its 11th, where the idle cycle that ends a refused frame counts only
+  as the last. The host must leave such a gap within the time it allows for an answer (interface
+  specification, The node). Passing frames of up to 12 words with single idle gaps, or up to 11 words with
+  two, with no frame for this node among them, hold a response back for as long as they last.
 * Supply feed. The chip's grid must feed the block's straps as given in section Supply feed.
 
 Outline and placement

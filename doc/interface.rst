@@ -589,10 +589,13 @@ The node
 * A passing frame keeps its words and order, with the hop decremented unless it is 15. A passing frame of
   more than 11 words is forwarded as its first 11 words.
 * ``ring_out`` carries at least one idle cycle after each frame, and exactly one while passing words are
-  queued. A response starts only when no passing word is queued or arriving and the output was idle in the
-  cycle before, so it never cuts a passing frame. A pending response therefore needs three idle cycles of
-  ``ring_in`` in a row, where each word of a passing frame past its 11th, which the node does not forward,
-  counts as idle. The host must leave such a gap on the ring within the time it allows for an answer.
+  queued. A response starts only when no word is queued to be forwarded, no word is arriving and the output
+  was idle in the cycle before, so it never cuts a passing frame. A pending response therefore needs three
+  cycles of ``ring_in`` in a row that carry no word that the node forwards, the last of them idle. Such
+  cycles are idle cycles, words of frames for this node, and words of a passing frame past its 11th. The idle
+  cycle that ends a refused frame, in which the node queues the frame's REFUSED, counts only as the last of
+  the three, and the REFUSED then leaves after the response. The host must leave such a gap on the ring
+  within the time it allows for an answer.
 * With the block idle and ``ring_in`` leaving that gap, the first word of a response is on ``ring_out`` at most
   9 ring cycles (45 ns at the rated clocks) after the request's idle cycle on ``ring_in`` starts for a command
   that completes at once, and at most 16 ring cycles (80 ns) for a stage command. The command starts to
@@ -687,10 +690,10 @@ Where requests meet
      - Held until the sweep ends, so the sweep never erases a write answered DONE. Top register commands are
        not held.
    * - A response and passing frames
-     - The response waits until no passing word is queued and the input is idle, and passing words queue
-       behind it. A backlog left by one response drains only in extra idle cycles of ``ring_in``, so under
-       passing frames of up to 12 words with single idle gaps, or up to 11 words with two, the next response
-       waits as long as that traffic lasts.
+     - The response waits for the gap that section The node gives, and passing words queue behind it. A
+       backlog left by one response drains only in cycles of ``ring_in`` that carry no word that the node
+       forwards, so the next response waits as long as that traffic lasts under passing frames of up to 12
+       words with single idle gaps, or up to 11 words with two, with no frame for this node among them.
    * - A ``FLOW_KEY_MASK`` write while vectors are in flight
      - ``ing_ready`` falls, the vectors already taken issue under the old mask, and the mask changes once no
        vector or diverted vector of the old mask is left in the front end, the scoreboard or the replay

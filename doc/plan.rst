@@ -1184,9 +1184,10 @@ What the models found:
   withdrawn (``command held while requested``). The crossing of section Resets lets a ring reset clear the
   node's flags by itself, and the model of the crossing without that change (``ring_crossing_frozen``) stays in
   ``make model`` as a case that must fail.
-* A response waits for three idle cycles of ``ring_in`` in a row, where each word of a passing frame past its
-  11th counts as idle. A host must leave such a gap within the time it allows for an answer, since passing
-  frames of up to 12 words with single idle gaps, or up to 11 words with two, hold responses back.
+* A response waits for three cycles of ``ring_in`` in a row that carry no word that the node forwards, the
+  last of them idle (interface specification, The node). A host must leave such a gap within the time it
+  allows for an answer, since passing frames of up to 12 words with single idle gaps, or up to 11 words with
+  two, with no frame for this node among them, hold responses back.
 
 What the models leave out: core reset and the sweep in the issue model, the ingress skid and hash stages, a
 release at the last stage, word contents other than kind and tag, real frame lengths and hop values. The ring
