@@ -767,7 +767,7 @@ cause and the fix.
 Records 005 (RTL freeze), 006 (mutation survivors), 007 (project checks on bad inputs), 015 (hold buffers,
 inverters and power of release 1.0.1 by kind), 018 (release RTL against the frozen RTL) and 021 (reset crossing
 fix as an RTL patch) decided no layout, nor did 031 (a simulation probe of the ring and reset timing that
-the interface gives), nor did 025 (the ECO's sign-off, proofs and mask comparison) and 027 (the reset crossing fix in the RTL, with its proofs, testbench and model runs); the trial layouts of record 022 have the spare cells that release 1.2 turned on (record 023);
+the interface gives) and 032 (a simulation probe of the node's response gap behind frames for this node), nor did 025 (the ECO's sign-off, proofs and mask comparison) and 027 (the reset crossing fix in the RTL, with its proofs, testbench and model runs); the trial layouts of record 022 have the spare cells that release 1.2 turned on (record 023);
 record 016 also holds the layouts that tried each idea, with their hold buffers.
 ``signoff-excerpts.rst`` holds the verdict lines of the last whole sign-off of each level and the project
 checks' summary lines, and ``signoff.csv`` the figures that sign-off recorded.

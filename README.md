@@ -76,7 +76,7 @@ miss. Open, and known weaknesses:
   the clock ratio or the power-up reset (record 027).
 * **Responses behind passing frames** of up to 12 words with single idle gaps, or up to 11 with two, with no
   frame for this node among them, wait as long as that traffic lasts, since a response needs three cycles of
-  `ring_in` in a row that carry no word the node forwards, the last of them idle (design review R25).
+  `ring_in` in a row that carry no word the node forwards, the last of them idle (design review R25, record 032).
 * **Supply feed.** The drop figures hold only for the bump array of the integration notes (record 011).
 * **Estimates and the kit.** SRAM paths rest on typical-only views, and ASAP7 has no antenna, fill or LVS rules.
 * **Stage testbench.** Mutant 105 survives in a slot the interface excludes (record 013).
